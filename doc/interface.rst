@@ -1,0 +1,190 @@
+Interface
+=========
+
+ammanford-bpc takes 16-bit wavelet coefficients from the transform FPGA on its
+west edge and sends compressed segments to the downlink formatter on its east
+edge. This chapter gives everything that can be seen at the ports, which is
+enough to write a testbench from. The coded stream itself is defined in
+:doc:`coding`.
+
+Ports
+-----
+
+=================  =====  =========  ====================================================
+port               dir    clock      function
+=================  =====  =========  ====================================================
+``clk``            in     ``clk``    core clock, 117.6 MHz (8.503 ns); 25 MHz in scan shift
+``rst_n``          in     async      chip reset, active low
+``in_clk``         in     ``in_clk`` 25 MHz clock forwarded by the FPGA, asynchronous to ``clk``
+``in_data[15:0]``  in     ``in_clk`` input word
+``in_valid``       in     ``in_clk`` ``in_data`` holds a word
+``in_ready``       out    ``in_clk`` the chip accepts a word at this edge
+``out_clk``        out    ``clk``/5  forwarded output clock
+``out_data[7:0]``  out    ``out_clk`` output byte
+``out_valid``      out    ``out_clk`` ``out_data`` holds a byte
+``out_ready``      in     async      the formatter can take bytes
+``status_busy``    out    async      a block or segment is in flight
+``status_error``   out    async      sticky error flag
+``test_mode``      in     static     1 selects the test configuration
+``scan_en``        in     ``clk``    1 shifts the scan chains
+``scan_in[3:0]``   in     ``clk``    scan chain inputs
+``scan_out[3:0]``  out    ``clk``    scan chain outputs
+=================  =====  =========  ====================================================
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation.
+
+Input port
+----------
+
+A word is transferred at a rising edge of ``in_clk`` at which ``in_valid`` and
+``in_ready`` are both 1. ``in_data`` and ``in_valid`` must meet 16 ns of setup
+before, and hold 2 ns after, that edge. ``in_ready`` is driven from a register
+on ``in_clk``, and the FPGA may hold ``in_valid`` high for any number of
+cycles. ``in_valid`` may fall between any two words.
+
+``in_ready`` is 0 while ``rst_n`` is low and until both clock domains have left
+reset. It falls when the input FIFO is nearly full, which happens when the
+lane that takes the next block has no free coefficient bank.
+
+Packets
+-------
+
+The input is a sequence of packets. The first word of a packet is its header,
+whose bits 15:12 give its type.
+
+==========  ===============  ================================================
+type        packet           words after the header
+==========  ===============  ================================================
+1           configuration    1: the segment byte budget, in bytes, header included
+2           block            512 coefficients, two's complement
+others      framing error    none
+==========  ===============  ================================================
+
+In a configuration header, bits 3:0 give the bit-plane count. Bits 11:4 of
+either header are reserved and ignored.
+
+A configuration with a bit-plane count of 0, or with a budget below 12 (the
+segment header), is dropped whole. The configuration in force stays, and
+``status_error`` is set. A valid configuration takes effect at the next
+segment boundary: a segment uses the configuration in force when its first
+block header is accepted, and keeps it for all three of its blocks even if
+another configuration arrives in between.
+
+A header of any other type is a framing error. ``status_error`` is set, and
+every later word is accepted and discarded, with ``in_ready`` high, until
+``rst_n``. Blocks and segments already complete at the error are still coded
+and sent. No resynchronization is attempted, because coefficient words can
+take any value.
+
+==========================  ===========
+configuration               reset value
+==========================  ===========
+bit-plane count              12
+segment byte budget          2,400
+==========================  ===========
+
+Budgets above 3,022 bytes (3,010 bytes of data plus the 12-byte header) cannot
+sustain 12 Msamples/s, because the output port carries one byte every five
+``clk`` cycles.
+
+Output port
+-----------
+
+``out_clk`` is ``clk`` divided by 5. It is high for two ``clk`` cycles and low
+for three. ``out_data`` and ``out_valid`` change only at the ``clk`` edge that
+is two cycles after a rising edge of ``out_clk``, so they are stable from
+17.0 ns after one rising edge of ``out_clk`` until the next rising edge,
+25.5 ns later. A byte is transferred at every rising edge of ``out_clk`` at
+which ``out_valid`` is 1. The formatter must sample there.
+
+``out_ready`` is asynchronous and passes through a two-stage synchronizer.
+After it falls, at most two more bytes are transferred, and the formatter must
+take them. No byte is sent while the synchronized ``out_ready`` is 0.
+
+The output is a sequence of segments in the format of :doc:`coding`, with no
+gap inside a segment other than those that ``out_ready`` causes. Segments are
+sent in the order of their blocks.
+
+Status flags
+------------
+
+``status_busy`` is 1 from the acceptance of a block header until the last
+byte of that block's segment has been sent, and whenever any block or segment
+is held anywhere in the chip. ``status_error`` is set by a framing error or a
+dropped configuration and cleared only by ``rst_n``. Both are registered on
+``clk`` and may change at any ``clk`` edge, so the board must synchronize
+them.
+
+Resets
+------
+
+``rst_n`` is the only reset. Its assertion is asynchronous in every domain.
+Its release is synchronized separately in the ``clk`` and ``in_clk`` domains,
+by two stages each, so each domain leaves reset on its own clock.
+
+============================  ====================================================
+domain                        in reset
+============================  ====================================================
+``in_clk``                    input register and FIFO write side cleared; ``in_ready`` 0
+``clk``                       FIFO read side, framer, dispatcher, lanes, allocator and interleaver cleared; configuration back to its reset values; ``status_error`` cleared
+output stage (on ``clk``)     ``out_clk``, ``out_valid`` and ``out_data`` 0
+============================  ====================================================
+
+A reset discards every word, block and segment in flight. The segment number
+restarts at 0.
+
+While the ``in_clk`` domain is in reset alone (``rst_n`` has risen, and the
+``clk`` domain has left reset, but ``in_clk`` has not yet given two edges),
+``in_ready`` stays 0 and no word can enter. While the ``clk`` domain is in
+reset alone, ``in_ready`` also stays 0, because the ``in_clk`` domain sees the
+core's reset through a synchronized flag.
+
+The output stage takes a reset of its own, which follows the core reset
+through two stages without asynchronous clear. Its assertion acts only at a
+``clk`` edge at which ``out_clk`` is low, so ``out_clk`` never gives a short
+pulse, and it never rises at an edge at which ``out_data`` or ``out_valid``
+changes. The first rising edge of ``out_clk`` after reset comes two ``clk``
+edges after the output stage leaves reset.
+
+The minimum length of a ``rst_n`` pulse is 8 ``in_clk`` cycles (320 ns). This
+covers two ``in_clk`` edges to clear the synchronizers of the ``in_clk``
+domain, two ``clk`` edges for the core, two more for the output stage's own
+reset, and up to three for ``out_clk`` to be low. The first word can be
+accepted at the first ``in_clk`` edge at which ``in_ready`` is 1 after reset.
+
+Flow control and ordering
+-------------------------
+
+Inside the chip, the following resources can be wanted by two requests at
+once. The outcome of each is fixed.
+
+=========================================  ================================================
+resource                                   outcome
+=========================================  ================================================
+a lane's list memory, read and write of    the read waits one cycle; the write goes first
+one word in one cycle
+a lane's stream memory, the lane's write   the interleaver's read goes first; the lane's
+and the interleaver's read in one cycle    packed word waits in a two-word buffer
+the allocator's table, pass records from   lanes are served in round-robin order, one
+several lanes in one cycle                 record a cycle; records go ahead of the
+                                           allocator's own reads
+a coefficient bank, the dispatcher and     a bank is written only when the lane has
+the lane                                   released it, so the two never meet
+a stream bank, the lane and the            a lane codes only into a bank that the
+interleaver                                interleaver has released, so the two never meet
+=========================================  ================================================
+
+Fixed latencies
+---------------
+
+=======================================  ========  ===========
+path                                     cycles    bound
+=======================================  ========  ===========
+dispatcher output register to the write  3         4
+port of every coefficient memory
+interleaver read request to the          5         6
+returned word, without contention
+=======================================  ========  ===========
+
+A lane starts to read a loaded block 4 cycles after its ``block loaded``
+marker arrives, which is after every word of the block has been written.
