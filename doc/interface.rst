@@ -10,26 +10,26 @@ enough to write a testbench from. The coded stream itself is defined in
 Ports
 -----
 
-=================  =====  =========  ====================================================
-port               dir    clock      function
-=================  =====  =========  ====================================================
-``clk``            in     ``clk``    core clock, 117.6 MHz (8.503 ns); 25 MHz in scan shift
-``rst_n``          in     async      chip reset, active low
-``in_clk``         in     ``in_clk`` 25 MHz clock forwarded by the FPGA, asynchronous to ``clk``
-``in_data[15:0]``  in     ``in_clk`` input word
-``in_valid``       in     ``in_clk`` ``in_data`` holds a word
-``in_ready``       out    ``in_clk`` the chip accepts a word at this edge
-``out_clk``        out    ``clk``/5  forwarded output clock
-``out_data[7:0]``  out    ``out_clk`` output byte
-``out_valid``      out    ``out_clk`` ``out_data`` holds a byte
-``out_ready``      in     async      the formatter can take bytes
-``status_busy``    out    async      a block or segment is in flight
-``status_error``   out    async      sticky error flag
-``test_mode``      in     static     1 selects the test configuration
-``scan_en``        in     ``clk``    1 shifts the scan chains
-``scan_in[3:0]``   in     ``clk``    scan chain inputs
-``scan_out[3:0]``  out    ``clk``    scan chain outputs
-=================  =====  =========  ====================================================
+=================  =====  ===========  =========================================================
+port               dir    clock        function
+=================  =====  ===========  =========================================================
+``clk``            in     ``clk``      core clock, 117.6 MHz (8.503 ns); 25 MHz in scan shift
+``rst_n``          in     async        chip reset, active low
+``in_clk``         in     ``in_clk``   25 MHz clock forwarded by the FPGA, asynchronous to ``clk``
+``in_data[15:0]``  in     ``in_clk``   input word
+``in_valid``       in     ``in_clk``   ``in_data`` holds a word
+``in_ready``       out    ``in_clk``   the chip accepts a word at this edge
+``out_clk``        out    ``clk``/5    forwarded output clock
+``out_data[7:0]``  out    ``out_clk``  output byte
+``out_valid``      out    ``out_clk``  ``out_data`` holds a byte
+``out_ready``      in     async        the formatter can take bytes
+``status_busy``    out    async        a block or segment is in flight
+``status_error``   out    async        sticky error flag
+``test_mode``      in     static       1 selects the test configuration
+``scan_en``        in     ``clk``      1 shifts the scan chains
+``scan_in[3:0]``   in     ``clk``      scan chain inputs
+``scan_out[3:0]``  out    ``clk``      scan chain outputs
+=================  =====  ===========  =========================================================
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 
@@ -143,8 +143,8 @@ The output stage takes a reset of its own, which follows the core reset
 through two stages without asynchronous clear. Its assertion acts only at a
 ``clk`` edge at which ``out_clk`` is low, so ``out_clk`` never gives a short
 pulse, and it never rises at an edge at which ``out_data`` or ``out_valid``
-changes. The first rising edge of ``out_clk`` after reset comes two ``clk``
-edges after the output stage leaves reset.
+changes. After reset the first rising edge of ``out_clk`` starts phase 0, and
+``out_valid`` stays 0 until a byte is driven at a later phase-2 edge.
 
 The minimum length of a ``rst_n`` pulse is 8 ``in_clk`` cycles (320 ns). This
 covers two ``in_clk`` edges to clear the synchronizers of the ``in_clk``

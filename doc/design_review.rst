@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan added the cases S1 to S3. Each fault below was shown with
+a failing case, and the plan was fixed before the RTL was written. The last
+column names the test, assertion or run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At a block's first plane the list holds only the root, yet 72 sets and 512 coefficients must be tested, so the read address would run into unwritten list words.
+     - serious
+     - Children go onto a stack in flops with priority over the list. A set's split is decided from the node codes in the selecting stage, list reads go through a skid buffer, and the reader never reads an unwritten word.
+     - bench runs ``data_edges`` (consecutive significant sets, one-entry first list, all-maximum block); lane assertion that no list read hits an unwritten word
+   * - R2
+     - An all-zero 2x2x2 node and a node whose OR is 1 carried the same 4-bit MSB, so they looked alike at plane 0.
+     - serious
+     - Node code is MSB + 1, and 0 for an all-zero node, in 4 bits.
+     - bench run ``data_edges`` (root MSB 10, all-zero node beside a node of 1, 12 planes)
+   * - R3
+     - Node MSBs were single-buffered, so block n+3's codes overwrote block n's while it was still coding.
+     - serious
+     - Two banks of node-code registers follow the two coefficient banks, and a bank is free only when both halves are.
+     - bench run ``workload`` at full input rate, and ``data_edges`` with all-maximum blocks
+   * - R4
+     - Nine coefficients of +32767 at plane 14 exceed 2^33 of distortion, and a refinement pass can lower quality.
+     - serious
+     - Exact 42-bit reduction in the lane; the record holds 15 bits of rate and 33 bits of cumulative reduction shifted per block; the slope compare aligns the shifts.
+     - bench run ``data_edges`` (all +32767, 0x5FFF magnitudes, low block beside bright blocks); model self-test
+   * - R5
+     - Without the first plane in the header, blocks with root MSB 14 and 9 could not be told apart.
+     - serious
+     - A 4-bit first plane per block, 15 for an empty block.
+     - model decoder rebuilds every block of every case from the bytes alone
+   * - R6
+     - Half a period of output delay leaves 4.00 ns, but the 16 mA pad alone takes 4.24 ns into 10 pF at the slow corner.
+     - serious
+     - The flags are asynchronous to the board and bounded by a 20 ns maximum delay with a written reason.
+     - sign-off timing (constrained, exceptions, slack) on the routed design
+   * - R7
+     - Lanes at 7,600 cycles a block outrun a port that needs 12,000 cycles a segment, so stream data was overwritten before it was sent.
+     - serious
+     - The interleaver releases each stream bank after sending the block, and a lane codes only into a released bank.
+     - bench run ``workload`` (noisy data that fills the budget)
+   * - R8
+     - -32768 had no 15-bit magnitude and became 0.
+     - serious
+     - Saturate to -32767 in the framer and the model.
+     - bench run ``data_edges`` (all -32768, all +32767)
+   * - R9
+     - After a bad header the next coefficients were read as headers and could change the configuration.
+     - moderate
+     - After a framing error every word is discarded until        b reset, with ``in_ready`` high; a bad configuration is dropped whole.
+     - ench run ``framing``
+   * - R10
+     - An asynchronous clear of the output stage could change data inside the setup window and cut ``out_clk`` short.
+     - moderate
+     - The output stage resets synchronously; ``out_clk`` is low in reset and first rises at phase 0.
+     - bench run ``reset_phases`` (reset in each of the five phases)
+   * - R11
+     - A station per lane band gave a 7-cycle stream read for lane 0, against the bound of 6.
+     - moderate
+     - One station each way, 5 cycles, the same depth for every lane; dispatch 3 cycles against 4.
+     - latency simulation, and the bus plan
+   * - R12
+     - The die and core were understated by the bond pads and seal ring.
+     - moderate
+     - Die 2,480 um high, core about 2.4 mm wide.
+     - floorplan check in CI (utilization and outline)
+   * - R13
+     - The memories need up to 1.04 ns of hold at their inputs.
+     - moderate
+     - Each memory clock pin is fed about 0.5 ns ahead of its neighbouring registers.
+     - hold at the slow and fast corners after the clock tree, with the count of hold buffers
+   * - S1
+     - A list read and a write can meet on one word (entry 6 read while entry 7 is appended), which the macro does not handle.
+     - serious
+     - The lane compares the two word addresses and delays the read by one cycle on a match.
+     - lane assertion that no read and write meet on one word; lane unit test
+   * - S2
+     - The output stage sampled a reset that asserts asynchronously, so ``out_clk`` could rise while data changed, or give an 8.5 ns pulse.
+     - serious
+     - The output stage has its own reset through two stages      b without asynchronous clear, and acts only while ``out_clk`` is low.
+     - ench run ``reset_phases``; output stage assertions
+   * - S3
+     - A configuration applied at a segment boundary reached blocks of the previous segment still coding and its allocation.
+     - serious
+     - The bit-plane count and budget travel with every block, and the block record carries the budget to the allocator.
+     - bench run ``config`` (a configuration arriving inside a segment)

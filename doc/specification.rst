@@ -1,0 +1,235 @@
+ammanford-bpc specification
+===========================
+
+ammanford-bpc is an embedded bit-plane coder for multispectral satellite
+imagers. It sits on the payload board between the transform FPGA and the
+downlink formatter. Wavelet coefficients enter on the west edge in blocks of
+8x8x8, three identical coding lanes code the blocks bit-plane by bit-plane, a
+rate allocator truncates each segment of three blocks to its byte budget, and
+an interleaver sends the segment out of the east edge. The chip is built on
+IHP SG13G2 and runs its core at 117.6 MHz (8.503 ns).
+
+The port behaviour is given in :doc:`interface`, the coded stream in
+:doc:`coding` and the buses between units in :doc:`units`. This chapter gives
+the architecture, the clocks, the memories and the floorplan, and derives the
+sizes and margins.
+
+Data flow
+---------
+
+==================  =====================================================================
+unit                function
+==================  =====================================================================
+``bpc_in_if``       captures words on ``in_clk`` beside the west pads and writes a 16-entry asynchronous FIFO
+``bpc_framer``      decodes packets, holds the configuration, converts to sign and magnitude, and computes the 73 node codes
+``bpc_dispatch``    sends block ``n`` to lane ``n mod 3`` through one station per lane
+``bpc_lane`` (x3)   codes a block into its stream memory and reports a record after every pass
+``bpc_alloc``       keeps the pass records, builds each block's hull and picks the truncation points
+``bpc_interleave``  reads the truncated streams across the die and adds the segment header
+``bpc_out_if``      generates ``out_clk`` and drives the output byte
+==================  =====================================================================
+
+A segment is always three consecutive blocks. Each block carries its
+segment's bit-plane count and byte budget with it from the framer to the lane
+and, in the lane's block record, to the allocator. A configuration packet
+therefore never reaches a segment that is already being coded or allocated.
+
+Throughput
+----------
+
+The specification asks for 12 Msamples/s sustained, and allows each lane
+15,000 cycles for a block of 12 bit-planes, which is 4 Msamples/s a lane.
+Three lanes are therefore needed, and ``NUM_LANES`` is 3.
+
+========================================  ============  =================================
+item                                      cycles        basis
+========================================  ============  =================================
+one list entry                            1             the lane's loop sustains one a cycle
+one bit-plane                             about 600     512 coefficients and up to 73 sets, with pass overheads
+a block of 12 planes                      about 7,800   against the bound of 15,000
+coefficient input of one block            2,413         513 words at 25 MHz
+one segment at the reset budget           12,000        2,400 bytes at one byte every 5 cycles
+one segment at 12 Msamples/s              15,053        1,536 samples
+========================================  ============  =================================
+
+In steady state the output port sets the rate, because a lane starts a block
+only into a stream bank that the interleaver has released. At the reset budget
+a segment leaves in 12,000 cycles, which is 15.0 Msamples/s. The port carries
+3,010 bytes in 15,053 cycles, so a budget above 3,022 bytes (with the header)
+cannot sustain 12 Msamples/s.
+
+Clocks and modes
+----------------
+
+===========  ========================================  ==========  ========
+clock        source                                    period      mode
+===========  ========================================  ==========  ========
+``clk``      pad ``clk``                               8.503 ns    func
+``in_clk``   pad ``in_clk``, asynchronous to ``clk``   40.0 ns     func
+``out_clk``  port ``out_clk``, ``clk`` divided by 5    42.515 ns   func
+``clk``      pad ``clk``, from the tester              40.0 ns     shift
+===========  ========================================  ==========  ========
+
+Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty in every
+mode, and cells and nets are derated by 5% early and late.
+
+The output stage runs on ``clk``. A phase counter from 0 to 4 drives a
+register that holds ``out_clk`` high in phases 0 and 1. ``out_data`` and
+``out_valid`` change only at the edge that starts phase 2, 17.0 ns after a
+rising edge of ``out_clk``, and hold until the next rising edge 25.5 ns later.
+Against the board's 19 ns of setup this leaves 6.5 ns, and against its 2 ns
+of hold 15 ns. The constraints state it as a multicycle path from ``clk`` to
+``out_clk``, and an assertion in the output stage checks that the output
+registers change only at that edge.
+
+In ``shift`` mode there is one clock. ``test_mode`` selects ``clk`` for the
+``in_clk`` domain through ``bpc_clock_mux``, bypasses the reset synchronizers
+and forces every clock gate on. Scan is full scan on four chains of equal
+length (within one flop), shifted at 25 MHz. The chains are stitched by
+placement, and none ends on the first stage of a synchronizer.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere. ``bpc_reset_sync`` releases it
+after two edges in each of the ``clk`` and ``in_clk`` domains. ``in_ready``
+stays low until the ``in_clk`` domain has left reset and has seen, through a
+synchronizer, that the core has left reset too. The output stage takes its
+own reset through two more stages without asynchronous clear and acts on it
+only while ``out_clk`` is low, so that ``out_clk`` never gives a short pulse.
+The minimum reset length of 8 ``in_clk`` cycles (320 ns) is derived in
+:doc:`interface`.
+
+Memories
+--------
+
+================================  ====================================  ===================  ===================================================
+instance                          macro                                 size (um)            use
+================================  ====================================  ===================  ===================================================
+``u_lane[i].u_coef``              ``RM_IHPSG13_2P_512x32_c2_bm_bist``   685.49 x 219.77      coefficients of two blocks, port A written by dispatch, port B read by the lane
+``u_lane[i].u_list``              ``RM_IHPSG13_2P_512x32_c2_bm_bist``   685.49 x 219.77      insignificant queue (words 0 to 255) and significant array (words 256 to 511)
+``u_lane[i].u_stream``            ``RM_IHPSG13_1P_512x64_c2_bm_bist``   784.48 x 191.34      streams of two blocks, 256 words each
+``u_alloc.u_table``               ``RM_IHPSG13_1P_256x48_c2_bm_bist``   596.48 x 118.78      pass records of two segments
+================================  ====================================  ===================  ===================================================
+
+The ten macros cover 1.425 mm2. At the slow corner a read takes 6.4 to 6.8 ns
+from the clock to ``DOUT``, which leaves about 1 ns of the period after
+uncertainty and derate. Every wrapper therefore captures ``DOUT`` in a
+register with no logic in between, and the floorplan puts those registers at
+the pins. The macros' inputs need up to 1.04 ns of hold at the slow corner and
+0.40 ns at the fast corner, while their setup has several ns to spare, so each
+macro's clock pin is fed about 0.5 ns ahead of the registers around it. This
+covers most of the hold without hundreds of delay buffers and adds the same
+margin to the read path. The BIST inputs are tied off, and ``A_DLY`` and
+``B_DLY`` are tied to 1.
+
+The list memory's two ports have no collision handling, so the lane never
+reads a word in the cycle in which it writes it. At most 512 entries are live
+in the two lists together, because a set that is not split stands for eight
+or more coefficients, so each list fits its half of the memory.
+
+Pads
+----
+
+There are 60 pads. Each edge has one core supply pair (``VDD``, ``VSS``) and
+one I/O supply pair (``IOVDD``, ``IOVSS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signals
+     - cells
+   * - west
+     - ``in_clk``, ``in_data[15:0]`` and ``in_valid`` in, ``in_ready`` out
+     - ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut30mA``
+   * - east
+     - ``out_clk``, ``out_data[7:0]`` and ``out_valid`` out, ``out_ready`` in
+     - ``sg13g2_IOPadOut30mA``, ``sg13g2_IOPadIn``
+   * - north
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``
+     - ``sg13g2_IOPadIn``
+   * - south
+     - ``clk`` (centre), ``scan_out[3:0]``, ``status_busy``, ``status_error``
+     - ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA``
+
+No pad can meet a half-period output delay into 10 pF (the 16 mA pad alone
+takes 4.2 ns at the slow corner), so the status flags are asynchronous to the
+board, which synchronizes them, and their delay is bounded at 20 ns.
+
+Floorplan
+---------
+
+The west edge holds 23 pads of 80 um, so with two 180 um corners and, on each
+side, a 70 um bond pad and a 70 um seal-ring offset, the die is 2,480 um high.
+Less the pad ring and the core ring, the core is about 1.76 mm high. The core
+area is the standard-cell area at synthesis plus 1.425 mm2 of macros, divided
+by the starting utilization of 52%. For 0.82 mm2 of cells that is about
+4.3 mm2, so the core is about 2.4 mm wide and the die about 3.1 x 2.48 mm.
+
+The lanes stand north to south in three bands of about 570 um, lane 0 to the
+north, so that each lane's memories lie between the west dispatcher and the
+east interleaver. In each band the coefficient memory (west) and the list
+memory form the upper row with their pins facing down (R0), and the stream
+memory lies at the east end of the lower row, mirrored (MX) so that its pins
+face up. The upper row needs 1,431 um with halos. The lane's logic fills the
+channel between the rows and the west part of the lower row.
+
+The west column, about 250 um wide, holds the input capture, the FIFO, the
+framer and the dispatcher, and the dispatch buses run north and south in it.
+The east column, about 650 um wide, holds the interleaver, the output stage
+and the allocator, whose table is centred on the middle band, and the three
+stream-read buses run north and south in it. Wide buses therefore stay in
+logic channels, and Metal5 over the memories is left to the grid straps and a
+few control nets. Macros have a 20 um halo, and soft blockages keep the
+mouths of the channels between memory rows free of cells.
+
+Buses over 1 mm
+---------------
+
+The dispatch buses to lanes 0 and 2 and the stream-read buses from lanes 0
+and 2 are longer than 1 mm. Each leg has one station, placed in its column at
+the height of the lane band that it serves, and lane 1's legs have a station
+too, so every lane sees the same depth. The worst leg is about 1.7 mm, about
+0.5 ns unrepeated, so one station is enough. The resulting latencies are
+3 cycles from the dispatcher's output register to the coefficient memory
+(bound 4) and 5 cycles for the stream-read round trip (bound 6). The bus plan
+lists every such bus with its stations, repeaters, layer and worst slack.
+
+Power
+-----
+
+The core ring is on TopMetal1 and TopMetal2 inside the pad ring and is fed by
+the four ``VDD`` and four ``VSS`` pads. The core grid is TopMetal1 (vertical)
+and TopMetal2 (horizontal) straps over Metal1 rails, with Metal5 stripes
+across each memory to reach its Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). Static IR drop must stay within 3% of 1.2 V (36 mV) on each rail at
+the workload's power. TopMetal2 lines wider than 5 um keep 5 um from any
+parallel TopMetal2 line that runs beside them for over 50 um, in straps and
+rings too.
+
+Routing
+-------
+
+Signals use Metal1 to Metal5. The memories block Metal1 to Metal4, so a net
+that crosses one uses Metal5, which it shares with the grid stripes.
+TopMetal1 and TopMetal2 carry only the grid and the ring.
+
+Size
+----
+
+==========================================  ========  =======
+unit                                        cells     flops
+==========================================  ========  =======
+``bpc_in_if`` with the FIFO                 1,000     350
+``bpc_framer``                              3,000     1,200
+``bpc_dispatch``                            1,500     500
+``bpc_lane``, each of 3                     6,800     1,700
+``bpc_alloc``                               3,000     700
+``bpc_interleave`` and ``bpc_out_if``       2,500     900
+clock, reset and test                       300       20
+total                                       31,700    8,770
+==========================================  ========  =======
+
+These are the planned figures. The figures of each synthesis run are in the
+run records.
