@@ -110,10 +110,13 @@ Distortion
 
 Distortion is the squared error in quarter units, so that every value is an
 integer. A coefficient that is not yet significant is reconstructed as 0 and
-contributes ``4*m*m``. After the refinement or sorting pass at plane ``p``, a
-significant coefficient is reconstructed at ``r = (m >> p << p) + 2^p / 2``,
-and contributes ``(2*m - 2*r)^2``. The reconstruction point of a coefficient
-that has just become significant is 1.5 times ``2^p``.
+contributes ``4*m*m``. A significant coefficient is reconstructed at
+``r = (m >> p << p) + 2^p / 2``, where ``p`` is the lowest plane whose bit it
+has received (the plane at which it became significant, or its latest
+refinement), and contributes ``(2*m - 2*r)^2``. The reconstruction point of a
+coefficient that has just become significant is 1.5 times ``2^p``. At plane 0
+the point is ``m + 1/2``, so a decoder works with ``2*r``, which is always an
+integer.
 
 The reduction of a pass is the sum, over the coefficients that it touches, of
 the contribution before the pass less the contribution after it.
@@ -181,7 +184,8 @@ where ``R_t`` is each block's rate at its current truncation point. If
 no block has a segment left.
 
 Each block is then sent with passes kept ``j_t`` (its truncation point) and
-``ceil(R_t / 8)`` bytes. The last byte is sent as stored, so its bits past
+``ceil(R_t / 8)`` bytes. A block that keeps no passes is sent with its first
+plane ``T``, 0 passes and 0 bytes. The last byte is sent as stored, so its bits past
 ``R_t`` belong to later passes (or are padding) and the decoder ignores them.
 
 Segment format

@@ -60,8 +60,8 @@ type        packet           words after the header
 others      framing error    none
 ==========  ===============  ================================================
 
-In a configuration header, bits 3:0 give the bit-plane count. Bits 11:4 of
-either header are reserved and ignored.
+In a configuration header, bits 3:0 give the bit-plane count and bits 11:4
+are ignored. In a block header, bits 11:0 are ignored.
 
 A configuration with a bit-plane count of 0, or with a budget below 12 (the
 segment header), is dropped whole. The configuration in force stays, and
@@ -72,8 +72,8 @@ another configuration arrives in between.
 
 A header of any other type is a framing error. ``status_error`` is set, and
 every later word is accepted and discarded, with ``in_ready`` high, until
-``rst_n``. Blocks and segments already complete at the error are still coded
-and sent. No resynchronization is attempted, because coefficient words can
+``rst_n``. Segments whose three blocks are complete at the error are still
+coded and sent. The blocks of an incomplete segment are never sent. No resynchronization is attempted, because coefficient words can
 take any value.
 
 ==========================  ===========

@@ -113,7 +113,6 @@ class Block:
         self.zero = self.code[0] == 0
         self.bits = []
         self.records = []
-        self.pass_planes = []
         if self.zero:
             self.T = 15
             self.L = 15
@@ -126,9 +125,8 @@ class Block:
         self.J = len(self.records)
         self.words = pack_words(self.bits)
 
-    def _record(self, cumulative, plane):
+    def _record(self, cumulative):
         self.records.append((len(self.bits), cumulative >> self.S, cumulative))
-        self.pass_planes.append(plane)
 
     def _code_planes(self):
         emit = self.bits.append
@@ -166,13 +164,13 @@ class Block:
                 else:
                     emit(0)
                     insignificant.append(entry)
-            self._record(cumulative, p)
+            self._record(cumulative)
 
             # refinement pass
             for index in significant[:refined]:
                 emit((mags[index] >> p) & 1)
                 cumulative += refinement_reduction(mags[index], p)
-            self._record(cumulative, p)
+            self._record(cumulative)
 
     def rate(self, passes):
         return self.records[passes - 1][0] if passes else 0
@@ -190,6 +188,16 @@ class Block:
 
     def record_words(self):
         return [record_word(r, d) for r, d, _ in self.records]
+
+    def coefficient_words(self):
+        """Framer coefficient words, two {sign, magnitude} halves each."""
+        halves = [(s << 15) | m for s, m in zip(self.signs, self.magnitudes)]
+        return [halves[2 * w] | (halves[2 * w + 1] << 16) for w in range(BLOCK_SIZE // 2)]
+
+    def node_words(self):
+        """Framer node words, eight 4-bit codes each."""
+        codes = self.code + [0] * (8 * 10 - NODES)
+        return [sum(codes[8 * w + k] << (4 * k) for k in range(8)) for w in range(10)]
 
 
 def encode_block(coeffs, planes=PLANES_RESET):
@@ -323,7 +331,6 @@ class Chip:
         self.segment_number = 0
         self.output = []
         self.segments = []
-        self.config_errors = 0
         self._state = 'header'
         self._config_planes = 0
         self._coeffs = []
@@ -353,7 +360,6 @@ class Chip:
         elif self._state == 'budget':
             if self._config_planes == 0 or word < HEADER_BYTES:
                 self.error = True
-                self.config_errors += 1
             else:
                 self.planes = self._config_planes
                 self.budget = word
@@ -390,7 +396,7 @@ def run(words):
     return result
 
 
-# Input word helpers
+# Input packets
 
 def config_words(planes, budget, reserved=0):
     return [(TYPE_CONFIG << 12) | ((reserved & 0xFF) << 4) | (planes & 0xF), budget & 0xFFFF]
