@@ -18,6 +18,7 @@ module bpc_out_if (
 
   logic       reset_stage;
   logic       stage_rst_n;
+  logic [1:0] settle;
   logic       ready_sync;
   logic [2:0] phase;
   logic [2:0] phase_next;
@@ -33,6 +34,7 @@ module bpc_out_if (
   always_ff @(posedge clk) begin
     reset_stage <= rst_n;
     stage_rst_n <= reset_stage;
+    settle <= {settle[0], stage_rst_n};
   end
 
   // synchronize out_ready
@@ -43,8 +45,10 @@ module bpc_out_if (
     .q     (ready_sync)
   );
 
-  // reset acts only while out_clk is low
-  assign hold = !stage_rst_n && !out_clk;
+  // Let the reset act only while out_clk is low. Two cycles into the reset
+  // out_clk has fallen in any case, so the reset then acts regardless; this
+  // also clears an unknown power-up state in four-state simulation.
+  assign hold = !stage_rst_n && (!out_clk || !settle[1]);
 
   // advance the phase; unused codes fall back to phase 0
   always_comb begin
@@ -94,11 +98,11 @@ module bpc_out_if (
     else $error("out_data or out_valid changed outside the phase-2 edge");
 
   // out_clk is high for exactly two cycles
-  assert property (@(posedge clk) $fell(out_clk) |-> $past(out_clk, 2) && !$past(out_clk, 3))
+  assert property (@(posedge clk) $fell(out_clk) && !$isunknown($past(out_clk, 3)) |-> $past(out_clk, 2) && !$past(out_clk, 3))
     else $error("out_clk high pulse is not two cycles");
 
   // out_clk is low for at least three cycles
-  assert property (@(posedge clk) $rose(out_clk) |-> !$past(out_clk, 2) && !$past(out_clk, 3))
+  assert property (@(posedge clk) $rose(out_clk) && !$isunknown($past(out_clk, 3)) |-> !$past(out_clk, 2) && !$past(out_clk, 3))
     else $error("out_clk low pulse is shorter than three cycles");
 
 endmodule
