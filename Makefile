@@ -1,0 +1,117 @@
+# ammanford-bpc
+
+include tools/tools.mk
+
+SHELL := bash
+.DEFAULT_GOAL := place
+
+NETLIST ?= $(SYNTH_NETLIST)
+SDC ?= constraints/func.sdc
+PNR_DIR ?= build/pnr
+PYTHON ?= python3
+PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Optional: planned standard-cell area for a partial netlist (um2), an
+# override of the settings, and extra constraints.
+PLAN_CELL_AREA ?=
+FLOW_OVERRIDE ?=
+EXTRA_SDC ?=
+export NETLIST SDC PNR_DIR PLAN_CELL_AREA FLOW_OVERRIDE EXTRA_SDC
+
+STAMPS := $(PNR_DIR)/stamps
+SETTINGS := flow/settings
+
+# Inputs of each stage, compared by content: a stage reruns when one of
+# them changes, or when the stage before it was saved anew.
+stamp_floorplan := flow/floorplan.tcl flow/common.tcl $(SETTINGS)/design.tcl \
+  $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(NETLIST) $(SDC) $(EXTRA_SDC) $(FLOW_OVERRIDE)
+stamp_scan_swap := flow/scan_swap.tcl $(SETTINGS)/scan.tcl
+stamp_pdn := flow/pdn.tcl $(SETTINGS)/pdn.tcl
+stamp_place_global := flow/place_global.tcl $(SETTINGS)/place.tcl
+stamp_scan_stitch := flow/scan_stitch.tcl $(SETTINGS)/scan.tcl
+stamp_place := flow/place.tcl $(SETTINGS)/place.tcl
+stamp_plan := PLAN_CELL_AREA=$(PLAN_CELL_AREA)
+
+.PHONY: FORCE
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(stamp_$*); echo "$(stamp_plan)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Run one stage: its log goes to logs/, its faults to the terminal.
+define run_stage
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "pnr: $(1) ..."
+	@start=$$SECONDS; \
+	if $(PNR) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1; then \
+	  grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/$(1).log | sed 's/^/  /'; \
+	  echo "pnr: $(1) done in $$((SECONDS - start)) s"; \
+	else \
+	  grep -E '^(flow:|FLOW|\[ERROR)|^  ' $(PNR_DIR)/logs/$(1).log | tail -40; \
+	  echo "pnr: $(1) failed, see $(PNR_DIR)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# make builds a missing netlist by the synthesis rule
+$(STAMPS)/floorplan.sha256: $(NETLIST) $(SDC)
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call run_stage,floorplan)
+
+$(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/1_floorplan.odb $(STAMPS)/scan_swap.sha256
+	$(call run_stage,scan_swap)
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb $(STAMPS)/pdn.sha256
+	$(call run_stage,pdn)
+
+$(PNR_DIR)/4_place_global.odb: $(PNR_DIR)/3_pdn.odb $(STAMPS)/place_global.sha256
+	$(call run_stage,place_global)
+
+$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_place_global.odb $(STAMPS)/scan_stitch.sha256
+	$(call run_stage,scan_stitch)
+
+$(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_scan_stitch.odb $(STAMPS)/place.sha256
+	$(call run_stage,place)
+
+.PHONY: floorplan scan_swap pdn place_global scan_stitch place
+floorplan: $(PNR_DIR)/1_floorplan.odb
+scan_swap: $(PNR_DIR)/2_scan_swap.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place_global: $(PNR_DIR)/4_place_global.odb
+scan_stitch: $(PNR_DIR)/5_scan_stitch.odb
+place: $(PNR_DIR)/6_place.odb
+
+# Pictures of the floorplan and the placed layout
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(PNR_DIR)/logs/picture_$*.log 2>&1 \
+	  || { tail -5 $(PNR_DIR)/logs/picture_$*.log; exit 1; }
+	@echo "pnr: picture $@"
+
+.PHONY: picture
+picture: $(PNR_DIR)/1_floorplan.png $(PNR_DIR)/6_place.png
+
+# Floorplan and scan targets, read from the saved DEFs
+CHECK_FLOORPLAN := $(PYTHON) flow/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
+  --placed $(PNR_DIR)/6_place.def --plan $(PNR_DIR)/reports/floorplan_plan.tcl \
+  --settings $(SETTINGS) --limits signoff/ammanford_bpc.limits.toml
+
+.PHONY: check-floorplan test-floorplan
+check-floorplan: $(PNR_DIR)/6_place.odb
+	$(CHECK_FLOORPLAN)
+
+# Bad inputs: each case must make the checker fail.
+test-floorplan: $(PNR_DIR)/6_place.odb
+	PYTHON=$(PYTHON) $(PYTHON) tests/floorplan/run_cases.py
+
+# Everything that CI runs on the layout
+.PHONY: pnr-ci
+pnr-ci: place picture check-floorplan test-floorplan
+
+# Constraints and taps on the placed layout, before routing
+.PHONY: signoff-early
+signoff-early: $(PNR_DIR)/6_place.odb
+	signoff run signoff/ammanford_bpc.toml --early $(PNR_DIR)/6_place.def
+
+.PHONY: clean-pnr
+clean-pnr:
+	rm -rf $(PNR_DIR)

@@ -1,0 +1,177 @@
+# Stage set-up and checks
+
+set flow_dir [file dirname [file normalize [info script]]]
+foreach settings_file [lsort [glob $flow_dir/settings/*.tcl]] {
+  source $settings_file
+}
+
+# An override file changes settings or adds hooks for one run, such as the
+# bad-input cases under tests/floorplan.
+if {[info exists ::env(FLOW_OVERRIDE)] && $::env(FLOW_OVERRIDE) ne ""} {
+  puts "flow: settings override $::env(FLOW_OVERRIDE)"
+  source $::env(FLOW_OVERRIDE)
+}
+
+set result_dir $::env(PNR_DIR)
+set report_dir $result_dir/reports
+file mkdir $report_dir
+
+# figures that the floorplan derived, for later stages
+if {[file exists $report_dir/floorplan_plan.tcl]} {
+  source $report_dir/floorplan_plan.tcl
+}
+
+proc flow_fail {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+proc flow_note {message} {
+  puts "flow: $message"
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc read_libraries {} {
+  foreach file $::liberty_files {
+    read_liberty $file
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach file $::cell_lefs {
+    read_lef $file
+  }
+}
+
+# Read the SDC and stop on any warning from the timer. An object that
+# matches nothing is only a warning otherwise (STA-0xxx), and the constraint
+# would be lost without a trace.
+proc read_constraints {} {
+  set files [list $::env(SDC)]
+  if {[info exists ::env(EXTRA_SDC)]} {
+    lappend files {*}$::env(EXTRA_SDC)
+  }
+  foreach file $files {
+    if {![file exists $file]} {
+      flow_fail "constraints $file not found"
+    }
+    tee -variable sdc_log [list read_sdc $file]
+    set faults [regexp -all -inline -line {^.*\[(WARNING|ERROR) STA-[0-9]+\].*$} $sdc_log]
+    if {[llength $faults] > 0} {
+      foreach {line kind} $faults {
+        puts $line
+      }
+      flow_fail "read_sdc $file gave [expr {[llength $faults] / 2}] warnings or errors"
+    }
+  }
+}
+
+proc read_stage_constraints {file} {
+  if {![file exists $file]} {
+    flow_fail "constraints $file not found"
+  }
+  tee -variable sdc_log [list read_sdc $file]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $sdc_log]} {
+    puts $sdc_log
+    flow_fail "read_sdc $file gave warnings or errors"
+  }
+}
+
+proc set_layers {} {
+  source $::rc_script
+  set_routing_layers -signal $::signal_layer_min-$::signal_layer_max
+}
+
+# Fail the stage on any endpoint that is not timed, such as an output
+# without a delay or a register without a clock.
+proc check_constraints {tag} {
+  set file $::report_dir/${tag}_check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $file
+  set text [read [set channel [open $file]]]
+  close $channel
+  if {[regexp {[1-9][0-9]* (unconstrained endpoints?|unclocked register|register/latch pins? with no clock)} $text]
+      || [regexp -nocase {unconstrained} $text]} {
+    puts $text
+    flow_fail "check_setup found unconstrained or unclocked endpoints (see $file)"
+  }
+  flow_note "check_setup clean"
+}
+
+# From the stitched chains on, the chains' own constraints come too.
+proc load_stage {name} {
+  read_libraries
+  read_db $::result_dir/$name.odb
+  read_constraints
+  if {[scan $name %d] >= 5} {
+    read_stage_constraints $::result_dir/scan.sdc
+  }
+  set_layers
+}
+
+proc save_stage {name} {
+  write_db $::result_dir/$name.odb
+  write_def $::result_dir/$name.def
+  flow_note "saved $name"
+}
+
+# Find an instance by its plain hierarchical name. The database keeps the
+# brackets of generate blocks escaped.
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Instances by master type
+proc instances_of_type {type_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $type_pattern [[$inst getMaster] getType]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc master_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Supply pins of every instance must sit on a net after global_connect.
+proc check_supply_pins {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ne "POWER" && $kind ne "GROUND"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        if {$loose < 10} {
+          puts "  [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+        }
+        incr loose
+      }
+    }
+  }
+  if {$loose > 0} {
+    flow_fail "$loose supply pins left unconnected after global_connect"
+  }
+  flow_note "every supply pin is connected"
+}

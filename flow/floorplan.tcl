@@ -1,0 +1,360 @@
+# Floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical_libraries
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $top_module
+read_constraints
+check_constraints 1_floorplan
+
+# Sum the areas that size the core
+set cell_area 0.0
+set cell_count 0
+foreach inst [instances_of_type CORE*] {
+  set cell_area [expr {$cell_area + [master_area $inst]}]
+  incr cell_count
+}
+set macro_area 0.0
+foreach inst [instances_of_type BLOCK] {
+  set macro_area [expr {$macro_area + [master_area $inst]}]
+}
+flow_note [format "netlist: %d standard cells, %.0f um2; macros %.0f um2" \
+  $cell_count $cell_area $macro_area]
+
+# A partial netlist can be laid out on the planned cell area instead.
+set sizing_area $cell_area
+if {[info exists ::env(PLAN_CELL_AREA)] && $::env(PLAN_CELL_AREA) ne ""} {
+  set sizing_area $::env(PLAN_CELL_AREA)
+  flow_note "core sized for a planned $sizing_area um2 of standard cells"
+}
+set core_area [expr {($sizing_area + $macro_area) / $core_utilization}]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Find each edge's smallest length, with a filler beside every side of a
+# supply pad that touches another pad
+proc is_supply_pad {name} {
+  set inst [find_instance $name]
+  if {$inst eq "NULL"} {
+    flow_fail "pad $name is not in the netlist"
+  }
+  return [expr {[lsearch -exact $::supply_pad_masters [[$inst getMaster] getName]] >= 0}]
+}
+
+proc pad_gaps {pads} {
+  set gaps {}
+  set count [llength $pads]
+  for {set index 0} {$index <= $count} {incr index} {
+    set before [expr {$index > 0 && [is_supply_pad [lindex $pads [expr {$index - 1}]]]}]
+    set after [expr {$index < $count && [is_supply_pad [lindex $pads $index]]}]
+    set inner [expr {$index > 0 && $index < $count}]
+    lappend gaps [expr {$inner && ($before || $after) ? $::pad_filler_gap : 0}]
+  }
+  return $gaps
+}
+
+proc edge_length {pads} {
+  set length [expr {[llength $pads] * $::pad_width}]
+  foreach gap [pad_gaps $pads] {
+    set length [expr {$length + $gap}]
+  }
+  return $length
+}
+
+set io_offset [expr {$seal_ring_offset + $bond_pad_size}]
+set ring_stack [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing}]
+set core_margin [expr {$io_offset + $pad_length + $ring_clearance + $ring_stack}]
+
+# The die height follows the longer side edge, which is the west one.
+set side_length [expr {max([edge_length $pads_west], [edge_length $pads_east])}]
+set die_height [expr {int([snap_up [expr {2 * ($io_offset + $corner_size) + $side_length}] $pad_gap_step])}]
+
+# Rows start on a whole row pitch, which is nine Metal1 tracks, so rows and
+# tracks stay in step.
+set core_y0 [snap_up $core_margin $row_height]
+set row_count [expr {int(floor(($die_height - $core_margin - $core_y0) / $row_height + 1e-9))}]
+set core_height [expr {$row_count * $row_height}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+set core_x0 [snap_up $core_margin $site_width]
+set site_count [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_width [expr {$site_count * $site_width}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set top_length [expr {max([edge_length $pads_north], [edge_length $pads_south])}]
+set die_width [expr {int([snap_up [expr {max($core_x1 + $core_margin,
+  2 * ($io_offset + $corner_size) + $top_length)}] $pad_gap_step])}]
+
+flow_note [format "die %.0f x %.0f um, core %.2f x %.2f um at (%.2f, %.2f), %d rows" \
+  $die_width $die_height $core_width $core_height $core_x0 $core_y0 $row_count]
+flow_note [format "core area %.3f mm2 for %.1f%% utilization" \
+  [expr {$core_width * $core_height / 1e6}] [expr {100.0 * $core_utilization}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_layers
+
+# Connect the pads' supplies before they are joined by abutment
+add_global_connection -net $power_net -pin_pattern {^vdd$} -power
+add_global_connection -net $ground_net -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+# Make the pad rows
+make_fake_io_site -name IOLibSite -width 1 -height $pad_length
+make_fake_io_site -name IOLibCSite -width $corner_size -height $corner_size
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+  -offset $io_offset
+
+# Spread each edge's spare length evenly over its gaps, in whole filler steps
+proc place_edge {row pads edge_span} {
+  set gaps [pad_gaps $pads]
+  set spare [expr {$edge_span - [edge_length $pads]}]
+  set steps [expr {int(floor($spare / $::pad_gap_step + 1e-9))}]
+  set gap_count [llength $gaps]
+  set position [expr {$::io_offset + $::corner_size}]
+  for {set index 0} {$index < [llength $pads]} {incr index} {
+    set share [expr {($steps * ($index + 1)) / $gap_count - ($steps * $index) / $gap_count}]
+    set position [expr {$position + [lindex $gaps $index] + $share * $::pad_gap_step}]
+    place_pad -row $row -location $position [[find_instance [lindex $pads $index]] getName]
+    set position [expr {$position + $::pad_width}]
+  }
+}
+
+set side_span [expr {$die_height - 2 * ($io_offset + $corner_size)}]
+set top_span [expr {$die_width - 2 * ($io_offset + $corner_size)}]
+place_edge IO_WEST $pads_west $side_span
+place_edge IO_EAST $pads_east $side_span
+place_edge IO_NORTH $pads_north $top_span
+place_edge IO_SOUTH $pads_south $top_span
+
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+
+set pad_names [concat $pads_west $pads_east $pads_north $pads_south]
+set pad_instances {}
+foreach name $pad_names {
+  lappend pad_instances [[find_instance $name] getName]
+}
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $pad_instances
+remove_io_rows
+
+# Check that every port got its pin on a bond pad
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    flow_fail "port [$bterm getName] has no pin on a bond pad"
+  }
+}
+
+# Find the SRAMs by name
+set block [ord::get_db_block]
+foreach role {coef list stream} {
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set macro($role,$lane) ""
+  }
+}
+set macro(table) ""
+foreach inst [instances_of_type BLOCK] {
+  set name [plain_name [$inst getName]]
+  set matched 0
+  foreach role {coef list stream} {
+    if {[regexp [set macro_pattern_$role] $name -> lane]} {
+      set macro($role,$lane) $inst
+      set matched 1
+    }
+  }
+  if {[regexp $macro_pattern_table $name]} {
+    set macro(table) $inst
+    set matched 1
+  }
+  if {!$matched} {
+    flow_fail "macro $name has no place in the floorplan"
+  }
+}
+foreach key [array names macro] {
+  if {$macro($key) eq ""} {
+    flow_fail "no macro found for $key"
+  }
+}
+
+proc macro_width {inst} { return [um [[$inst getMaster] getWidth]] }
+proc macro_height {inst} { return [um [[$inst getMaster] getHeight]] }
+
+set coef_width [macro_width $macro(coef,0)]
+set coef_height [macro_height $macro(coef,0)]
+set list_width [macro_width $macro(list,0)]
+set list_height [macro_height $macro(list,0)]
+set stream_width [macro_width $macro(stream,0)]
+set stream_height [macro_height $macro(stream,0)]
+set table_width [macro_width $macro(table)]
+set table_height [macro_height $macro(table)]
+
+# Fit the columns: the west column keeps its width where it can, the east
+# one takes the rest and needs the table plus its halos. Halos shrink only
+# where even the narrowest west column leaves too little.
+set halo $macro_halo
+while {1} {
+  set row_span [expr {4 * $halo + $coef_width + $list_width}]
+  set east_needed [expr {$table_width + 2 * $halo}]
+  set spare [expr {$core_width - $row_span}]
+  set west_width [expr {min($west_column_width, $spare - $east_needed)}]
+  if {$west_width >= $west_column_min} {
+    break
+  }
+  if {$halo <= $macro_halo_min} {
+    flow_fail [format "SRAM rows need %.0f um and the columns %.0f um of a %.0f um core" \
+      $row_span [expr {$west_column_min + $east_needed}] $core_width]
+  }
+  set halo [expr {$halo - 1}]
+}
+set west_width [snap_down $west_width $site_width]
+set east_width [expr {$core_width - $west_width - $row_span}]
+flow_note [format "west column %.1f um, SRAM rows %.1f um, east column %.1f um, halo %d um" \
+  $west_width $row_span $east_width $halo]
+
+set band_height [expr {$core_height / $lane_count}]
+set channel_height [expr {$band_height - 4 * $halo - max($coef_height, $list_height) - $stream_height}]
+flow_note [format "lane bands %.1f um high, channel between SRAM rows %.1f um" \
+  $band_height $channel_height]
+if {$channel_height < 2 * $halo} {
+  flow_fail "the lane channel is only $channel_height um high"
+}
+
+# Place on the site and row grid, so rows line up with every macro edge
+# that faces the logic.
+proc grid_x {x} { return [expr {$::core_x0 + [snap_down [expr {$x - $::core_x0}] $::site_width]}] }
+proc grid_y_down {y} { return [expr {$::core_y0 + [snap_down [expr {$y - $::core_y0}] $::row_height]}] }
+proc grid_y_up {y} { return [expr {$::core_y0 + [snap_up [expr {$y - $::core_y0}] $::row_height]}] }
+
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+set coef_x [grid_x [expr {$core_x0 + $west_width + $halo}]]
+set list_x [grid_x [expr {$coef_x + $coef_width + 2 * $halo}]]
+set stream_x [grid_x [expr {$list_x + $list_width - $stream_width}]]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set band_top [expr {$core_y1 - $lane * $band_height}]
+  set band_bottom [expr {$band_top - $band_height}]
+  put_macro $macro(coef,$lane) $coef_x \
+    [grid_y_down [expr {$band_top - $halo - $coef_height}]] $orient_coef
+  put_macro $macro(list,$lane) $list_x \
+    [grid_y_down [expr {$band_top - $halo - $list_height}]] $orient_list
+  put_macro $macro(stream,$lane) $stream_x \
+    [grid_y_up [expr {$band_bottom + $halo}]] $orient_stream
+}
+
+# The allocator's table is centred on the middle band, in the east column.
+set middle [expr {$core_y1 - ($lane_count / 2 + 0.5) * $band_height}]
+set table_x [grid_x [expr {$core_x1 - $east_width + ($east_width - $table_width) / 2}]]
+put_macro $macro(table) $table_x [grid_y_down [expr {$middle - $table_height / 2}]] $orient_table
+
+# Tests move macros here to see the checks fail.
+if {[llength [info procs floorplan_macro_hook]]} {
+  floorplan_macro_hook
+}
+
+# Check that the macros lie in the core, on the grid, apart
+set core [$block getCoreArea]
+set grid_dbu [dbu $manufacturing_grid]
+set macros [instances_of_type BLOCK]
+set faults 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "  $name lies outside the core"
+    incr faults
+  }
+  foreach {x y} [$inst getOrigin] {}
+  if {$x % $grid_dbu || $y % $grid_dbu || [$box xMin] % $grid_dbu || [$box yMin] % $grid_dbu} {
+    puts "  $name is off the manufacturing grid"
+    incr faults
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    puts "  $name is not fixed"
+    incr faults
+  }
+}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set a [[lindex $macros $first] getBBox]
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set b [[lindex $macros $second] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+        && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      puts "  [[lindex $macros $first] getName] overlaps [[lindex $macros $second] getName]"
+      incr faults
+    }
+  }
+}
+if {$faults > 0} {
+  flow_fail "$faults illegal macro placements"
+}
+flow_note "[llength $macros] macros placed legally"
+
+# Keep rows clear of the halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Soft blockages over the gaps where no SRAM pin faces, reaching past their
+# mouths, so the placer leaves the channel ends to the wires.
+proc soft_blockage {x0 y0 x1 y1} {
+  set x0 [expr {max($x0, $::core_x0)}]
+  set x1 [expr {min($x1, $::core_x1)}]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+}
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+set blockage_count 0
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lassign [box_um $macro(coef,$lane)] coef_x0 coef_y0 coef_x1 coef_y1
+  lassign [box_um $macro(list,$lane)] list_x0 list_y0 list_x1 list_y1
+  soft_blockage $coef_x1 [expr {max($coef_y0, $list_y0) - $channel_mouth}] \
+    $list_x0 [expr {min($coef_y1, $list_y1) + $channel_mouth}]
+  incr blockage_count
+  if {$lane + 1 < $lane_count} {
+    lassign [box_um $macro(stream,$lane)] stream_x0 stream_y0 stream_x1 stream_y1
+    lassign [box_um $macro(list,[expr {$lane + 1}])] next_x0 next_y0 next_x1 next_y1
+    soft_blockage [expr {$stream_x0 - $channel_mouth}] $next_y1 \
+      [expr {$stream_x1 + $channel_mouth}] $stream_y0
+    incr blockage_count
+  }
+}
+flow_note "$blockage_count soft blockages over the SRAM gaps"
+
+# Record the plan for the checker and the reports
+set plan [open $report_dir/floorplan_plan.tcl w]
+foreach {key value} [list \
+  cell_count $cell_count cell_area $cell_area macro_area $macro_area sizing_area $sizing_area \
+  die_width $die_width die_height $die_height \
+  core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1 \
+  halo_used $halo west_width $west_width east_width $east_width \
+  band_height $band_height channel_height $channel_height] {
+  puts $plan "set plan_$key $value"
+}
+close $plan
+
+save_stage 1_floorplan

@@ -1,0 +1,217 @@
+# Placement, repair and placed reports
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_scan_stitch
+
+# Place again from the stitched places, by timing where the placer takes it
+set timing_driven {}
+if {$place_timing_driven} {
+  set timing_driven -timing_driven
+}
+if {[catch {global_placement {*}$timing_driven -skip_initial_place -density $place_density \
+      -random_seed 1} message]} {
+  if {$timing_driven eq ""} {
+    flow_fail "global placement: $message"
+  }
+  flow_note "timing-driven placement failed ($message); placing by wire length"
+  global_placement -skip_initial_place -density $place_density -random_seed 1
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $report_dir/6_place_check.rpt} message]} {
+  flow_fail "check_placement: $message"
+}
+check_constraints 6_place
+
+# scan_en must reach its flops through a buffer tree within the fanout limit
+set enable_root [[[find_instance $scan_enable_pad] findITerm p2c] getNet]
+set worst_fanout 0
+set tree_nets [list $enable_root]
+set tree_count 0
+while {[llength $tree_nets] > 0} {
+  set net [lindex $tree_nets 0]
+  set tree_nets [lrange $tree_nets 1 end]
+  incr tree_count
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr fanout
+    set load [$iterm getInst]
+    if {[[$load getMaster] isSequential]} {
+      continue
+    }
+    foreach output [$load getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend tree_nets [$output getNet]
+      }
+    }
+  }
+  set worst_fanout [expr {max($worst_fanout, $fanout)}]
+}
+if {$worst_fanout > $max_fanout} {
+  flow_fail "scan_en tree has a net with fanout $worst_fanout, over $max_fanout"
+}
+flow_note "scan_en tree: $tree_count nets, fanout at most $worst_fanout"
+
+save_stage 6_place
+
+# Timing at the slow corner, ideal clocks
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 3 > $report_dir/6_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/6_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_place_limits.rpt
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+flow_note [format "setup WNS %.3f ns, TNS %.3f ns (goal WNS %.2f ns)" $wns $tns $wns_goal]
+flow_note [format "hold WNS %.3f ns before the clock tree" [sta::worst_slack -min]]
+
+# Worst endpoints by unit, so the RTL owners see their own paths
+report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -format end \
+  -digits 3 > $report_dir/6_place_endpoints.rpt
+proc unit_of {name} {
+  set name [plain_name $name]
+  foreach unit $::units {
+    if {[string first "u_core.$unit." $name] == 0} {
+      return $unit
+    }
+  }
+  if {[string match u_core.* $name]} {
+    return core
+  }
+  return top
+}
+set channel [open $report_dir/6_place_endpoints.rpt]
+set endpoint_lines [split [read $channel] \n]
+close $channel
+array set unit_slacks {}
+foreach line $endpoint_lines {
+  if {![regexp {^(\S+)/\S+ .*\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line \
+        -> endpoint required arrival slack]} {
+    continue
+  }
+  lappend unit_slacks([unit_of $endpoint]) [list $slack [lindex $line 0]]
+}
+set summary_file $report_dir/6_place_units.rpt
+set summary [open $summary_file w]
+puts $summary [format "%-12s %9s %8s  %s" unit "worst ns" failing "worst endpoint"]
+foreach unit [lsort [array names unit_slacks]] {
+  set slacks [lsort -real -index 0 $unit_slacks($unit)]
+  set unit_slacks($unit) $slacks
+  set failing 0
+  foreach entry $slacks {
+    if {[lindex $entry 0] < 0} {
+      incr failing
+    }
+  }
+  lassign [lindex $slacks 0] slack endpoint
+  puts $summary [format "%-12s %9.3f %8d  %s" $unit $slack $failing $endpoint]
+}
+close $summary
+foreach unit [lsort [array names unit_slacks]] {
+  set summary [open $summary_file a]
+  puts $summary "\n== $unit: worst endpoints"
+  foreach entry [lrange $unit_slacks($unit) 0 [expr {$unit_path_count - 1}]] {
+    puts $summary [format "%9.3f  %s" {*}$entry]
+  }
+  close $summary
+  report_checks -path_delay max -to [get_pins [lindex $unit_slacks($unit) 0 1]] -format full \
+    -fields {fanout} -digits 3 >> $summary_file
+}
+flow_note "worst paths by unit in $report_dir/6_place_units.rpt"
+
+# Congestion estimate from a trial global route
+set routable [check_routability -congestion_iterations $congestion_iterations \
+  -report_file $report_dir/6_place_congestion.rpt]
+flow_note "global route trial: [expr {$routable ? {routes} : {overflows}}]"
+
+# Utilization after placement
+set cell_area 0.0
+foreach inst [instances_of_type CORE*] {
+  set cell_area [expr {$cell_area + [master_area $inst]}]
+}
+set macro_area 0.0
+foreach inst [instances_of_type BLOCK] {
+  set macro_area [expr {$macro_area + [master_area $inst]}]
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+flow_note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# Static IR drop with sources only at the core supply pads, on the
+# core-side pin of each, at the default switching activity
+report_power > $report_dir/6_place_power.rpt
+set supply_pads($power_net) sg13g2_IOPadVdd
+set supply_pads($ground_net) sg13g2_IOPadVss
+foreach net [list $power_net $ground_net] {
+  set source_file $report_dir/6_place_sources_$net.txt
+  set sources [open $source_file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $supply_pads($net)} {
+      continue
+    }
+    set pin [$inst findITerm [string tolower $net]]
+    set die [[ord::get_db_block] getDieArea]
+    set best ""
+    foreach mpin [[$pin getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal2"} {
+          continue
+        }
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        [$inst getTransform] apply $rect
+        set distance [expr {abs([$rect xCenter] - [$die xCenter]) + abs([$rect yCenter] - [$die yCenter])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $rect]
+        }
+      }
+    }
+    set rect [lindex $best 1]
+    set size [expr {min([um [$rect dx]], [um [$rect dy]])}]
+    puts $sources [format "%.3f, %.3f, %.3f, %.3f" [um [$rect xCenter]] [um [$rect yCenter]] \
+      $size [expr {$net eq $power_net ? $supply_voltage : 0.0}]]
+  }
+  close $sources
+  tee -variable ir_log [list analyze_power_grid -net $net -vsrc $source_file \
+    -voltage_file $report_dir/6_place_ir_$net.csv]
+  if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $ir_log -> drop]} {
+    flow_fail "no IR drop result for $net"
+  }
+  flow_note [format "static IR drop on %s: %.2f%% (aim %.1f%%)" $net $drop $ir_drop_limit_pct]
+}
+
+# Report where each bus station landed, and in which lane band (lane 0
+# north)
+set stations [open $report_dir/6_place_stations.rpt w]
+puts $stations [format "%-30s %6s %9s %9s %5s" station cells "x um" "y um" band]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  foreach station {u_disp_station u_req_station u_ret_station} {
+    set prefix "u_core.g_lane\[$lane\].$station."
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach inst [instances_of_type CORE*] {
+      if {[string first $prefix [plain_name [$inst getName]]] == 0} {
+        foreach {cx cy} [$inst getLocation] {}
+        set x [expr {$x + [um $cx]}]
+        set y [expr {$y + [um $cy]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set band [expr {int(($plan_core_y1 - $y) / $plan_band_height)}]
+    puts $stations [format "%-30s %6d %9.1f %9.1f %5d" "g_lane\[$lane\].$station" $count $x $y $band]
+  }
+}
+close $stations
+flow_note "station places in $report_dir/6_place_stations.rpt"
