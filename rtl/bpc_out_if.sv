@@ -97,12 +97,13 @@ module bpc_out_if (
                    (phase != 3'd2) && $past(stage_rst_n) |-> $stable(out_data) && $stable(out_valid))
     else $error("out_data or out_valid changed outside the phase-2 edge");
 
-  // out_clk is high for exactly two cycles
-  assert property (@(posedge clk) $fell(out_clk) && !$isunknown($past(out_clk, 3)) |-> $past(out_clk, 2) && !$past(out_clk, 3))
+  // out_clk is high for exactly two cycles; the testbench checks the port
+  // waveform through every reset, where these are off
+  assert property (@(posedge clk) disable iff (!rst_n) $fell(out_clk) && !$isunknown($past(out_clk, 3)) |-> $past(out_clk, 2) && !$past(out_clk, 3))
     else $error("out_clk high pulse is not two cycles");
 
   // out_clk is low for at least three cycles
-  assert property (@(posedge clk) $rose(out_clk) && !$isunknown($past(out_clk, 3)) |-> !$past(out_clk, 2) && !$past(out_clk, 3))
+  assert property (@(posedge clk) disable iff (!rst_n) $rose(out_clk) && !$isunknown($past(out_clk, 3)) |-> !$past(out_clk, 2) && !$past(out_clk, 3))
     else $error("out_clk low pulse is shorter than three cycles");
 
 endmodule
