@@ -115,3 +115,6 @@ signoff-early: $(PNR_DIR)/6_place.odb
 .PHONY: clean-pnr
 clean-pnr:
 	rm -rf $(PNR_DIR)
+
+# Stages after placement, finishing, own checks and the simulators' rules
+include flow/backend.mk flow/finish.mk tools/sim.mk

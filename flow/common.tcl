@@ -12,6 +12,9 @@ if {[info exists ::env(FLOW_OVERRIDE)] && $::env(FLOW_OVERRIDE) ne ""} {
   source $::env(FLOW_OVERRIDE)
 }
 
+# router steps that OpenROAD's command set lacks
+source $::env(PNR_HOOKS)
+
 set result_dir $::env(PNR_DIR)
 set report_dir $result_dir/reports
 file mkdir $report_dir

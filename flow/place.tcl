@@ -125,8 +125,7 @@ foreach unit [lsort [array names unit_slacks]] {
 flow_note "worst paths by unit in $report_dir/6_place_units.rpt"
 
 # Congestion estimate from a trial global route
-set routable [check_routability -congestion_iterations $congestion_iterations \
-  -report_file $report_dir/6_place_congestion.rpt]
+set routable [hook_routability $congestion_iterations $report_dir/6_place_congestion.rpt]
 flow_note "global route trial: [expr {$routable ? {routes} : {overflows}}]"
 
 # Utilization after placement

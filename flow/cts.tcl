@@ -1,0 +1,243 @@
+# Clock tree and repair after it
+
+source [file join [file dirname [info script]] common.tcl]
+set backend_stage 6_cts
+source $flow_dir/report_clock.tcl
+
+# Load the placed stage at both corners
+set start [clock seconds]
+set placed_stage $::env(PLACED_STAGE)
+read_corner_libraries $timing_corners
+read_db $result_dir/$placed_stage.odb
+read_constraints
+read_stage_constraints $result_dir/scan.sdc
+set_layers
+set_dont_use $dont_use_cells
+
+# Take the SRAM clock pins off their net, so that the tree is built for the
+# registers alone
+set sram_pins {}
+foreach inst [instances_of_type BLOCK] {
+  foreach iterm [sram_clock_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      flow_fail "[plain_name [$inst getName]]/[[$iterm getMTerm] getName] has no clock net"
+    }
+    dict lappend sram_pins [$inst getName] [list $iterm $net]
+    $iterm disconnect
+  }
+}
+flow_note "[dict size $sram_pins] SRAMs taken off the clock net"
+
+# Build the trees of clk, and of in_clk behind the test clock mux
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size {*}[hook_cts_options $cts_max_skew]
+report_cts -out_file $report_dir/6_cts_tree.rpt
+estimate_parasitics -placement
+
+# Find the nets of the tree behind buffers alone, from the net the SRAMs
+# were on. Nets behind clock gates or the test clock mux carry a gated
+# clock or another one, and nets into macros are the SRAMs' own.
+proc buffer_tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] eq "BLOCK"} {
+        set found [lrange $found 0 end-1]
+        break
+      }
+      if {![$iterm isInputSignal] || [lsearch -exact $::cts_buffers [$master getName]] < 0} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    return [list [um [$box xCenter]] [um [$box yCenter]]]
+  }
+  return [list [um $x] [um $y]]
+}
+
+# Pick the tap net that brings an SRAM's clock buffer closest to the aim.
+# The first pick takes the buffer's delay as seen on its present tap; each
+# later pick uses the delay seen on the last.
+proc tune_sram {inst buffer root} {
+  set pin [sta_pin [lindex [sram_clock_iterms $inst] 0]]
+  set around [mean_arrival [sram_neighbours $inst] slow]
+  set aim [expr {$around - $::sram_clock_advance}]
+  set input [$buffer findITerm A]
+  lassign [iterm_xy $input] x y
+
+  # taps within reach with room for one more load, by their arrival
+  set taps {}
+  foreach net [buffer_tree_nets $root] {
+    set driver [net_driver $net]
+    set loads [llength [$net getITerms]]
+    if {$net eq [$input getNet]} {
+      incr loads -1
+    }
+    if {$driver eq "NULL" || $loads > $::cts_cluster_size} {
+      continue
+    }
+    lassign [iterm_xy $driver] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $::sram_tap_reach} {
+      continue
+    }
+    set arrival [clock_arrival [sta_pin $driver] slow]
+    if {$arrival ne ""} {
+      lappend taps [list $net [lindex $arrival 1]]
+    }
+  }
+  if {[llength $taps] == 0} {
+    flow_fail "no tap of the clock tree within $::sram_tap_reach um of [plain_name [$inst getName]]"
+  }
+
+  set net [$input getNet]
+  set reached [lindex [clock_arrival $pin slow] 1]
+  set delay [expr {$reached - [lindex [clock_arrival [sta_pin [net_driver $net]] slow] 1]}]
+  set best [list $net [expr {$around - $reached}]]
+  set tried [list [$net getId]]
+  for {set round 0} {$round < 6} {incr round} {
+    if {abs([lindex $best 1] - $::sram_clock_advance) <= $::sram_advance_tolerance / 3} {
+      break
+    }
+    set pick {}
+    foreach tap $taps {
+      lassign $tap net arrival
+      set miss [expr {abs($arrival + $delay - $aim)}]
+      if {[lsearch -exact $tried [$net getId]] < 0 && ($pick eq "" || $miss < [lindex $pick 2])} {
+        set pick [list $net $arrival $miss]
+      }
+    }
+    if {$pick eq ""} {
+      break
+    }
+    lassign $pick net arrival
+    lappend tried [$net getId]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set reached [lindex [clock_arrival $pin slow] 1]
+    set delay [expr {$reached - $arrival}]
+    if {abs($around - $reached - $::sram_clock_advance) < abs([lindex $best 1] - $::sram_clock_advance)} {
+      set best [list $net [expr {$around - $reached}]]
+    }
+  }
+
+  # keep the best pick
+  if {[$input getNet] ne [lindex $best 0]} {
+    $input disconnect
+    $input connect [lindex $best 0]
+    estimate_parasitics -placement
+  }
+  flow_note [format "%s: tap %s, %.3f ns ahead of its registers at %.3f ns" \
+    [plain_name [$inst getName]] [[lindex $best 0] getName] [lindex $best 1] $around]
+}
+
+# Hang the SRAM clock pins through a buffer of their own, placed beside
+# the macro clear of its halo, on the tree net nearest that place with room
+# for one more load; tune_sram then moves the buffer's input to the right
+# depth.
+set clearance [expr {[info exists plan_halo_used] ? $plan_halo_used : $macro_halo}]
+set sram_buffers {}
+dict for {name entries} $sram_pins {
+  set inst [[ord::get_db_block] findInst $name]
+  set root [lindex $entries 0 1]
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    set iterm [lindex $entry 0]
+    lappend pins $iterm
+    lassign [iterm_xy $iterm] px py
+    set x [expr {$x + $px / [llength $entries]}]
+    set y [expr {$y + $py / [llength $entries]}]
+  }
+  set box [$inst getBBox]
+  if {abs($y - [um [$box yMin]]) < abs($y - [um [$box yMax]])} {
+    set y [expr {[um [$box yMin]] - $clearance - 2.0}]
+  } else {
+    set y [expr {[um [$box yMax]] + $clearance + 2.0}]
+  }
+  set nearest {}
+  foreach net [buffer_tree_nets $root] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size} {
+      continue
+    }
+    lassign [iterm_xy $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $net $distance]
+    }
+  }
+  set loads {}
+  foreach iterm $pins {
+    $iterm connect [lindex $nearest 0]
+    lappend loads [sta_pin $iterm]
+  }
+  set buffer_name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [plain_name $name] _]"
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name $buffer_name -net_name $buffer_name
+  set buffer [[net_driver [[lindex $pins 0] getNet]] getInst]
+  dict set sram_buffers $name [list $inst $buffer $root]
+}
+estimate_parasitics -placement
+dict for {name entry} $sram_buffers {
+  tune_sram {*}$entry
+}
+
+# Read the constraints again as they stand with a built tree
+set ::clock_tree_built 1
+read_constraints
+read_stage_constraints $result_dir/scan.sdc
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# Legalization moves the SRAM buffers and the registers a little: tune the
+# taps again before repair sees the SRAM paths.
+dict for {name entry} $sram_buffers {
+  tune_sram {*}$entry
+}
+flow_note [format "after the tree: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
+  [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+
+# Repair setup, then hold with its margin, and count the hold cells
+repair_timing -setup -setup_margin $setup_margin
+set before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+flow_note "hold repair added $hold_cells cells"
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $report_dir/6_cts_check.rpt} message]} {
+  flow_fail "check_placement: $message"
+}
+estimate_parasitics -placement
+check_constraints 6_cts
+
+save_stage 6_cts
+
+# Report and judge the stage
+report_stage_timing 6_cts
+set faults [report_clocks 6_cts $timing_corners]
+record_stage 6_cts [expr {[clock seconds] - $start}] - -
+append_figures $report_dir/hold_cells.csv {stage cells} [list 6_cts $hold_cells]
+if {$faults > 0} {
+  fail_saved_stage 6_cts "$faults clock faults, see $report_dir/6_cts_clock.rpt"
+}

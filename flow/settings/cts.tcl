@@ -1,0 +1,58 @@
+# Clock tree and timing corners
+
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# the fast one. Each corner's views are named by changing those of the slow
+# corner that design.tcl lists; the SRAMs' fast views are at -55 C.
+set timing_corners {slow fast}
+set corner_view_names {
+  slow {}
+  typ {
+    sg13g2_stdcell_slow_1p08V_125C sg13g2_stdcell_typ_1p20V_25C
+    sg13g2_io_slow_1p08V_3p0V_125C sg13g2_io_typ_1p2V_3p3V_25C
+    bist_slow_1p08V_125C bist_typ_1p20V_25C
+  }
+  fast {
+    sg13g2_stdcell_slow_1p08V_125C sg13g2_stdcell_fast_1p32V_m40C
+    sg13g2_io_slow_1p08V_3p0V_125C sg13g2_io_fast_1p32V_3p6V_m40C
+    bist_slow_1p08V_125C bist_fast_1p32V_m55C
+  }
+}
+
+# Tree cells. The Liberty fanout limit of 8 holds on clock nets too, so
+# leaf clusters take 8 sinks at most.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# The SRAMs' inputs need up to 1.04 ns of hold at the slow corner, and their
+# setup has several ns to spare, so every SRAM clock pin is fed this much
+# ahead of the registers that talk to it. The pins leave the tree before it
+# is built and hang on an early tap near the macro afterwards, through a
+# buffer of their own.
+set sram_clock_advance 0.5
+set sram_advance_tolerance 0.15
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_buffer sg13g2_buf_4
+set sram_tap_reach 700.0
+
+# Repair after the tree. The hold margin covers the SRAM inputs, whose
+# hold checks are the largest in the design.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Clock report limits: skew between registers of one clock at any corner,
+# and the slew at register and macro clock pins at the typical corner (the
+# sign-off limit). Tree pins are held to the SDC's own slew limits as well.
+set clock_skew_limit 0.35
+set clock_pin_slew_limit 0.150
+set clock_slew_corner typ
+
+# Registers on the paths of the ports with board budgets must each lie
+# within this share of their clock's period, or this many ns, of the mean
+# arrival of their clock there (sign-off's window).
+set port_register_inputs {in_data* in_valid}
+set port_register_outputs {in_ready out_data* out_valid out_clk}
+set port_register_share 0.02
+set port_register_spread 0.300
