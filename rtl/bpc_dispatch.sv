@@ -17,4 +17,115 @@ module bpc_dispatch #(
   input  logic [NUM_LANES-1:0][1:0]      coef_release,
   output logic                           busy
 );
+
+  function automatic int index_bits(int count);
+    int bits;
+    bits = 1;
+    while ((1 << bits) < count) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  localparam int LANE_BITS = index_bits(NUM_LANES);
+  localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(NUM_LANES - 1);
+
+  logic [LANE_BITS-1:0]       target_lane;
+  logic [NUM_LANES-1:0]       next_bank;
+  logic [NUM_LANES-1:0][1:0]  bank_full;
+  logic [1:0]                 block_in_segment;
+  logic                       segment_parity;
+
+  logic                       target_bank;
+  logic                       target_full;
+  logic                       block_start;
+  logic                       block_end;
+  logic                       take;
+
+  // select the target lane's next bank
+  always_comb begin
+    target_bank = 1'b0;
+    target_full = 1'b0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (target_lane == LANE_BITS'(lane)) begin
+        target_bank = next_bank[lane];
+        target_full = bank_full[lane][next_bank[lane]];
+      end
+    end
+  end
+
+  // stall the first word of a block until its bank is free
+  assign block_start = (fr_kind == bpc_pkg::KIND_COEF) && (fr_addr == 8'd0);
+  assign block_end = (fr_kind == bpc_pkg::KIND_LOADED);
+  assign fr_ready = !(fr_valid && block_start && target_full);
+  assign take = fr_valid && fr_ready;
+
+  // block position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_lane <= '0;
+      next_bank <= '0;
+      block_in_segment <= '0;
+      segment_parity <= 1'b0;
+    end else if (take && block_end) begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (target_lane == LANE_BITS'(lane)) begin
+          next_bank[lane] <= !target_bank;
+        end
+      end
+      target_lane <= (target_lane == LAST_LANE) ? '0 : target_lane + 1'b1;
+      block_in_segment <= (block_in_segment == 2'd2) ? 2'd0 : block_in_segment + 2'd1;
+      if (block_in_segment == 2'd2) begin
+        segment_parity <= !segment_parity;
+      end
+    end
+  end
+
+  // bank occupancy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_full <= '0;
+    end else begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          if (take && block_start && target_lane == LANE_BITS'(lane) && target_bank == bank[0]) begin
+            bank_full[lane][bank] <= 1'b1;
+          end else if (coef_release[lane][bank]) begin
+            bank_full[lane][bank] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dl_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        dl_valid[lane] <= take && (target_lane == LANE_BITS'(lane));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      dl_kind <= fr_kind;
+      dl_bank <= target_bank;
+      dl_addr <= fr_addr;
+      dl_data <= fr_data;
+      if (block_end) begin
+        dl_data[22:20] <= {segment_parity, block_in_segment};
+      end
+    end
+  end
+
+  assign busy = fr_valid || (|dl_valid) || (|bank_full);
+
+  // check the lanes release only full banks
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (coef_release & ~bank_full) == '0)
+    else $error("coefficient bank released while free");
+
 endmodule
