@@ -257,8 +257,10 @@ module bpc_framer (
     end
   end
 
-  // gate the accumulator clock
-  assign accumulate_enable = stage2_valid || clear_pending;
+  // Gate the accumulator clock, and keep it running in reset: a simulator
+  // that starts with the reset already low sees no reset edge, and clears
+  // these registers only at a clock edge.
+  assign accumulate_enable = stage2_valid || clear_pending || !rst_n;
 
   bpc_clock_gate u_accumulate_gate (
     .clk         (clk),

@@ -333,6 +333,14 @@ module ammanford_bpc_tb;
   // hold rst_n low for the minimum length, then start the next stream
   task automatic apply_reset(string next_case);
     longint t;
+
+    // Start high for 1 ns, so the first reset has a falling edge: from a
+    // random power-up state, flops behind a stopped clock gate are cleared
+    // only by the edge of their asynchronous reset.
+    if (now_ps() == 0) begin
+      wait_ps(1000);
+    end
+
     t_reset_fall = now_ps();
     rst_n = 1'b0;
     reset_window = 1'b1;

@@ -11,7 +11,7 @@ SEEDS=${SEEDS:-"1 2 3"}
 mkdir -p "$BUILD"
 
 echo "run_alloc: building in $BUILD"
-verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --assert \
+verilator --binary --timing --x-initial unique --x-assign unique -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --assert \
   -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
   --top-module tb_alloc -Mdir "$BUILD/obj" -o tb_alloc \
   "$ROOT/rtl/bpc_pkg.sv" "$ROOT/rtl/bpc_clock_gate.sv" "$ROOT/rtl/bpc_sram_1p256x48.sv" \

@@ -35,12 +35,12 @@ echo "lane: generating vectors (seed $seed)"
 python3 "$root/tests/unit/lane/gen_lane.py" --out "$build/vectors" --seed "$seed"
 
 echo "lane: building in Verilator"
-verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert --x-initial unique --x-assign unique -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
   --top tb_lane -f "$build/files.f" --Mdir "$build/obj_dir" -o tb_lane \
   > "$build/verilator_build.log" 2>&1 || { tail -40 "$build/verilator_build.log"; exit 1; }
 
 echo "lane: running"
-"$build/obj_dir/tb_lane" +vectors="$build/vectors" +verilator+seed+"$seed" +verilator+error+limit+50 \
+"$build/obj_dir/tb_lane" +vectors="$build/vectors" +verilator+seed+"$seed" +verilator+rand+reset+2 +verilator+error+limit+50 \
   ${LANE_PLUSARGS:-} | tee "$build/sim.log"
 
 # the testbench prints its own count; fail on any error line as well
