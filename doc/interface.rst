@@ -31,7 +31,13 @@ port               dir    clock        function
 ``scan_out[3:0]``  out    ``clk``      scan chain outputs
 =================  =====  ===========  =========================================================
 
-``test_mode`` and ``scan_en`` must be 0 in functional operation.
+``test_mode`` and ``scan_en`` must be 0 in functional operation. With
+``test_mode`` 1 the input side is clocked by ``clk`` instead of ``in_clk``,
+``rst_n`` reaches every register without its synchronizers, and every clock
+gate is open. With ``scan_en`` 0 the chip then codes as in operation, with
+``in_data``, ``in_valid`` and ``in_ready`` timed against ``clk``. With
+``scan_en`` 1 the four scan chains shift from ``scan_in`` to ``scan_out`` on
+``clk``.
 
 Input port
 ----------
