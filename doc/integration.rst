@@ -28,8 +28,8 @@ Board requirements
 ------------------
 
 * Drive ``clk`` at 117.6 MHz, and ``in_clk`` at 25 MHz from the transform FPGA
-  together with ``in_data`` and ``in_valid`` (16 ns setup, 2 ns hold at the
-  pads).
+  together with ``in_data`` and ``in_valid``, which must settle between 2 ns
+  and 16 ns after each rising edge of ``in_clk`` at the pads.
 * Hold ``rst_n`` low for at least 320 ns (8 ``in_clk`` cycles) with both clocks
   running.
 * Tie ``test_mode`` and ``scan_en`` low in operation.

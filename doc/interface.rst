@@ -43,8 +43,9 @@ Input port
 ----------
 
 A word is transferred at a rising edge of ``in_clk`` at which ``in_valid`` and
-``in_ready`` are both 1. ``in_data`` and ``in_valid`` must meet 16 ns of setup
-before, and hold 2 ns after, that edge. ``in_ready`` is driven from a register
+``in_ready`` are both 1. The FPGA launches ``in_data`` and ``in_valid`` from
+the previous rising edge, and they settle between 2 ns (input delay minimum)
+and 16 ns (input delay maximum) after it. ``in_ready`` is driven from a register
 on ``in_clk``, and the FPGA may hold ``in_valid`` high for any number of
 cycles. ``in_valid`` may fall between any two words.
 
