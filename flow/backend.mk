@@ -94,7 +94,7 @@ BACKEND_CASES := $(PNR_DIR)/cases/backend
 define backend_case
 	@echo "cases: $(1) ..."
 	@rm -rf $(BACKEND_CASES)/$(2) && mkdir -p $(BACKEND_CASES)/$(2)/reports $(BACKEND_CASES)/$(2)/logs
-	@cp $(PNR_DIR)/$(3).odb $(PNR_DIR)/scan.sdc $(BACKEND_CASES)/$(2)/
+	@cp $(PNR_DIR)/$(3).odb $(BACKEND_CASES)/$(2)/
 	@cp $(PNR_DIR)/reports/floorplan_plan.tcl $(BACKEND_CASES)/$(2)/reports/
 	@if [ -f $(PNR_DIR)/$(3).spef ]; then cp $(PNR_DIR)/$(3).spef $(BACKEND_CASES)/$(2)/; fi
 	@printf '%s\n' $(5) > $(BACKEND_CASES)/$(2)/case.tcl

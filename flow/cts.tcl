@@ -10,7 +10,6 @@ set placed_stage $::env(PLACED_STAGE)
 read_corner_libraries $timing_corners
 read_db $result_dir/$placed_stage.odb
 read_constraints
-read_stage_constraints $result_dir/scan.sdc
 set_layers
 set_dont_use $dont_use_cells
 
@@ -205,7 +204,6 @@ dict for {name entry} $sram_buffers {
 # Read the constraints again as they stand with a built tree
 set ::clock_tree_built 1
 read_constraints
-read_stage_constraints $result_dir/scan.sdc
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

@@ -33,7 +33,6 @@ proc load_timed_stage {name corners} {
   read_db $::result_dir/$name.odb
   set ::clock_tree_built 1
   read_constraints
-  read_stage_constraints $::result_dir/scan.sdc
   set_layers
   set_propagated_clock [all_clocks]
   set_dont_use $::dont_use_cells

@@ -169,15 +169,17 @@ proc serpentine {units} {
   return $ordered
 }
 
+# Whether an instance is the register of an RTL name, whatever suffix
+# synthesis added
+proc is_register {instance_name register} {
+  return [expr {$instance_name eq $register || [string match "${register}\$*" $instance_name]}]
+}
+
 set enable_net [[[find_instance $scan_enable_pad] findITerm p2c] getNet]
 
-# A chain that passes from in_clk to clk flops makes a path between the two
-# clocks in functional mode, where scan_en holds every SCD unused. Bound
-# each such hop at one clk period, as the other crossings are, so the
-# endpoint stays constrained.
-set clock_period [get_property [get_clocks clk] period]
-set scan_sdc [open $result_dir/scan.sdc w]
-puts $scan_sdc "# Scan chain hops from in_clk to clk flops, unused in functional mode"
+# A chain that passes from in_clk to clk flops makes one path between the
+# two clocks, from the register that ends the in_clk part. The functional
+# constraints bound that hop by the register's name.
 set total_length 0.0
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -193,7 +195,27 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set order {}
   foreach domain {in_clk clk} {
     if {[dict exists $by_domain $domain]} {
-      foreach unit [serpentine [dict get $by_domain $domain]] {
+      set units [serpentine [dict get $by_domain $domain]]
+
+      # end the in_clk part at the register that the constraints name
+      if {$domain eq "in_clk"} {
+        set exit_unit {}
+        set others {}
+        foreach unit $units {
+          if {[is_register [plain_name [[lindex $unit 0] getName]] $scan_domain_exit_flop]} {
+            set exit_unit $unit
+          } else {
+            lappend others $unit
+          }
+        }
+        if {$exit_unit eq "" && [dict exists $by_domain clk]} {
+          flow_fail "chain $chain crosses from in_clk to clk, but $scan_domain_exit_flop is not in it"
+        }
+        if {$exit_unit ne ""} {
+          set units [concat $others [list $exit_unit]]
+        }
+      }
+      foreach unit $units {
         set order [concat $order $unit]
       }
     }
@@ -206,11 +228,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous_xy [center $in_pad]
   set previous_inst ""
   foreach inst $order {
-    if {$previous_inst ne "" && [shift_domain $previous_inst] ne [shift_domain $inst]} {
-      set from [plain_name [$previous_inst getName]]/CLK
-      set to [plain_name [$inst getName]]/$scan_data_pin
-      puts $scan_sdc "set_max_delay -ignore_clock_latency $clock_period -from \[get_pins {$from}\] -to \[get_pins {$to}\]"
-      puts $scan_sdc "set_false_path -hold -from \[get_pins {$from}\] -to \[get_pins {$to}\]"
+    if {$previous_inst ne "" && [shift_domain $previous_inst] ne [shift_domain $inst]
+        && ![is_register [plain_name [$previous_inst getName]] $scan_domain_exit_flop]} {
+      flow_fail "a chain crosses clocks after [plain_name [$previous_inst getName]]"
     }
     set previous_inst $inst
     set scan_pin [$inst findITerm $scan_data_pin]
@@ -251,7 +271,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $crossings $last]
 }
 
-close $scan_sdc
 
 # Every scan flop is on a chain, and the chains are equal to one flop
 foreach inst $flops {

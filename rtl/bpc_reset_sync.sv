@@ -20,7 +20,14 @@ module bpc_reset_sync (
     end
   end
 
-  // scan takes the pad reset directly, so the tester controls every clear
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Scan takes the pad reset directly, so the tester controls every clear.
+  // One kit mux keeps the bypass a plain select: built from gates, it gained
+  // a term that let rst_n reach the clears with test_mode low.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

@@ -25,6 +25,10 @@ set sync_first_stage_pattern {(^|\.)stage1(_reg)?(\$|\[|$)}
 # Clock roots for the shift domains. The in_clk flops reach clk through the
 # test clock mux, so they stand first in their chain, ahead of the clk flops.
 set test_clock_mux {u_core.u_in_clk_mux.u_cell}
+
+# The in_clk part of a chain ends at this register, so the one hop into the
+# clk flops starts at a name that the functional constraints can bound.
+set scan_domain_exit_flop {u_core.u_in.capture_valid}
 set clock_pad u_pad_clk
 
 # Serpentine rows for stitching by location, in um
