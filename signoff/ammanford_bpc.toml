@@ -6,7 +6,7 @@ design = "design.json"
 # stream. -D layout_def=FILE judges another stage.
 [vars]
 layout_def = "build/pnr/8_eco.def"
-layout_gds = "build/pnr/ammanford_bpc.gds"
+layout_gds = "build/pnr/final.gds"
 
 [files]
 synth = "build/synth/ammanford_bpc.v"
