@@ -18,7 +18,7 @@ EQUIV ?= eqcheck
 # Add the synthesis and equivalence rules without taking over the default
 # goal of the makefile that includes this one.
 tools_goal := $(.DEFAULT_GOAL)
-include tools/synth.mk tools/equiv.mk
+include tools/synth.mk tools/equiv.mk tools/scan.mk
 .DEFAULT_GOAL := $(tools_goal)
 
 # router steps outside OpenROAD's command set, sourced by every stage
