@@ -1,0 +1,181 @@
+#!/usr/bin/env bash
+# Scan shift on the routed netlist
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${SCAN_BUILD:-$root/build/scan}
+pnr_dir=${PNR_DIR:-build/pnr}
+time_limit=${SCAN_TIME_LIMIT:-600}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
+
+# The simulator and router commands come from the make rules. The
+# simulator's ends in the option that takes a file list.
+if [ -z "${SCAN_SIM:-}" ] || [ -z "${SCAN_PNR:-}" ]; then
+  echo "scan: SCAN_SIM or SCAN_PNR is not set; run this check through make"
+  exit 2
+fi
+read -r -a simulator <<< "$SCAN_SIM"
+read -r -a router <<< "$SCAN_PNR"
+
+kit_models=(
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$cells/sg13g2_stdcell.v"
+  "$cells/sg13g2_udp.v"
+  "$pads/sg13g2_io.v"
+)
+
+# Copy the final routed database, which others may rebuild meanwhile, and
+# write its netlist
+export_netlist() {
+  local layout=${SCAN_LAYOUT:-}
+  local candidate
+
+  if [ -z "$layout" ]; then
+    for candidate in "$root/$pnr_dir/8_eco.odb" "$root/$pnr_dir/7_route.odb"; do
+      if [ -f "$candidate" ]; then
+        layout=$candidate
+        break
+      fi
+    done
+  fi
+  if [ -z "$layout" ] || [ ! -f "$layout" ]; then
+    echo "scan: routed database ${layout:-8_eco.odb or 7_route.odb in $pnr_dir} not found; run make eco first"
+    return 1
+  fi
+
+  mkdir -p "$build"
+  cp "$layout" "$build/chip.odb.new" && mv "$build/chip.odb.new" "$build/chip.odb" || return 1
+  echo "scan: layout $layout, saved $(date -r "$layout" '+%Y-%m-%d %H:%M'), sha256 $(sha256sum "$build/chip.odb" | cut -c1-16)"
+  rm -f "$build/chip.v"
+  if ! (cd "$build" && SCAN_LAYOUT="$build/chip.odb" SCAN_NETLIST="$build/chip.v" \
+        timeout "$time_limit" "${router[@]}" "$here/write_netlist.tcl") > "$build/write_netlist.log" 2>&1 \
+      || [ ! -s "$build/chip.v" ]; then
+    tail -20 "$build/write_netlist.log"
+    echo "scan: the netlist was not written, see $build/write_netlist.log"
+    return 1
+  fi
+}
+
+# Trace and simulate one netlist. The trace writes each chain's length for
+# the testbench, and a copy without physical-only cells to simulate. The
+# variant passes only if the trace finds no fault, the simulation exits 0
+# and the testbench prints its pass line.
+run_variant() {
+  local variant=$1
+  local netlist=$2
+  local longer_chain=${3:-}
+  local dir=$build/$variant
+  local start=$SECONDS
+  local trace_status
+  local status
+
+  mkdir -p "$dir"
+  echo "scan: tracing $variant"
+  python3 "$here/scan_chains.py" trace "$netlist" --lengths "$dir/lengths.f" \
+    --simulation-netlist "$dir/netlist.v" > "$dir/trace.log" 2>&1
+  trace_status=$?
+  sed 's/^/  /' "$dir/trace.log"
+  if [ ! -s "$dir/lengths.f" ] || [ ! -s "$dir/netlist.v" ]; then
+    echo "scan: the trace of $variant wrote no lengths or netlist"
+    return 1
+  fi
+
+  # Lengthen one chain's trace by a flop, for the bad input that checks
+  # the comparison of trace and measurement
+  if [ -n "$longer_chain" ]; then
+    awk -v key="+length$longer_chain" '{
+      for (field = 1; field <= NF; field++) {
+        split($field, part, "=")
+        if (part[1] == key) $field = key "=" part[2] + 1
+      }
+      print
+    }' "$dir/lengths.f" > "$dir/lengths.f.new" && mv "$dir/lengths.f.new" "$dir/lengths.f"
+    echo "scan: traced lengths changed to $(tr '\n' ' ' < "$dir/lengths.f")"
+  fi
+
+  { printf '%s\n' "${kit_models[@]}"; echo "$dir/netlist.v"; echo "$here/scan_tb.sv"; } > "$dir/files.f"
+  echo "scan: simulating $variant"
+  (cd "$dir" && timeout "$time_limit" "${simulator[@]}" "$dir/files.f" -f "$dir/lengths.f") > "$dir/sim.log" 2>&1
+  status=$?
+  grep -E '^scan: ' "$dir/sim.log" | sed 's/^/  /'
+  echo "scan: $variant trace exit $trace_status, simulation exit $status, $((SECONDS - start)) s"
+  [ $trace_status -eq 0 ] && [ $status -eq 0 ] && grep -q '^scan: passed' "$dir/sim.log"
+}
+
+# A bad input must fail in the simulation with the error it was made for,
+# so a compile fault is not taken for a caught chain fault
+run_bad() {
+  local variant=$1
+  local netlist=$2
+  local expect=$3
+  shift 3
+
+  if run_variant "$variant" "$netlist" "$@"; then
+    echo "scan: bad input $variant passed the check"
+    return 1
+  fi
+  if ! grep -q -E "^scan: ERROR $expect" "$build/$variant/sim.log"; then
+    echo "scan: bad input $variant failed without the error '$expect', see $build/$variant/sim.log"
+    return 1
+  fi
+  echo "scan: bad input $variant failed as expected"
+}
+
+mode=${1:-good}
+passed=0
+failed=0
+start=$SECONDS
+
+if ! export_netlist; then
+  echo "scan: 0 passed, 1 failed"
+  exit 1
+fi
+
+case $mode in
+  good)
+    if run_variant good "$build/chip.v"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    ;;
+  bad)
+    # one scan input in the middle of chain 2 tied low
+    if python3 "$here/scan_chains.py" bad broken "$build/chip.v" "$build/broken.v" --chain 2 \
+        && run_bad broken "$build/broken.v" "chain 2 repeats its input at no length"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+
+    # two flops of chain 1 bypassed
+    if python3 "$here/scan_chains.py" bad shortened "$build/chip.v" "$build/shortened.v" --chain 1 \
+        && run_bad shortened "$build/shortened.v" "measured lengths differ by [2-9]"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+
+    # the unchanged netlist against a trace one flop too long on chain 3
+    if run_bad long_trace "$build/chip.v" "chain 3 measures [0-9]+ flops, the netlist traces [0-9]+" 3; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    ;;
+  *)
+    echo "scan: unknown mode $mode, give good or bad"
+    exit 2
+    ;;
+esac
+
+echo "scan: $mode run took $((SECONDS - start)) s"
+echo "scan: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
