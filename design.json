@@ -60,11 +60,11 @@
       "+test=workload",
       "+test=data_edges +gaps +seed=2",
       "+test=config +toggle +seed=3",
-      "+test=smooth",
+      "+test=smooth +next=slopes",
       "+test=framing +seed=5",
       "+test=reset_mid +seed=6",
       "+test=reset_phases +seed=7",
-      "+test=ready_toggle +case=short +seed=8",
+      "+test=ready_toggle +case=short +seed=8 +next=heavy",
       "+test=valid_gaps +case=smooth +seed=9",
       "+test=valid_gaps +case=config +toggle +seed=10",
       "+test=ready_toggle +case=data_edges +gaps +seed=11",

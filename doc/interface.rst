@@ -34,10 +34,10 @@ port               dir    clock        function
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. With
 ``test_mode`` 1 the input side is clocked by ``clk`` instead of ``in_clk``,
 ``rst_n`` reaches every register without its synchronizers, and every clock
-gate is open. With ``scan_en`` 0 the chip then codes as in operation, with
-``in_data``, ``in_valid`` and ``in_ready`` timed against ``clk``. With
-``scan_en`` 1 the four scan chains shift from ``scan_in`` to ``scan_out`` on
-``clk``.
+gate is open. With ``scan_en`` 1 the four scan chains then shift from
+``scan_in`` to ``scan_out`` on ``clk``. With ``scan_en`` 0 the chip is in its
+capture configuration: registers behind a clock gate load at every edge, so
+the chip does not code as in operation.
 
 Input port
 ----------
@@ -50,8 +50,12 @@ on ``in_clk``, and the FPGA may hold ``in_valid`` high for any number of
 cycles. ``in_valid`` may fall between any two words.
 
 ``in_ready`` is 0 while ``rst_n`` is low and until both clock domains have left
-reset. It falls when the input FIFO is nearly full, which happens when the
-lane that takes the next block has no free coefficient bank.
+reset. After that it falls only while the dispatcher holds the first
+coefficient word of a block whose lane has no free coefficient bank. The chip
+then accepts the block header and at least 18 of its coefficients before
+``in_ready`` falls: two wait in the framer, one at the FIFO's read port and 15
+or 16 in the 16-entry FIFO. Each lane has two banks, so ``in_ready`` stays 1
+at least until the seventh block header after reset has been accepted.
 
 Packets
 -------

@@ -21,6 +21,9 @@ module ammanford_bpc_tb;
   logic [3:0]  scan_in = '0;
   logic [3:0]  scan_out;
 
+  // clock of the input port
+  wire         input_clk = in_clk;
+
   ammanford_bpc dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -50,10 +53,16 @@ module ammanford_bpc_tb;
   localparam longint EDGE_MARGIN_PS = 300;
   localparam longint TOLERANCE_PS = 2;
   localparam int     MAX_FAILURES = 5;
+  localparam int     LANE_BANK_BLOCKS = 6;
+
+  // a stalled block: 2 coefficients in the framer, 1 at the FIFO read port,
+  // and 15 or 16 in the 16-entry FIFO
+  localparam int     STALL_WORDS = 18;
 
   // run settings
   string  test_name = "";
   string  case_name = "";
+  string  next_case = "";
   string  cases_dir = "";
   int     seed = 1;
   real    period_ns = 8.503;
@@ -62,6 +71,8 @@ module ammanford_bpc_tb;
   longint clk_period_ps = 8503;
   longint clk_start_ps = 2000;
   longint in_start_ps = 3000;
+  longint input_period_ps = IN_PERIOD_PS;
+  longint input_start_ps = 3000;
   longint run_limit_ps = 64'd8_000_000_000;
 
   // run state
@@ -127,10 +138,11 @@ module ammanford_bpc_tb;
     return t >= clk_start_ps && (offset <= TOLERANCE_PS || offset >= clk_period_ps - TOLERANCE_PS);
   endfunction
 
-  function automatic bit on_in_clk_edge(longint t);
+  // the input side runs on in_clk, or on clk in test mode
+  function automatic bit on_input_edge(longint t);
     longint offset;
-    offset = (t - in_start_ps) % IN_PERIOD_PS;
-    return t >= in_start_ps && (offset <= TOLERANCE_PS || offset >= IN_PERIOD_PS - TOLERANCE_PS);
+    offset = (t - input_start_ps) % input_period_ps;
+    return t >= input_start_ps && (offset <= TOLERANCE_PS || offset >= input_period_ps - TOLERANCE_PS);
   endfunction
 
   function automatic longint next_clk_edge(longint t, int count);
@@ -139,10 +151,10 @@ module ammanford_bpc_tb;
     return clk_start_ps + (n + count - 1) * clk_period_ps;
   endfunction
 
-  function automatic longint next_in_clk_edge(longint t, int count);
+  function automatic longint next_input_edge(longint t, int count);
     longint n;
-    n = (t - in_start_ps) / IN_PERIOD_PS + 1;
-    return in_start_ps + (n + count - 1) * IN_PERIOD_PS;
+    n = (t - input_start_ps) / input_period_ps + 1;
+    return input_start_ps + (n + count - 1) * input_period_ps;
   endfunction
 
   // move an asynchronous event off the clock edges so that the checks stay exact
@@ -150,9 +162,9 @@ module ammanford_bpc_tb;
     longint clk_offset, in_offset;
     for (int i = 0; i < 8; i++) begin
       clk_offset = (t - clk_start_ps) % clk_period_ps;
-      in_offset = (t - in_start_ps) % IN_PERIOD_PS;
+      in_offset = (t - input_start_ps) % input_period_ps;
       if ((clk_offset < EDGE_MARGIN_PS || clk_offset > clk_period_ps - EDGE_MARGIN_PS) ||
-          (in_offset < EDGE_MARGIN_PS || in_offset > IN_PERIOD_PS - EDGE_MARGIN_PS))
+          (in_offset < EDGE_MARGIN_PS || in_offset > input_period_ps - EDGE_MARGIN_PS))
         t += EDGE_MARGIN_PS;
       else
         break;
@@ -327,6 +339,7 @@ module ammanford_bpc_tb;
   longint t_reset_rise = -1;
   longint ready_release_ps = -1;
   longint clk_rises_at_release = 0;
+  int     first_rise_edges = 6;
   bit     reset_window = 1'b0;
   bit     first_rise_pending = 1'b0;
 
@@ -371,7 +384,7 @@ module ammanford_bpc_tb;
     rst_n = 1'b1;
     t_reset_rise = now_ps();
     clk_rises_at_release = clk_rises;
-    ready_release_ps = next_in_clk_edge(t_reset_rise, 2);
+    ready_release_ps = next_input_edge(t_reset_rise, 2);
     if (next_clk_edge(t_reset_rise, 2) > ready_release_ps) ready_release_ps = next_clk_edge(t_reset_rise, 2);
     first_rise_pending = 1'b1;
     stream_open = 1'b1;
@@ -394,12 +407,27 @@ module ammanford_bpc_tb;
   bit     extra_refused = 1'b0;
   event   word_accepted;
 
-  // sample in_ready 1 ns before each in_clk edge, move at the edge, drive 4 ns after it
+  // The dispatcher stalls only on the first coefficient word of a block
+  // whose lane has no free bank. The first six blocks after reset take the
+  // two banks of each lane, and a stalled block fills the framer, the FIFO
+  // read port and the FIFO before in_ready can fall.
+  function automatic void check_ready_fall();
+    int since_header;
+    since_header = header_index == 0 ? 0 : word_index - feed_headers[header_index - 1] - 1;
+    if (header_index <= LANE_BANK_BLOCKS)
+      fail($sformatf("%s: in_ready fell after %0d words and %0d block headers, with a free bank in every lane",
+                     feed_case, word_index, header_index));
+    else if (since_header < STALL_WORDS)
+      fail($sformatf("%s: in_ready fell after %0d coefficients of block %0d, expected at least %0d",
+                     feed_case, since_header, header_index - 1, STALL_WORDS));
+  endfunction
+
+  // sample in_ready 1 ns before each input clock edge, move at the edge, drive 4 ns after it
   task automatic run_driver();
     longint t_edge;
     bit     moved;
     forever begin
-      @(posedge in_clk);
+      @(posedge input_clk);
       t_edge = now_ps();
       moved = in_valid === 1'b1 && ready_sample === 1'b1 && rst_n === 1'b1 &&
               t_reset_fall < t_ready_sample && presented_epoch == feed_epoch;
@@ -450,7 +478,10 @@ module ammanford_bpc_tb;
         in_data <= gaps_on ? 16'(next_random(RANDOM_DATA)) : 16'h0000;
       end
 
-      wait_ps(IN_PERIOD_PS - DRIVE_PS - SAMPLE_PS);
+      wait_ps(input_period_ps - DRIVE_PS - SAMPLE_PS);
+      if (ready_sample === 1'b1 && in_ready === 1'b0 && rst_n === 1'b1 && stream_open &&
+          feed_mode == FEED_CASE)
+        check_ready_fall();
       ready_sample = in_ready;
       t_ready_sample = now_ps();
     end
@@ -516,8 +547,9 @@ module ammanford_bpc_tb;
         edges = clk_rises - clk_rises_at_release;
         $display("[%10.3f us] first out_clk rise after reset, at clk edge %0d after rst_n rose",
                  us(t), edges);
-        if (edges < 5 || edges > 7)
-          fail($sformatf("first out_clk rise %0d clk edges after rst_n rose, expected 6 (5 to 7 accepted)", edges));
+        if (edges < first_rise_edges - 1 || edges > first_rise_edges + 1)
+          fail($sformatf("first out_clk rise %0d clk edges after rst_n rose, expected %0d (%0d to %0d accepted)",
+                         edges, first_rise_edges, first_rise_edges - 1, first_rise_edges + 1));
         first_rise_pending = 1'b0;
         reset_window = 1'b0;
       end
@@ -666,8 +698,8 @@ module ammanford_bpc_tb;
     else if (in_ready === 1'b1 && t <= ready_release_ps)
       fail($sformatf("in_ready rose %0.3f ns after rst_n rose, before both clock domains left reset",
                      real'(t - t_reset_rise) / 1000.0));
-    if (!on_in_clk_edge(t) && !(in_ready === 1'b0 && rst_n === 1'b0))
-      fail($sformatf("in_ready changed to %b off an in_clk rising edge", in_ready));
+    if (!on_input_edge(t) && !(in_ready === 1'b0 && rst_n === 1'b0))
+      fail($sformatf("in_ready changed to %b off a rising edge of the input clock", in_ready));
   end
 
   // watchdog
@@ -774,7 +806,7 @@ module ammanford_bpc_tb;
     feed_mode = FEED_EXTRA;
     extra_accepted = 0;
     extra_refused = 1'b0;
-    repeat (34) @(posedge in_clk);
+    repeat (34) @(posedge input_clk);
     if (extra_refused || extra_accepted < 32)
       fail($sformatf("after the framing error %0d of 32 further words were accepted, expected every one",
                      extra_accepted));
@@ -803,6 +835,7 @@ module ammanford_bpc_tb;
       default:        default_case = test_name;
     endcase
     if (!$value$plusargs("case=%s", case_name)) case_name = default_case;
+    if (!$value$plusargs("next=%s", next_case)) next_case = "";
 
     for (int k = 0; k < 4; k++)
       random_state[k] = 64'h9E3779B97F4A7C15 * longint'(seed + 1) + 64'hD1B54A32D192ED03 * longint'(k + 1);
@@ -813,15 +846,18 @@ module ammanford_bpc_tb;
     out_clk_low_ps = 3 * clk_period_ps;
     clk_start_ps = 2000;
     in_start_ps = 3000 + random_range(RANDOM_PHASE, 0, IN_PERIOD_PS - 1);
+    input_period_ps = IN_PERIOD_PS;
+    input_start_ps = in_start_ps;
     run_limit_ps = 64'd8_000_000_000;
     t_progress = 0;
 
     options = "";
     if (gaps_on) options = {options, ", in_valid gaps"};
     if (toggle_on) options = {options, ", out_ready toggling"};
+    if (next_case != "") options = {options, ", then case ", next_case};
     $display("[%10.3f us] test %s, seed %0d, clk %0.3f ns, in_clk 40 ns from %0.3f ns%s",
-             us(now_ps()), test_name, seed, real'(clk_period_ps) / 1000.0,
-             real'(in_start_ps) / 1000.0, options);
+               us(now_ps()), test_name, seed, real'(clk_period_ps) / 1000.0,
+               real'(in_start_ps) / 1000.0, options);
 
     fork
       run_clk();
@@ -836,7 +872,8 @@ module ammanford_bpc_tb;
       "framing":      test_framing();
       "reset_mid":    test_reset_mid();
       "reset_phases": test_reset_phases();
-      "workload", "data_edges", "config", "smooth", "short", "ready_toggle", "valid_gaps": begin
+      "workload", "data_edges", "config", "smooth", "short", "slopes", "heavy",
+      "ready_toggle", "valid_gaps": begin
         start_stream(case_name);
         finish_stream();
         if (test_name == "workload") report_throughput();
@@ -845,6 +882,12 @@ module ammanford_bpc_tb;
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    // stream a second case after a reset
+    if (next_case != "") begin
+      start_stream(next_case);
+      finish_stream();
+    end
 
     $display("FIGURE cycles %0d", clk_rises);
     if (failures != 0) end_run();

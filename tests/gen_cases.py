@@ -217,9 +217,65 @@ def smooth():
     emit(case, 0)
 
 
+def slopes():
+    rng = random.Random(1007)
+    case = Case('slopes')
+
+    # Top planes 12, 9 and 13, so shifts 6, 0 and 8 meet in one compare
+    case.config(12, 800)
+    case.block(noise(rng, 300, peak=1023, spikes=1, spike_peak=8191))
+    case.block(noise(rng, 120, peak=1023))
+    case.block(noise(rng, 300, peak=1023, spikes=1, spike_peak=16383))
+
+    # One block three times with other signs, so every slope ties
+    case.config(12, 400)
+    base = noise(rng, 400)
+    case.block(base)
+    case.block([-v for v in base])
+    case.block([v if rng.random() < 0.5 else -v for v in base])
+
+    # Top planes 11, 10 and 9, so shifts 4, 2 and 0
+    case.config(12, 500)
+    case.block(noise(rng, 300, peak=1023, spikes=1, spike_peak=4095))
+    case.block(noise(rng, 300, peak=1023, spikes=1, spike_peak=2047))
+    case.block(noise(rng, 150, peak=1023))
+
+    # Ties again, under a smaller budget
+    case.config(12, 300)
+    base = noise(rng, 600)
+    case.block(base)
+    case.block([v if rng.random() < 0.5 else -v for v in base])
+    case.block([-v for v in base])
+
+    # Full-scale block 0 whose reduction passes 2^39, still coding when
+    # blocks 1 and 2 are done
+    case.config(15, 3000)
+    case.block(noise(rng, 16000, peak=32767))
+    case.block([0] * 512)
+    case.block([0] * 512)
+    emit(case, 0)
+
+
+def heavy():
+    rng = random.Random(1008)
+    case = Case('heavy')
+
+    # Full-scale blocks at 15 planes under a budget that the output port
+    # sends slower than the input arrives, so the lanes fill and stall
+    case.config(15, 3000)
+    for _ in range(15):
+        case.block(noise(rng, 16000, peak=32767))
+
+    # Block 0 codes longest and block 2 ends first
+    case.block(noise(rng, 16000, peak=32767))
+    case.block(noise(rng, 1500))
+    case.block([0] * 512)
+    emit(case, 0)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for generate in (workload, data_edges, config, framing, short, smooth):
+    for generate in (workload, data_edges, config, framing, short, smooth, slopes, heavy):
         generate()
     return 0
 
