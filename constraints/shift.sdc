@@ -31,9 +31,14 @@ set_case_analysis 1 [get_ports scan_en]
 # Tester budgets: 40% of the shift period on each side of the chip. The
 # tester may drive inputs from the clock edge on and needs no hold at its
 # strobe.
-set tester_inputs [get_ports {scan_in[*] in_data[*] in_valid out_ready}]
-set_input_delay -clock clk -max 16.0 $tester_inputs
-set_input_delay -clock clk -min 0.0 $tester_inputs
+set_input_delay -clock clk -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+
+# While shifting, scan_en makes every flop take its scan data input, so the
+# functional inputs are not sampled. They are bounded like asynchronous
+# inputs, at one shift period.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {in_data[*] in_valid out_ready}]
+set_false_path -hold -from [get_ports {in_data[*] in_valid out_ready}]
 set_output_delay -clock clk -max 16.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
 

@@ -90,7 +90,7 @@ name = ["in_ready", "status_busy", "status_error", "scan_out*"]
 load_ff = 10000
 
 [[timing.port]]
-name = ["scan_in*", "in_data*", "in_valid", "out_ready"]
+name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 
@@ -151,12 +151,6 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester controls every clear, and the tester holds rst_n high while shifting"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in*", "u_core.u_in.capture_valid"]
-modes = ["func"]
-reason = "scan data paths: scan_in and the one chain hop from in_clk to clk reach only scan data pins, which scan_en holds unused in functional mode"
 
 [[crossing]]
 scheme = "static"
