@@ -45,8 +45,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup and hold on the extracted parasitics
+# Repair slew, capacitance, setup and hold on the extracted parasitics
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

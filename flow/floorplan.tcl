@@ -163,6 +163,29 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Move each signal port's pin from the bond pad's TopMetal2 to its Metal5,
+# which the bond pad stacks under it, so that signals keep to the signal
+# layers. Supply ports stay on TopMetal2 with the ring.
+set port_layer [[ord::get_db_tech] findLayer $signal_layer_max]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus $status
+  }
+}
+
 # Find the SRAMs by name
 set block [ord::get_db_block]
 foreach role {coef list stream} {

@@ -19,7 +19,7 @@ if {[catch {global_placement {*}$timing_driven -skip_initial_place -density $pla
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $report_dir/6_place_check.rpt} message]} {
   flow_fail "check_placement: $message"

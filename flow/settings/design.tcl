@@ -44,3 +44,9 @@ set supply_voltage 1.2
 
 # cells that never join the core logic
 set dont_use_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Sign-off extracts the slow corner at 1.12 times the platform's nominal
+# capacitance, which the flow's own estimates use. Repair slew and
+# capacitance with a margin above that, in percent.
+set slew_margin 20
+set cap_margin 20
