@@ -117,4 +117,9 @@ clean-pnr:
 	rm -rf $(PNR_DIR)
 
 # Stages after placement, finishing, own checks and the simulators' rules
-include flow/backend.mk flow/finish.mk tools/sim.mk
+include flow/backend.mk flow/finish.mk flow/handoff.mk tools/sim.mk
+
+# Checks of every landing (.ci/run)
+.PHONY: ci
+ci:
+	bash tests/ci.sh
