@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# run one step, keep its log, count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name ..."
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -n 30 "$log_dir/$name.log" | sed 's/^/  | /'
+    echo "ci: $name FAILED after $((SECONDS - start)) s, log in $log_dir/$name.log"
+  fi
+}
+
+# reference model
+step model python3 model/test_model.py
+
+# locked limits, design description and testbench (and mutants)
+step signoff_function signoff run signoff/ammanford_bpc.toml --only "${CI_SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_function
+
+# unit testbenches
+step unit_lane bash tests/unit/lane/run_lane.sh
+step unit_back_alloc bash tests/unit/back/run_alloc.sh
+step unit_back_out bash tests/unit/back/run_out.sh
+step unit_front bash tests/unit/front/run_front.sh
+
+# own simulation checks and their bad inputs
+step latency make latency
+step latency_bad make latency-bad
+step xprop make xprop
+step xprop_bad make xprop-bad
+
+# synthesis, layout through placement, floorplan check and its bad inputs
+step layout make pnr-ci
+step layout_checks_bad make check-layout-bad
+
+# equivalence of the synthesized netlist with the RTL
+step equivalence make equiv
+
+# constraints and taps on the placed layout
+step signoff_early make signoff-early
+
+echo "ci: failed:${failures:- none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
