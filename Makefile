@@ -119,6 +119,14 @@ clean-pnr:
 # Stages after placement, finishing, own checks and the simulators' rules
 include flow/backend.mk flow/finish.mk flow/handoff.mk tools/sim.mk
 
+# Small picture of the final layout for the README, committed
+.PHONY: readme-picture
+readme-picture: $(PNR_DIR)/8_eco.odb flow/picture.tcl
+	@mkdir -p doc/images
+	PICTURE_DEF=$(PNR_DIR)/8_eco.def PICTURE_PNG=doc/images/layout.png PICTURE_WIDTH=720 \
+	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1 \
+	  || { tail -5 $(PNR_DIR)/logs/picture_readme.log; exit 1; }
+
 # Checks of every landing (.ci/run)
 .PHONY: ci
 ci:

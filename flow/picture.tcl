@@ -20,5 +20,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 2400 $::env(PICTURE_PNG)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

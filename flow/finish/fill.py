@@ -39,6 +39,7 @@ FILL = [
 ]
 FILL_DATATYPE = 22
 FILL_SPACE = 0.6
+MANUFACTURING_GRID = 0.005
 
 # Front-end layers that fill must not come near: drawn Activ, GatPoly,
 # Cont, pSD, NWell and nBuLay, and the TRANS marker
@@ -180,11 +181,17 @@ def fill_layer(layout, top, fill, free):
         holder.fill_region(region, cell.cell_index(), db.Box(0, 0, width, height),
                            db.Vector(step_x, 0), db.Vector(0, step_y), origin,
                            left, db.Vector(margin, margin), None, db.Box())
-        region = left
-    holder.flatten(-1, True)
-    shapes = holder.shapes(layer)
-    count = shapes.size()
-    area = db.Region(shapes).area() * dbu * dbu
+        holder.flatten(-1, True)
+
+        # keep the next pass its fill space from the boxes placed so far
+        region = left - db.Region(holder.shapes(layer)).sized(margin)
+
+    # Snap every box to the manufacturing grid: the second pass picks its own
+    # origin in each leftover polygon, off the grid.
+    grid = round(MANUFACTURING_GRID / dbu)
+    shapes = db.Region(holder.shapes(layer)).snapped(grid, grid)
+    count = shapes.count()
+    area = shapes.area() * dbu * dbu
     top.shapes(layer).insert(shapes)
     holder.delete()
     return count, area

@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is a run that decided something, with the stage it reached and its
+figures at that stage. Setup is the worst slack at the slow corner (1.08 V,
+125 C) and hold the worst at the fast corner (1.32 V, -40 C), both from the
+flow's own reports unless the row says sign-off. Area is the standard-cell
+area without fill. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - first full RTL
+     - placement
+     - -0.116
+     - -0.153
+     - -0.67 (no tree)
+     - forecast routes
+     - not run
+     - about 825,000
+     - First placement
+   * - 2
+     - RTL with the final units
+     - placement
+     - 0.685
+     - 0
+     - -0.67 (no tree)
+     - forecast routes
+     - not run
+     - 824,915
+     - First placement
+   * - 3
+     - as run 2
+     - ECO
+     - -1.83 (port constraints)
+     - -3.54
+     - -0.43 (port constraints)
+     - 0
+     - 0 (router)
+     - about 870,000
+     - First route
+   * - 4
+     - framer and reset fixes
+     - GDS, sign-off
+     - 0.514 (flow), sign-off passed setup
+     - 0
+     - 0.057 (flow), sign-off failed hold in shift mode
+     - 0
+     - 0 (router)
+     - 870,781
+     - First sign-off
+   * - 5
+     - as run 4
+     - detailed route
+     - 1.249
+     - 0
+     - 0.059
+     - 0
+     - 0 (router)
+     - 857,184
+     - Sign-off fixes
+   * - 6
+     - as run 4
+     - GDS, sign-off
+     - 1.249 (flow)
+     - 0
+     - 0.140 (flow)
+     - 0
+     - 0 (router)
+     - 860,463
+     - Sign-off fixes
