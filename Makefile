@@ -19,6 +19,10 @@ EXTRA_SDC ?=
 export NETLIST SDC PNR_DIR PLAN_CELL_AREA FLOW_OVERRIDE EXTRA_SDC
 
 STAMPS := $(PNR_DIR)/stamps
+
+# last stage of the layout, after the functional and shift-mode ECO rounds
+FINAL_STAGE ?= 9_eco_shift
+export FINAL_STAGE
 SETTINGS := flow/settings
 
 # Inputs of each stage, compared by content: a stage reruns when one of
@@ -121,9 +125,9 @@ include flow/backend.mk flow/finish.mk flow/handoff.mk tools/sim.mk
 
 # Small picture of the final layout for the README, committed
 .PHONY: readme-picture
-readme-picture: $(PNR_DIR)/8_eco.odb flow/picture.tcl
+readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	@mkdir -p doc/images
-	PICTURE_DEF=$(PNR_DIR)/8_eco.def PICTURE_PNG=doc/images/layout.png PICTURE_WIDTH=720 \
+	PICTURE_DEF=$(PNR_DIR)/$(FINAL_STAGE).def PICTURE_PNG=doc/images/layout.png PICTURE_WIDTH=720 \
 	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1 \
 	  || { tail -5 $(PNR_DIR)/logs/picture_readme.log; exit 1; }
 

@@ -30,6 +30,16 @@ $(PNR_DIR)/7_route.odb: $(PNR_DIR)/7_grt.odb $(STAMPS)/drt.sha256
 eco: $(PNR_DIR)/$(ECO_INPUT).odb $(STAMPS)/eco.sha256
 	$(call run_stage,eco)
 
+# A second ECO round under the shift-mode constraints pads the hold of the
+# scan inputs into the chains' first flops, which functional mode bounds
+# as asynchronous and so leaves without a hold check.
+.PHONY: eco-shift
+eco-shift: $(PNR_DIR)/8_eco.odb
+	ECO_INPUT=8_eco ECO_OUTPUT=9_eco_shift ECO_SDC=constraints/shift.sdc ECO_REPAIR=hold \
+	  $(PNR) flow/eco.tcl > $(PNR_DIR)/logs/eco_shift.log 2>&1 \
+	  || { grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_shift.log | tail -20; exit 1; }
+	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_shift.log | sed 's/^/  /'
+
 .PHONY: cts grt route
 cts: $(PNR_DIR)/6_cts.odb
 grt: $(PNR_DIR)/7_grt.odb

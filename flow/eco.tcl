@@ -1,7 +1,21 @@
 # Timing ECO on the routed layout
 
 source [file join [file dirname [info script]] common.tcl]
+
+# The functional ECO writes 8_eco. A second round under the shift-mode
+# constraints (ECO_OUTPUT 9_eco_shift, ECO_SDC, ECO_REPAIR hold) pads the
+# scan inputs' hold, which functional mode leaves unconstrained.
 set backend_stage 8_eco
+if {[info exists ::env(ECO_OUTPUT)] && $::env(ECO_OUTPUT) ne ""} {
+  set backend_stage $::env(ECO_OUTPUT)
+}
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  set ::env(SDC) $::env(ECO_SDC)
+}
+set repairs {design setup hold}
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) ne ""} {
+  set repairs $::env(ECO_REPAIR)
+}
 source $flow_dir/report_clock.tcl
 
 set start [clock seconds]
@@ -47,10 +61,16 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+if {"design" in $repairs} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 
 # Legalize only new and resized cells: the rest stay locked meanwhile
@@ -69,7 +89,7 @@ foreach inst $locked {
 }
 filler_placement $filler_cells
 global_connect
-if {[catch {check_placement -verbose -report_file_name $report_dir/8_eco_placement.rpt} message]} {
+if {[catch {check_placement -verbose -report_file_name $report_dir/${backend_stage}_placement.rpt} message]} {
   flow_fail "check_placement: $message"
 }
 
@@ -96,25 +116,25 @@ foreach inst [$block getInsts] {
 }
 flow_note "ECO: $changed cells new or resized, $hold_cells of them for hold, $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/8_eco_drc.rpt \
+detailed_route -output_drc $report_dir/${backend_stage}_drc.rpt \
   -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
   -droute_end_iter $route_end_iteration -verbose 1
-set counts [check_routed 8_eco]
-check_constraints 8_eco
+set counts [check_routed $backend_stage]
+check_constraints $backend_stage
 
 # Save before extraction, which drops the router's patches, and stop on
 # a faulty layout, whose timing would mean little
-save_stage 8_eco
-judge_routed 8_eco $counts
+save_stage $backend_stage
+judge_routed $backend_stage $counts
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $result_dir/8_eco.spef
-read_spef $result_dir/8_eco.spef
-report_stage_timing 8_eco
-set faults [report_clocks 8_eco $timing_corners]
-record_stage 8_eco [expr {[clock seconds] - $start}] - [dict get $counts drc]
-append_figures $report_dir/hold_cells.csv {stage cells} [list 8_eco $hold_cells]
+write_spef $result_dir/$backend_stage.spef
+read_spef $result_dir/$backend_stage.spef
+report_stage_timing $backend_stage
+set faults [report_clocks $backend_stage $timing_corners]
+record_stage $backend_stage [expr {[clock seconds] - $start}] - [dict get $counts drc]
+append_figures $report_dir/hold_cells.csv {stage cells} [list $backend_stage $hold_cells]
 if {$faults > 0} {
-  fail_saved_stage 8_eco "$faults clock faults, see $report_dir/8_eco_clock.rpt"
+  fail_saved_stage $backend_stage "$faults clock faults, see $report_dir/${backend_stage}_clock.rpt"
 }

@@ -16,7 +16,7 @@ FINISH_TOP ?= ammanford_bpc
 # Layout to finish: the ECO's DEF when there is one, else the routed one.
 # Point FINISH_DEF at another DEF (a scratch run, say) together with
 # FINISH_GDS and FINISH_DIR.
-FINISH_DEF ?= $(firstword $(wildcard $(PNR_DIR)/8_eco.def) $(PNR_DIR)/7_route.def)
+FINISH_DEF ?= $(PNR_DIR)/$(FINAL_STAGE).def
 FINISH_GDS ?= $(PNR_DIR)/final.gds
 FINISH_DIR ?= build/finish
 CHECKS_DIR ?= build/checks

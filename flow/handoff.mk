@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 # Final layout: the ECO's database, the DEF saved with it, and the sealed
 # and filled GDS that the finishing stage made from that DEF
-HANDOFF_ODB ?= $(PNR_DIR)/8_eco.odb
+HANDOFF_ODB ?= $(PNR_DIR)/$(FINAL_STAGE).odb
 HANDOFF_DEF ?= $(basename $(HANDOFF_ODB)).def
 FINISH_GDS ?= $(PNR_DIR)/final.gds
 FINISH_DIR ?= build/finish

@@ -5,7 +5,7 @@ design = "design.json"
 # Final layout: the flow's last stage so far, and the GDS that it is to
 # stream. -D layout_def=FILE judges another stage.
 [vars]
-layout_def = "build/pnr/8_eco.def"
+layout_def = "build/pnr/9_eco_shift.def"
 layout_gds = "build/pnr/final.gds"
 
 [files]

@@ -38,7 +38,7 @@ export_netlist() {
   local candidate
 
   if [ -z "$layout" ]; then
-    for candidate in "$root/$pnr_dir/8_eco.odb" "$root/$pnr_dir/7_route.odb"; do
+    for candidate in "$root/$pnr_dir/9_eco_shift.odb" "$root/$pnr_dir/8_eco.odb"; do
       if [ -f "$candidate" ]; then
         layout=$candidate
         break
@@ -46,7 +46,7 @@ export_netlist() {
     done
   fi
   if [ -z "$layout" ] || [ ! -f "$layout" ]; then
-    echo "scan: routed database ${layout:-8_eco.odb or 7_route.odb in $pnr_dir} not found; run make eco first"
+    echo "scan: routed database ${layout:-9_eco_shift.odb or 8_eco.odb in $pnr_dir} not found; run make eco-shift first"
     return 1
   fi
 
