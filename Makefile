@@ -131,6 +131,19 @@ readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1 \
 	  || { tail -5 $(PNR_DIR)/logs/picture_readme.log; exit 1; }
 
+# Full sign-off: the layout to its last stage and the GDS, the project's
+# own checks, then the sign-off command on every check. Its failures are
+# the next work.
+SIGNOFF_OUT ?= build/signoff/ammanford_bpc
+.PHONY: signoff
+signoff:
+	$(MAKE) eco
+	$(MAKE) eco-shift
+	$(MAKE) final-gds
+	$(MAKE) layout-checks check-layout-bad
+	$(MAKE) latency latency-bad xprop xprop-bad scan-shift scan-shift-bad
+	signoff run signoff/ammanford_bpc.toml --out $(SIGNOFF_OUT)
+
 # Checks of every landing (.ci/run)
 .PHONY: ci
 ci:
