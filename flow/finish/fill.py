@@ -139,7 +139,9 @@ def free_area(layout, top, fill, area, blocked, threads):
     else:
         skip_srams = "srams" in fill.keep_out
         number = fill.drawn[0]
-        processor.var("space", round(fill.space / dbu))
+        # Add two grid steps to the space, since each box is snapped to the
+        # grid afterwards and may then come closer to a slanted edge.
+        processor.var("space", round((fill.space + 2 * MANUFACTURING_GRID) / dbu))
         processor.input("drawn", iterator(layout, top, fill.drawn, skip_srams))
         processor.input("pins", iterator(layout, top, (number, 2), skip_srams))
         processor.input("no_fill", iterator(layout, top, NO_FILL[number]))
