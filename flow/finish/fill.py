@@ -19,16 +19,20 @@ import klayout.db as db
 # and was not needed.
 #
 # GatPoly fill lies over the Activ fill and is larger, because the cells
-# give far less GatPoly than the 15% of rule GFil.g. Metal1 to Metal4 keep
+# give far less GatPoly than the 15% of rule GFil.g. Its grid is shifted by
+# 0.2 um, so that it encloses each Activ box by 0.2 um on every side, over
+# the 0.18 um of rule GFil.j. Metal1 to Metal4 keep
 # out of the SRAMs, whose layout stays as the kit delivers it. TopMetal fill
 # keeps 3.05 um, as the kit's own TopMetal fill does; its script notes that
 # exactly the 3.0 um of TM1Fil.c and TM2Fil.c gave random violations.
-Fill = namedtuple("Fill", "name drawn shape pitch space keep_out second")
+Fill = namedtuple("Fill", "name drawn shape pitch space keep_out second origin",
+                  defaults=((0.0, 0.0),))
 METAL_KEEP_OUT = ("srams", "bond_pads")
 SMALL = ((1.0, 1.0), (1.6, 1.6))
+SMALL_SPACE = 0.42
 FILL = [
     Fill("Activ", (1, 0), (4.0, 4.0), (5.2, 5.2), None, ("cells",), None),
-    Fill("GatPoly", (5, 0), (4.4, 4.4), (5.2, 5.2), None, ("cells",), None),
+    Fill("GatPoly", (5, 0), (4.4, 4.4), (5.2, 5.2), None, ("cells",), None, (-0.2, -0.2)),
     Fill("Metal1", (8, 0), (3.0, 3.0), (4.2, 4.2), 0.42, METAL_KEEP_OUT, SMALL),
     Fill("Metal2", (10, 0), (3.0, 3.0), (4.2, 4.2), 0.42, METAL_KEEP_OUT, SMALL),
     Fill("Metal3", (30, 0), (2.8, 2.8), (4.2, 4.2), 0.42, METAL_KEEP_OUT, None),
@@ -169,7 +173,7 @@ def fill_layer(layout, top, fill, free):
     dbu = layout.dbu
     layer = layout.layer(fill.drawn[0], FILL_DATATYPE)
     holder = layout.create_cell(f"FILL_{fill.name}_ARRAY")
-    passes = [(fill.shape, fill.pitch, db.Point(0, 0))]
+    passes = [(fill.shape, fill.pitch, db.Point(*to_dbu(fill.origin, dbu)))]
     if fill.second:
         passes.append((fill.second[0], fill.second[1], None))
     region = free
@@ -192,6 +196,15 @@ def fill_layer(layout, top, fill, free):
     # origin in each leftover polygon, off the grid.
     grid = round(MANUFACTURING_GRID / dbu)
     shapes = db.Region(holder.shapes(layer)).snapped(grid, grid)
+
+    # Drop boxes of the small pass that come closer to another box than
+    # the fill space, or grew narrower than its width: leftover polygons
+    # that met at a corner let two such boxes face each other.
+    if fill.second:
+        min_width = round(fill.second[0][0] / dbu)
+        too_close = shapes.space_check(round(SMALL_SPACE / dbu)).polygons()
+        too_narrow = shapes.width_check(min_width).polygons()
+        shapes -= shapes.interacting(too_close + too_narrow)
     count = shapes.count()
     area = shapes.area() * dbu * dbu
     top.shapes(layer).insert(shapes)
