@@ -18,11 +18,17 @@ LEF                    the die outline and the bond pads
 Liberty                the chip's port timing at the slow, typical and fast corners
 netlist                the routed Verilog netlist, with scan
 SPEF                   the extracted parasitics at each corner
-SDC                    the constraints of the ``func`` and ``shift`` modes
+SDC                    the constraints of the ``func`` and ``shift`` modes, and the copy without board drivers that the Liberty models were built from
 pad list               each pad with its edge, position, cell and bond pad
 bus plan               every bus longer than 1 mm, with its stations and slack
-timing and IR reports  excerpts of the sign-off runs
+timing and IR reports  excerpts of the sign-off runs, in ``runs/``
+manifest               every file of the hand-off with its size and SHA-256
 =====================  ==========================================================
+
+The Liberty models and SPEF files use the platform's one extraction model at
+every corner, because the kit ships nominal extraction rules only. The
+sign-off timing scales that capacitance by 1.12 at the slow corner and 0.88 at
+the fast one.
 
 Board requirements
 ------------------
