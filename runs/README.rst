@@ -20,6 +20,16 @@ area without fill. A record of each run stands beside this table.
      - DRC
      - cell area (um2)
      - record
+   * - 0
+     - first full RTL
+     - synthesis
+     - 0.16 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 670,602
+     - Synthesis and lane count
    * - 1
      - first full RTL
      - placement
@@ -79,4 +89,14 @@ area without fill. A record of each run stands beside this table.
      - 0
      - 0 (router)
      - 860,463
+     - Sign-off fixes
+   * - 7
+     - as run 4
+     - GDS, sign-off
+     - +1.94 (sign-off)
+     - 0
+     - +0.28 (sign-off)
+     - 0
+     - see record
+     - 861,472
      - Sign-off fixes
