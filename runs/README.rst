@@ -92,11 +92,11 @@ area without fill. A record of each run stands beside this table.
      - Sign-off fixes
    * - 7
      - as run 4
-     - GDS, sign-off
-     - +1.94 (sign-off)
+     - GDS, sign-off pass
+     - +0.891 (sign-off)
      - 0
-     - +0.28 (sign-off)
+     - +0.118 (sign-off)
      - 0
-     - see record
+     - 0
      - 861,472
      - Sign-off fixes
