@@ -194,7 +194,10 @@ too, so every lane sees the same depth. The worst leg is about 1.7 mm, about
 0.5 ns unrepeated, so one station is enough. The resulting latencies are
 3 cycles from the dispatcher's output register to the coefficient memory
 (bound 4) and 5 cycles for the stream-read round trip (bound 6). The bus plan
-lists every such bus with its stations, repeaters, layer and worst slack.
+lists every such bus with its stations, repeaters, layer and worst slack. In
+the routed layout the west column came out narrower than planned, so the
+dispatch legs stay under 1 mm, and only the stream-read buses of lanes 0
+and 2 exceed it.
 
 Power
 -----
