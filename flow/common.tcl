@@ -93,7 +93,9 @@ proc check_constraints {tag} {
   # Endpoints that the timer lists as unconstrained pass only when a
   # generated clock leaves the chip there (out_clk), or when a maximum
   # delay from an asynchronous input bounds every path to them.
+  # Any other finding of the timer fails, as an unclocked register does.
   set open_endpoints {}
+  set other {}
   set listing 0
   foreach line [split $text "\n"] {
     if {[regexp {There (are|is) [0-9]+ unconstrained endpoints?} $line]} {
@@ -107,8 +109,10 @@ proc check_constraints {tag} {
       continue
     }
     set listing 0
+    if {[string trim $line] ne ""} {
+      lappend other [string trim $line]
+    }
   }
-  set other [regexp -all -inline -line {^.*(unclocked register|with no clock|loop).*$} $text]
   if {[llength $open_endpoints] > 0 || [llength $other] > 0} {
     puts $text
     flow_fail "check_setup found unconstrained or unclocked endpoints: [concat $open_endpoints $other] (see $file)"

@@ -271,7 +271,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $crossings $last]
 }
 
-
 # Every scan flop is on a chain, and the chains are equal to one flop
 foreach inst $flops {
   if {[[$inst findITerm $scan_data_pin] getNet] eq "NULL"} {
