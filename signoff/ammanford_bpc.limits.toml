@@ -66,3 +66,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_throughput_msps"
 min = 12.0
+
+# die outline at RTL freeze: 3,020 x 2,510 um, the core at 52% starting
+# utilization and the height set by the west edge's pads
+[[goal]]
+figure = "die_area_um2"
+max = 7580200
