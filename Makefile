@@ -11,12 +11,10 @@ PNR_DIR ?= build/pnr
 PYTHON ?= python3
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-# Optional: planned standard-cell area for a partial netlist (um2), an
-# override of the settings, and extra constraints.
-PLAN_CELL_AREA ?=
+# Optional: an override of the settings, and extra constraints.
 FLOW_OVERRIDE ?=
 EXTRA_SDC ?=
-export NETLIST SDC PNR_DIR PLAN_CELL_AREA FLOW_OVERRIDE EXTRA_SDC
+export NETLIST SDC PNR_DIR FLOW_OVERRIDE EXTRA_SDC
 
 STAMPS := $(PNR_DIR)/stamps
 
@@ -34,12 +32,11 @@ stamp_pdn := flow/pdn.tcl $(SETTINGS)/pdn.tcl
 stamp_place_global := flow/place_global.tcl $(SETTINGS)/place.tcl
 stamp_scan_stitch := flow/scan_stitch.tcl $(SETTINGS)/scan.tcl
 stamp_place := flow/place.tcl $(SETTINGS)/place.tcl
-stamp_plan := PLAN_CELL_AREA=$(PLAN_CELL_AREA)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(stamp_$*); echo "$(stamp_plan)"; } > $@.new
+	@sha256sum $(stamp_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Run one stage: its log goes to logs/, its faults to the terminal.

@@ -181,7 +181,22 @@ class Checker:
             print(f"PASS {name}{': ' + detail if detail else ''}")
 
 
-def check_utilization(check, settings, design, masters, plan_cell_area):
+def check_outline(check, settings, design):
+    frozen_die = [float(value) for value in tcl_words(settings["die_box"])]
+    frozen_core = [float(value) for value in tcl_words(settings["core_box"])]
+    die = list(design["die"])
+    core = list(core_box(design, number(settings, "row_height")))
+    faults = []
+    for name, found, frozen in (("die", die, frozen_die), ("core", core, frozen_core)):
+        if any(abs(a - b) > 1e-3 for a, b in zip(found, frozen)):
+            faults.append(f"{name} ({', '.join(f'{v:g}' for v in found)}), "
+                          f"frozen ({', '.join(f'{v:g}' for v in frozen)})")
+    check.report("frozen outline", faults,
+                 f"die {die[2] - die[0]:g} x {die[3] - die[1]:g} um, "
+                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+
+
+def check_utilization(check, settings, design, masters):
     cells = macros = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
@@ -192,8 +207,6 @@ def check_utilization(check, settings, design, masters, plan_cell_area):
             cells += area
         elif master["class"] == "BLOCK":
             macros += area
-    if plan_cell_area:
-        cells = plan_cell_area
     x0, y0, x1, y1 = core_box(design, number(settings, "row_height"))
     utilization = (cells + macros) / ((x1 - x0) * (y1 - y0))
     target = number(settings, "core_utilization")
@@ -202,8 +215,8 @@ def check_utilization(check, settings, design, masters, plan_cell_area):
     if abs(utilization - target) > tolerance:
         faults.append(f"utilization {utilization:.3f}, target {target:.3f} +- {tolerance:.3f}")
     check.report("utilization at the floorplan", faults,
-                 f"{100 * utilization:.1f}% of {(x1 - x0) * (y1 - y0) / 1e6:.3f} mm2"
-                 f"{' (planned cell area)' if plan_cell_area else ''}")
+                 f"{100 * utilization:.1f}% of {(x1 - x0) * (y1 - y0) / 1e6:.3f} mm2 "
+                 f"({cells / 1e6:.3f} mm2 of cells, {macros / 1e6:.3f} mm2 of SRAMs)")
 
 
 def macro_roles(settings, design, masters):
@@ -417,10 +430,8 @@ def main():
     check = Checker()
     print(f"check_floorplan: reading {arguments.floorplan}")
     floorplan = read_def(arguments.floorplan)
-    planned = 0.0
-    if plan and float(plan["plan_sizing_area"]) != float(plan["plan_cell_area"]):
-        planned = float(plan["plan_sizing_area"])
-    check_utilization(check, settings, floorplan, masters, planned)
+    check_outline(check, settings, floorplan)
+    check_utilization(check, settings, floorplan, masters)
     print(f"check_floorplan: reading {arguments.placed}")
     placed = read_def(arguments.placed)
     check_macros(check, settings, placed, masters, halo)

@@ -9,7 +9,7 @@ link_design $top_module
 read_constraints
 check_constraints 1_floorplan
 
-# Sum the areas that size the core
+# Sum the cell and macro areas
 set cell_area 0.0
 set cell_count 0
 foreach inst [instances_of_type CORE*] {
@@ -22,14 +22,6 @@ foreach inst [instances_of_type BLOCK] {
 }
 flow_note [format "netlist: %d standard cells, %.0f um2; macros %.0f um2" \
   $cell_count $cell_area $macro_area]
-
-# A partial netlist can be laid out on the planned cell area instead.
-set sizing_area $cell_area
-if {[info exists ::env(PLAN_CELL_AREA)] && $::env(PLAN_CELL_AREA) ne ""} {
-  set sizing_area $::env(PLAN_CELL_AREA)
-  flow_note "core sized for a planned $sizing_area um2 of standard cells"
-}
-set core_area [expr {($sizing_area + $macro_area) / $core_utilization}]
 
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
@@ -72,29 +64,42 @@ set io_offset [expr {$seal_ring_offset + $bond_pad_size}]
 set ring_stack [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing}]
 set core_margin [expr {$io_offset + $pad_length + $ring_clearance + $ring_stack}]
 
-# The die height follows the longer side edge, which is the west one.
+# Take the outline frozen at RTL freeze. It must hold the pad ring around
+# the core, and the core must start and end on whole rows and sites.
+lassign $die_box die_x0 die_y0 die_width die_height
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set row_count [expr {int(round($core_height / $row_height))}]
+set site_count [expr {int(round($core_width / $site_width))}]
+
+proc on_grid {value step} {
+  return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
+}
+foreach {value step what} [list $core_x0 $site_width "core x0" $core_width $site_width "core width"     $core_y0 $row_height "core y0" $core_height $row_height "core height"] {
+  if {![on_grid $value $step]} {
+    flow_fail "frozen outline: $what $value is not a whole number of $step um steps"
+  }
+}
+if {$die_x0 != 0 || $die_y0 != 0} {
+  flow_fail "frozen outline: the die must start at the origin"
+}
+if {min($core_x0, $core_y0, $die_width - $core_x1, $die_height - $core_y1) < $core_margin - 1e-6} {
+  flow_fail "frozen outline: the core comes closer than $core_margin um to the die edge"
+}
 set side_length [expr {max([edge_length $pads_west], [edge_length $pads_east])}]
-set die_height [expr {int([snap_up [expr {2 * ($io_offset + $corner_size) + $side_length}] $pad_gap_step])}]
-
-# Rows start on a whole row pitch, which is nine Metal1 tracks, so rows and
-# tracks stay in step.
-set core_y0 [snap_up $core_margin $row_height]
-set row_count [expr {int(floor(($die_height - $core_margin - $core_y0) / $row_height + 1e-9))}]
-set core_height [expr {$row_count * $row_height}]
-set core_y1 [expr {$core_y0 + $core_height}]
-
-set core_x0 [snap_up $core_margin $site_width]
-set site_count [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$site_count * $site_width}]
-set core_x1 [expr {$core_x0 + $core_width}]
 set top_length [expr {max([edge_length $pads_north], [edge_length $pads_south])}]
-set die_width [expr {int([snap_up [expr {max($core_x1 + $core_margin,
-  2 * ($io_offset + $corner_size) + $top_length)}] $pad_gap_step])}]
+if {$die_height < 2 * ($io_offset + $corner_size) + $side_length
+    || $die_width < 2 * ($io_offset + $corner_size) + $top_length} {
+  flow_fail "frozen outline: the pads do not fit the die edges"
+}
 
-flow_note [format "die %.0f x %.0f um, core %.2f x %.2f um at (%.2f, %.2f), %d rows" \
+flow_note [format "die %.0f x %.0f um, core %.2f x %.2f um at (%.2f, %.2f), %d rows (frozen)" \
   $die_width $die_height $core_width $core_height $core_x0 $core_y0 $row_count]
-flow_note [format "core area %.3f mm2 for %.1f%% utilization" \
-  [expr {$core_width * $core_height / 1e6}] [expr {100.0 * $core_utilization}]]
+flow_note [format "core area %.3f mm2, %.1f%% utilization by this netlist (%.1f%% at freeze)" \
+  [expr {$core_width * $core_height / 1e6}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * $core_utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -371,7 +376,7 @@ flow_note "$blockage_count soft blockages over the SRAM gaps"
 # Record the plan for the checker and the reports
 set plan [open $report_dir/floorplan_plan.tcl w]
 foreach {key value} [list \
-  cell_count $cell_count cell_area $cell_area macro_area $macro_area sizing_area $sizing_area \
+  cell_count $cell_count cell_area $cell_area macro_area $macro_area \
   die_width $die_width die_height $die_height \
   core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1 \
   halo_used $halo west_width $west_width east_width $east_width \

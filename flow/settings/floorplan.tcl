@@ -1,7 +1,12 @@
 # Floorplan
 
-# Starting utilization, standard cells at synthesis plus the SRAMs over the
-# core area. The checker allows the tolerance around it.
+# Outline frozen at RTL freeze, in um. The core was sized then for 52%
+# starting utilization by the standard cells at synthesis plus the SRAMs, and
+# the die height is set by the west edge's pads. A later netlist keeps this
+# outline, and the checker holds its utilization to the tolerance around
+# the starting figure.
+set die_box {0 0 3020 2510}
+set core_box {370.08 370.44 2648.64 2139.48}
 set core_utilization 0.52
 set utilization_tolerance 0.02
 

@@ -57,6 +57,11 @@ def edit_def(text, case):
         fields[5] = str(int(anchor[5]) + round(spec["dy"] * units))
         lines[index] = "".join(fields)
         return "\n".join(lines)
+    if "widen_die" in case:
+        grow = round(case["widen_die"] * units)
+        return re.sub(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                      lambda m: f"DIEAREA ( {m.group(1)} {m.group(2)} ) ( {int(m.group(3)) + grow} {m.group(4)} )",
+                      text, count=1, flags=re.M)
     if "cut_pin" in case:
         spec = case["cut_pin"]
         nets = text.index("\nNETS ")
