@@ -59,8 +59,8 @@ column names the test, assertion or run that covers the fix.
    * - R9
      - After a bad header the next coefficients were read as headers and could change the configuration.
      - moderate
-     - After a framing error every word is discarded until        b reset, with ``in_ready`` high; a bad configuration is dropped whole.
-     - ench run ``framing``
+     - After a framing error every word is discarded until reset, with ``in_ready`` high; a bad configuration is dropped whole.
+     - bench run ``framing``
    * - R10
      - An asynchronous clear of the output stage could change data inside the setup window and cut ``out_clk`` short.
      - moderate
@@ -89,10 +89,36 @@ column names the test, assertion or run that covers the fix.
    * - S2
      - The output stage sampled a reset that asserts asynchronously, so ``out_clk`` could rise while data changed, or give an 8.5 ns pulse.
      - serious
-     - The output stage has its own reset through two stages      b without asynchronous clear, and acts only while ``out_clk`` is low.
-     - ench run ``reset_phases``; output stage assertions
+     - The output stage has its own reset through two stages without asynchronous clear, and acts only while ``out_clk`` is low.
+     - bench run ``reset_phases``; output stage assertions
    * - S3
      - A configuration applied at a segment boundary reached blocks of the previous segment still coding and its allocation.
      - serious
      - The bit-plane count and budget travel with every block, and the block record carries the budget to the allocator.
      - bench run ``config`` (a configuration arriving inside a segment)
+
+Review of the signed-off layout
+-------------------------------
+
+The layout of the first sign-off was read in the same way. These findings
+changed the flow, one RTL connection and the bus plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The floorplan derived the die width from each run's synthesized cell area, so a netlist a few cells larger widened the die by a 5 um step and broke the outline frozen at RTL freeze.
+     - moderate
+     - The frozen die and core boxes are figures in the floorplan settings. The floorplan stage checks that they hold the pad ring and lie on the row and site grid, and reports the utilization that its netlist gives.
+     - floorplan check (frozen outline, utilization) in CI, with the bad cases of a die 5 um wider and of another core box
+   * - L2
+     - Every clock gate's test enable was tied to ``test_mode``, so in capture (``test_mode`` 1, ``scan_en`` 0) every gate was open, no enable cone could be tested and every gated register loaded at every capture edge.
+     - serious
+     - The gates' test enable is driven by ``scan_en``. ``test_mode`` keeps the test clock mux and the reset bypass.
+     - testbench and unit testbenches, equivalence, and the capture cycle of the scan simulation, with a bad netlist in which one gate's test enable is on ``test_mode``

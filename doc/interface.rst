@@ -33,11 +33,14 @@ port               dir    clock        function
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. With
 ``test_mode`` 1 the input side is clocked by ``clk`` instead of ``in_clk``,
-``rst_n`` reaches every register without its synchronizers, and every clock
-gate is open. With ``scan_en`` 1 the four scan chains then shift from
-``scan_in`` to ``scan_out`` on ``clk``. With ``scan_en`` 0 the chip is in its
-capture configuration: registers behind a clock gate load at every edge, so
-the chip does not code as in operation.
+and ``rst_n`` reaches every register without its synchronizers. ``scan_en``
+drives the test enable of every clock gate. With ``scan_en`` 1 every gate is
+open and the four scan chains shift from ``scan_in`` to ``scan_out`` on
+``clk``. With ``scan_en`` 0 each gate follows its functional enable, so in a
+capture cycle (``test_mode`` 1, ``scan_en`` 0) a register behind a closed
+gate keeps its value and one behind an open gate loads, as in operation.
+Each gate samples its enables before the rising edge of ``clk``, so
+``scan_en`` must settle before that edge.
 
 Input port
 ----------

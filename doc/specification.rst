@@ -83,8 +83,9 @@ of hold 15 ns. The constraints state it as a multicycle path from ``clk`` to
 registers change only at that edge.
 
 In ``shift`` mode there is one clock. ``test_mode`` selects ``clk`` for the
-``in_clk`` domain through ``bpc_clock_mux``, bypasses the reset synchronizers
-and forces every clock gate on. Scan is full scan on four chains of equal
+``in_clk`` domain through ``bpc_clock_mux`` and bypasses the reset
+synchronizers, and ``scan_en``, the test enable of every clock gate, holds
+every gate open. Scan is full scan on four chains of equal
 length (within one flop), shifted at 25 MHz. The chains are stitched by
 placement, and none ends on the first stage of a synchronizer.
 

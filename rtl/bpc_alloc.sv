@@ -4,7 +4,7 @@ module bpc_alloc #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
   input  logic [NUM_LANES-1:0]           rec_valid,
   output logic [NUM_LANES-1:0]           rec_ready,
   input  logic [NUM_LANES-1:0]           rec_last,
@@ -159,7 +159,7 @@ module bpc_alloc #(
   bpc_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (accept),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
@@ -195,7 +195,7 @@ module bpc_alloc #(
     bpc_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (slot_write),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
@@ -362,7 +362,7 @@ module bpc_alloc #(
   bpc_clock_gate u_point_a_gate (
     .clk         (clk),
     .enable      (load_a),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (point_a_clk)
   );
 
@@ -390,7 +390,7 @@ module bpc_alloc #(
   bpc_clock_gate u_point_b_gate (
     .clk         (clk),
     .enable      (load_b),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (point_b_clk)
   );
 
@@ -419,7 +419,7 @@ module bpc_alloc #(
   bpc_clock_gate u_point_j_gate (
     .clk         (clk),
     .enable      (load_j),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (point_j_clk)
   );
 
@@ -437,7 +437,7 @@ module bpc_alloc #(
   bpc_clock_gate u_seg1_gate (
     .clk         (clk),
     .enable      (load_seg1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (seg1_clk)
   );
 
@@ -462,7 +462,7 @@ module bpc_alloc #(
   bpc_clock_gate u_seg2_gate (
     .clk         (clk),
     .enable      (load_seg2),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (seg2_clk)
   );
 
@@ -482,7 +482,7 @@ module bpc_alloc #(
   bpc_alloc_compare u_compare (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .start       (compare_start),
     .reduction_1 (seg1_reduction),
     .rate_1      (seg1_rate),

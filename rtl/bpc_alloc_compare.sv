@@ -2,7 +2,7 @@
 module bpc_alloc_compare (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [32:0] reduction_1,
   input  logic [14:0] rate_1,
@@ -57,7 +57,7 @@ module bpc_alloc_compare (
   bpc_clock_gate u_partial_gate (
     .clk         (clk),
     .enable      (start || pipe[0]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (partial_clk)
   );
 
@@ -71,7 +71,7 @@ module bpc_alloc_compare (
   bpc_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (pipe[0] || pipe[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
@@ -84,7 +84,7 @@ module bpc_alloc_compare (
   bpc_clock_gate u_first_gate (
     .clk         (clk),
     .enable      (pipe[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 

@@ -92,7 +92,7 @@ module bpc_core #(
   bpc_framer u_framer (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .word_data  (word_data),
     .word_valid (word_valid),
     .word_ready (word_ready),
@@ -228,7 +228,7 @@ module bpc_core #(
     ) u_lane (
       .clk            (clk),
       .rst_n          (core_rst_n),
-      .test_mode      (test_mode),
+      .scan_en        (scan_en),
       .dl_valid       (disp_valid),
       .dl_kind        (disp_data[42:41]),
       .dl_bank        (disp_data[40]),
@@ -266,7 +266,7 @@ module bpc_core #(
   ) u_alloc (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_last        (rec_last),
@@ -294,7 +294,7 @@ module bpc_core #(
   ) u_interleave (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
     .seg_first_plane (seg_first_plane),

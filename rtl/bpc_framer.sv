@@ -2,7 +2,7 @@
 module bpc_framer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [15:0] word_data,
   input  logic        word_valid,
   output logic        word_ready,
@@ -265,7 +265,7 @@ module bpc_framer (
   bpc_clock_gate u_accumulate_gate (
     .clk         (clk),
     .enable      (accumulate_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (accumulate_clk)
   );
 

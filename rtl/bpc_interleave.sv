@@ -4,7 +4,7 @@ module bpc_interleave #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
   input  logic                           seg_valid,
   output logic                           seg_ready,
   input  logic [2:0][3:0]                seg_first_plane,
@@ -204,7 +204,7 @@ module bpc_interleave #(
     bpc_clock_gate u_gate (
       .clk         (clk),
       .enable      (push && (write_ptr == PTR_BITS'(e))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

@@ -4,7 +4,7 @@ module bpc_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        dl_valid,
   input  logic [1:0]  dl_kind,
   input  logic        dl_bank,
@@ -134,7 +134,7 @@ module bpc_lane #(
 
   bpc_lane_nodes u_nodes (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .write      (node_write),
     .write_bank (in_bank),
     .write_word (in_addr[3:0]),

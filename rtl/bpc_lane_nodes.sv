@@ -1,7 +1,7 @@
 // Lane node-code banks
 module bpc_lane_nodes (
   input  logic                                clk,
-  input  logic                                test_mode,
+  input  logic                                scan_en,
   input  logic                                write,
   input  logic                                write_bank,
   input  logic [3:0]                          write_word,
@@ -20,7 +20,7 @@ module bpc_lane_nodes (
     bpc_clock_gate u_gate (
       .clk         (clk),
       .enable      (write && (write_bank == bank[0])),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (bank_clk[bank])
     );
 

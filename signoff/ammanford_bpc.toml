@@ -162,4 +162,4 @@ reason = "tied low on the board in operation and held high by the tester in test
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low and leaves scan_en and scan_in unread"
+reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low, leaves scan_in unread and reads scan_en only at the clock gates' test enables"

@@ -64,7 +64,7 @@ module tb_alloc;
   ) dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_last        (rec_last),

@@ -52,7 +52,7 @@ module tb_out;
   ) u_interleave (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
     .seg_first_plane (seg_first_plane),

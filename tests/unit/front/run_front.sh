@@ -59,7 +59,7 @@ for seed in $seeds; do
   log="$build/sim_seed$seed.log"
   plusargs=""
   if [ "$seed" = "$last_seed" ]; then
-    plusargs="+test_mode"
+    plusargs="+scan_en"
   fi
   echo "front: simulate seed $seed $plusargs"
   timeout "${SIM_TIMEOUT:-900}" "$build/obj_tb_front/Vtb_front" +verilator+seed+"$seed" \

@@ -21,7 +21,7 @@ module tb_front;
   logic core_rst_sync_n;
   logic rst_n;
   logic core_up;
-  logic test_mode;
+  logic scan_en;
   real  clk_half;
 
   // input port
@@ -168,7 +168,7 @@ module tb_front;
   bpc_framer u_framer (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .word_data  (word_data),
     .word_valid (word_valid),
     .word_ready (word_ready),
@@ -798,7 +798,7 @@ module tb_front;
     $timeformat(-9, 1, "", 12);
 
     // force the accumulator clock on as in scan
-    test_mode = $test$plusargs("test_mode") ? 1'b1 : 1'b0;
+    scan_en = $test$plusargs("scan_en") ? 1'b1 : 1'b0;
 
     // record the stream and the lane words for the model check
     dump_file = 0;

@@ -35,7 +35,7 @@ module tb_lane;
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (1'b0),
+    .scan_en        (1'b0),
     .dl_valid       (dl_valid),
     .dl_kind        (dl_kind),
     .dl_bank        (dl_bank),

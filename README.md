@@ -65,8 +65,9 @@ Weaknesses that are known and not closed:
   test clock mux's clock input, which only a test-mode run could show.
 - The chip's Liberty models and SPEF use the platform's nominal extraction
   at every corner; sign-off scales it by 1.12 and 0.88.
-- In test mode with `scan_en` low every clock gate is open, so the chip does
-  not code in its capture configuration; ATPG must model that.
+- Capture (`test_mode` 1, `scan_en` 0) has no mode of its own in sign-off,
+  so the timing of `scan_en` into the clock gates' test enables and the
+  capture paths are checked only as the `func` and `shift` modes cover them.
 - The flow's own clock-skew bar was raised from 0.35 to 0.40 ns after the
   routed tree read 0.355 ns at the slow corner; the record of the sign-off
   fixes gives the reason.
