@@ -21,17 +21,33 @@ HANDOFF_FINISH_INPUTS ?= $(FINISH_DIR)/inputs.sha256
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP := ammanford_bpc
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
+# Sign-off run of this layout, whose IR analysis and flat port timing the
+# hand-off takes
+SIGNOFF_RUN ?= build/signoff/ammanford_bpc
+
+# The kit's extraction rules are nominal only. Sign-off times the slow
+# corner at 1.12 times their capacitance and the fast corner at 0.88, and
+# each corner's SPEF and model are built the same way.
+handoff_cap_scale_slow := 1.12
+handoff_cap_scale_typ := 1.00
+handoff_cap_scale_fast := 0.88
+
 # The views are read back by OpenROAD itself, not by the router that wrote
-# them.
+# them. The models are timed on the board in OpenSTA.
 HANDOFF_READER ?= openroad -no_splash -exit -threads $(THREADS)
+HANDOFF_TIMER ?= sta -no_splash -exit -threads $(THREADS)
+
+handoff_timing_reports := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing_$(mode)_$(corner).rpt))
+handoff_reports := timing_summary.rpt $(handoff_timing_reports) exceptions.rpt ir_drop.rpt ir_drop.png port_models.rpt
 
 handoff_views := $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef) \
-  func.sdc shift.sdc func_model.sdc pads.rst bus_plan.rst
+  func.sdc shift.sdc func_model.sdc pads.rst bus_plan.rst $(handoff_reports)
 
 handoff_check = HANDOFF_REFERENCE=$(HANDOFF_WORK)/reference.tcl $(HANDOFF_READER) flow/handoff/check.tcl
 
@@ -41,10 +57,10 @@ define handoff_run
 	@mkdir -p $(HANDOFF_LOGS)
 	@start=$$SECONDS; \
 	if $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1; then \
-	  grep -E '^(flow|check|spef): ' $(HANDOFF_LOGS)/$(1).log | sed 's/^/  /'; \
+	  grep -E '^(flow|check|spef|model|timing|ir|exceptions|manifest): ' $(HANDOFF_LOGS)/$(1).log | sed 's/^/  /'; \
 	  echo "handoff: $(1) done in $$((SECONDS - start)) s"; \
 	else \
-	  grep -E '^(flow:|FLOW|check:|CHECK|spef:|\[ERROR|Error)|^  ' $(HANDOFF_LOGS)/$(1).log | tail -40; \
+	  grep -E '^(flow:|FLOW|check:|CHECK|[a-z]+: FAIL|spef:|\[ERROR|Error|Traceback)|^  ' $(HANDOFF_LOGS)/$(1).log | tail -40; \
 	  echo "handoff: $(1) failed, see $(HANDOFF_LOGS)/$(1).log"; exit 1; \
 	fi
 endef
@@ -72,6 +88,13 @@ $(HANDOFF_WORK)/chip.odb: $(HANDOFF_WORK)/inputs.sha256
 	@echo "handoff: copy $(HANDOFF_ODB)"
 	@cp $(HANDOFF_ODB) $@.new
 	@$(call handoff_same,$@.new,$(HANDOFF_ODB))
+	@mv $@.new $@
+
+# The DEF is copied as well, for the extraction in OpenROAD
+$(HANDOFF_WORK)/chip.def: $(HANDOFF_WORK)/inputs.sha256
+	@echo "handoff: copy $(HANDOFF_DEF)"
+	@cp $(HANDOFF_DEF) $@.new
+	@$(call handoff_same,$@.new,$(HANDOFF_DEF))
 	@mv $@.new $@
 
 # The finishing stage notes the digest of the DEF that it merged, which
@@ -110,17 +133,31 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_WORK
 	$(call handoff_run,check_netlist,HANDOFF_VIEW=netlist HANDOFF_FILE=$(HANDOFF_WORK)/$(HANDOFF_TOP).v $(handoff_check))
 	@mv $(HANDOFF_WORK)/$(HANDOFF_TOP).lef $(HANDOFF_WORK)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/
 
-# Timing model and parasitics of one corner, each corner in a session of
-# its own
-$(HANDOFF_WORK)/$(HANDOFF_TOP)_%.lib $(HANDOFF_WORK)/$(HANDOFF_TOP)_%_extracted.spef: \
-    $(HANDOFF_WORK)/chip.odb $(HANDOFF_DIR)/func_model.sdc flow/handoff/timing.tcl
+# Parasitics as sign-off extracts them: OpenROAD's extraction of the DEF
+# with the kit's rules. The router's own extraction gives about 19% more
+# wire capacitance on this layout. The nominal result is scaled for each
+# corner.
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_WORK)/chip.def flow/handoff/extract.tcl
+	@echo "handoff: extraction ..."
+	$(call handoff_run,extract,HANDOFF_DEF=$< HANDOFF_OUTPUT=$@.new $(HANDOFF_READER) flow/handoff/extract.tcl)
+	@mv $@.new $@
+
+$(HANDOFF_WORK)/$(HANDOFF_TOP)_%_extracted.spef: $(HANDOFF_WORK)/nominal.spef flow/handoff/spef_scale.py
+	$(call handoff_run,scale_$*,$(PYTHON) flow/handoff/spef_scale.py --spef $< \
+	  --scale $(or $(handoff_cap_scale_$*),$(error no capacitance scale for corner $*)) --out $@.new)
+	@mv $@.new $@
+
+# Timing model of one corner, each corner in a session of its own
+$(HANDOFF_WORK)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_WORK)/chip.odb $(HANDOFF_WORK)/$(HANDOFF_TOP)_%_extracted.spef \
+    $(HANDOFF_DIR)/func_model.sdc flow/handoff/timing.tcl
 	@echo "handoff: $* corner ..."
-	$(call handoff_run,timing_$*,HANDOFF_CORNER=$* PNR_DIR=$(HANDOFF_WORK) HANDOFF_OUTPUT=$(HANDOFF_WORK) \
+	$(call handoff_run,timing_$*,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$*_extracted.spef \
+	  PNR_DIR=$(HANDOFF_WORK) HANDOFF_OUTPUT=$(HANDOFF_WORK) \
 	  SDC=$(HANDOFF_DIR)/func_model.sdc EXTRA_SDC= $(PNR) flow/handoff/timing.tcl)
 
 # Keep each corner's session output for the cases below
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner).lib \
-  $(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner)_extracted.spef)
+  $(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner)_extracted.spef $(HANDOFF_WORK)/model_ports_$(corner).csv)
 
 $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_WORK)/$(HANDOFF_TOP)_%.lib $(HANDOFF_WORK)/reference.tcl \
     flow/handoff/check.tcl
@@ -140,6 +177,62 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_WORK)/$(HANDOFF_TOP)_%_extracted
 	  HANDOFF_CORNER=$* HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_TOP).v $(handoff_check))
 	@mv $(HANDOFF_WORK)/$(HANDOFF_TOP)_$*.spef $@
 
+# Timing of one mode at one corner with the corner's parasitics, each in
+# a session of its own, and the summary over them all
+$(addprefix $(HANDOFF_DIR)/,$(handoff_timing_reports)): $(HANDOFF_DIR)/timing_%.rpt: $(HANDOFF_WORK)/chip.odb \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner)_extracted.spef) \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) flow/handoff/reports.tcl flow/report_clock.tcl \
+    flow/handoff/timing_summary.py
+	@mkdir -p $(@D) && $(handoff_unlist)
+	@echo "handoff: $(subst _, timing at ,$*) ..."
+	$(call handoff_run,report_$*,HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	  HANDOFF_SPEF=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(word 2,$(subst _, ,$*))_extracted.spef \
+	  HANDOFF_REPORT=$(HANDOFF_WORK)/timing_$*.rpt PNR_DIR=$(HANDOFF_WORK) \
+	  SDC=constraints/$(word 1,$(subst _, ,$*)).sdc EXTRA_SDC= $(PNR) flow/handoff/reports.tcl)
+	$(call handoff_run,check_report_$*,$(PYTHON) flow/handoff/timing_summary.py \
+	  --report $(subst _,:,$*)=$(HANDOFF_WORK)/timing_$*.rpt)
+	@mv $(HANDOFF_WORK)/timing_$*.rpt $@
+
+$(HANDOFF_DIR)/timing_summary.rpt: $(addprefix $(HANDOFF_DIR)/,$(handoff_timing_reports)) flow/handoff/timing_summary.py
+	@$(handoff_unlist)
+	$(call handoff_run,timing_summary,$(PYTHON) flow/handoff/timing_summary.py --out $@ \
+	  --report $(foreach report,$(handoff_timing_reports),$(subst _,:,$(patsubst timing_%.rpt,%,$(report)))=$(HANDOFF_DIR)/$(report)))
+
+$(HANDOFF_DIR)/exceptions.rpt: $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) flow/handoff/exceptions.py
+	@mkdir -p $(@D) && $(handoff_unlist)
+	$(call handoff_run,exceptions,$(PYTHON) flow/handoff/exceptions.py --out $@ \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/$(mode).sdc))
+
+# Static IR drop and power of the sign-off run's workload
+handoff_ir = $(PYTHON) flow/handoff/ir_report.py \
+  --die $$(sed -n 's/^set reference_die {\(.*\)}$$/\1/p' $(HANDOFF_WORK)/reference.tcl)
+
+$(HANDOFF_DIR)/ir_drop.rpt $(HANDOFF_DIR)/ir_drop.png &: $(SIGNOFF_RUN)/report.json $(HANDOFF_WORK)/reference.tcl \
+    flow/handoff/ir_report.py
+	@$(handoff_unlist)
+	$(call handoff_run,ir_report,$(handoff_ir) --run $(SIGNOFF_RUN) \
+	  --report $(HANDOFF_DIR)/ir_drop.rpt --picture $(HANDOFF_DIR)/ir_drop.png)
+
+# Each model timed on the board against the sign-off run's flat port timing
+$(HANDOFF_WORK)/board.v $(HANDOFF_WORK)/board.sdc &: $(HANDOFF_DIR)/$(HANDOFF_TOP).v constraints/func.sdc \
+    flow/handoff/model_board.py
+	$(call handoff_run,model_board,$(PYTHON) flow/handoff/model_board.py --netlist $< --sdc constraints/func.sdc \
+	  --top $(HANDOFF_TOP) --board-top $(HANDOFF_TOP)_board \
+	  --out-netlist $(HANDOFF_WORK)/board.v --out-sdc $(HANDOFF_WORK)/board.sdc)
+
+$(HANDOFF_WORK)/model_ports_%.csv: $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib $(HANDOFF_WORK)/board.v $(HANDOFF_WORK)/board.sdc \
+    flow/handoff/model_ports.tcl
+	$(call handoff_run,model_ports_$*,HANDOFF_CORNER=$* HANDOFF_MODEL=$< HANDOFF_BOARD=$(HANDOFF_WORK)/board.v \
+	  HANDOFF_BOARD_TOP=$(HANDOFF_TOP)_board HANDOFF_SDC=$(HANDOFF_WORK)/board.sdc HANDOFF_OUTPUT=$@.new \
+	  $(HANDOFF_TIMER) flow/handoff/model_ports.tcl)
+	@mv $@.new $@
+
+$(HANDOFF_DIR)/port_models.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_ports_$(corner).csv) \
+    $(SIGNOFF_RUN)/report.json flow/handoff/model_compare.py
+	@$(handoff_unlist)
+	$(call handoff_run,port_models,$(PYTHON) flow/handoff/model_compare.py --signoff-run $(SIGNOFF_RUN) --out $@ \
+	  --model $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/model_ports_$(corner).csv))
+
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D) && $(handoff_unlist)
 	cp $< $@
@@ -148,21 +241,14 @@ $(HANDOFF_DIR)/%.rst: doc/%.rst
 	@mkdir -p $(@D) && $(handoff_unlist)
 	cp $< $@
 
-# Manifest of every view. A file in the folder that is no view fails it,
-# so that the folder and the manifest always agree.
-$(HANDOFF_DIR)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/,$(handoff_views))
-	@stray=$$(find $(HANDOFF_DIR) -maxdepth 1 -type f ! -name MANIFEST.txt -printf '%f\n' \
-	  | grep -vxF -f <(printf '%s\n' $(handoff_views))); \
-	if [ -n "$$stray" ]; then echo "handoff: files in $(HANDOFF_DIR) that are no view:" $$stray; exit 1; fi
-	@{ echo "# $(HANDOFF_TOP) hand-off from $(HANDOFF_ODB) and $(HANDOFF_GDS)"; \
-	  awk '{print "# source " $$2 " sha256 " $$1}' $(HANDOFF_WORK)/inputs.sha256; \
-	  printf '%-28s %12s  %s\n' file bytes sha256; \
-	  for view in $(handoff_views); do \
-	    printf '%-28s %12d  %s\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view) \
-	      $$(sha256sum < $(HANDOFF_DIR)/$$view | cut -c1-64); \
-	  done; } > $@.new
-	@mv $@.new $@
-	@echo "handoff: $(words $(handoff_views)) views in $(HANDOFF_DIR), listed in $@"
+# Manifest of every view and report, with the commit and the runs that
+# they come from. It is written afresh on each call, because the commit
+# may have moved.
+handoff_manifest = $(PYTHON) flow/handoff/manifest.py --views $(handoff_views) \
+  --sources $(HANDOFF_WORK)/inputs.sha256 --layout $(HANDOFF_ODB) --def $(HANDOFF_DEF) --signoff-run $(SIGNOFF_RUN)
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/,$(handoff_views)) flow/handoff/manifest.py FORCE
+	$(call handoff_run,manifest,$(handoff_manifest) --dir $(HANDOFF_DIR) --out $@)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
@@ -172,6 +258,8 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 comma := ,
 open_first_scan_pin := perl -0pi -e 's/\.SCD\([^)]*\)/.SCD()/'
+add_bond_pad_pin := sed -i '0,/^\*CONN$$/s//*CONN\n*I IO_BOND_u_pad_rst_n:pad I *D bondpad_70x70/'
+drop_port_section := sed -i 's/^== ports$$/== port list/'
 
 define handoff_case
 	@echo "cases: $(1) ..."
@@ -187,8 +275,26 @@ define handoff_case
 	fi
 endef
 
+# Bad inputs of a script: the folder of each case is prepared by the
+# commands given, and the script must fail with the message given.
+define handoff_script_case
+	@echo "cases: $(1) ..."
+	@rm -rf $(HANDOFF_CASES)/$(2) && mkdir -p $(HANDOFF_CASES)/$(2)
+	@$(3)
+	@if $(4) > $(HANDOFF_CASES)/$(2)/case.log 2>&1; then \
+	  echo "FAIL  $(1): the script passed"; exit 1; \
+	elif grep -q -- "$(strip $(5))" $(HANDOFF_CASES)/$(2)/case.log; then \
+	  echo "ok    failed as expected ($(strip $(5)))"; echo $(2) >> $(HANDOFF_CASES)/passed; \
+	else \
+	  echo "FAIL  $(1): failed without \"$(strip $(5))\""; tail -5 $(HANDOFF_CASES)/$(2)/case.log; exit 1; \
+	fi
+endef
+
+handoff_ir_case := $(HANDOFF_CASES)/ir_empty/run
+handoff_view_case := $(HANDOFF_CASES)/manifest_empty
+
 .PHONY: test-handoff
-test-handoff: $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_WORK)/$(HANDOFF_TOP)_fast_extracted.spef
+test-handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_CASES) && rm -f $(HANDOFF_CASES)/passed
 	$(call handoff_case,LEF without the pin of in_valid,lef_pin,$(HANDOFF_DIR)/$(HANDOFF_TOP).lef,\
 	  sed -i 's/PIN in_valid$$/PIN in_valid_x/; s/END in_valid$$/END in_valid_x/',\
@@ -210,11 +316,32 @@ test-handoff: $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_WORK)/$(HANDOFF_TOP)_fast_ex
 	$(call handoff_case,SPEF without its first net,spef_net,$(HANDOFF_DIR)/$(HANDOFF_TOP)_fast.spef,\
 	  sed -i '0$(comma)/^\*END/{/^\*D_NET/$(comma)/^\*END/d}',\
 	  HANDOFF_VIEW=spef HANDOFF_CORNER=fast HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_TOP).v,loads and no parasitics)
-	$(call handoff_case,SPEF with the bond pads' pins,spef_bond_pads,$(HANDOFF_WORK)/$(HANDOFF_TOP)_fast_extracted.spef,\
-	  true,HANDOFF_VIEW=spef HANDOFF_CORNER=fast HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_TOP).v,instance IO_BOND_.* not found)
+	$(call handoff_case,SPEF with a bond pad's pin,spef_bond_pads,$(HANDOFF_DIR)/$(HANDOFF_TOP)_fast.spef,\
+	  $(add_bond_pad_pin),HANDOFF_VIEW=spef HANDOFF_CORNER=fast HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_TOP).v,instance IO_BOND_.* not found)
+	$(call handoff_script_case,slow timing report without its port section,timing_ports,\
+	  cp $(HANDOFF_DIR)/timing_func_slow.rpt $(HANDOFF_CASES)/timing_ports/ && \
+	  $(drop_port_section) $(HANDOFF_CASES)/timing_ports/timing_func_slow.rpt,\
+	  $(PYTHON) flow/handoff/timing_summary.py --report func:slow=$(HANDOFF_CASES)/timing_ports/timing_func_slow.rpt,\
+	  lacks the section '== ports')
+	$(call handoff_script_case,IR report from a run with an empty VSS voltage table,ir_empty,\
+	  mkdir -p $(handoff_ir_case)/ir $(handoff_ir_case)/power && \
+	  ln -s $(abspath $(SIGNOFF_RUN))/report.json $(handoff_ir_case)/ && \
+	  ln -s $(abspath $(SIGNOFF_RUN))/power/instances.tsv $(handoff_ir_case)/power/ && \
+	  ln -s $(abspath $(SIGNOFF_RUN))/ir/VDD.log $(abspath $(SIGNOFF_RUN))/ir/VDD.voltage.csv \
+	    $(abspath $(SIGNOFF_RUN))/ir/VSS.log $(handoff_ir_case)/ir/ && \
+	  touch $(handoff_ir_case)/ir/VSS.voltage.csv,\
+	  $(handoff_ir) --run $(handoff_ir_case) --report $(handoff_ir_case)/ir_drop.rpt \
+	    --picture $(handoff_ir_case)/ir_drop.png,\
+	  VSS.voltage.csv is missing or empty)
+	$(call handoff_script_case,hand-off with an empty exceptions report,manifest_empty,\
+	  for view in $(handoff_views); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(handoff_view_case)/; done && \
+	  rm $(handoff_view_case)/exceptions.rpt && touch $(handoff_view_case)/exceptions.rpt,\
+	  $(handoff_manifest) --dir $(handoff_view_case) --out $(handoff_view_case)/MANIFEST.txt,\
+	  missing or empty in $(handoff_view_case): exceptions.rpt)
 	@echo "cases: GDS finished from another DEF ..."
 	@rm -rf $(HANDOFF_CASES)/gds && mkdir -p $(HANDOFF_CASES)/gds
-	@grep -v '$(HANDOFF_DEF)' $(HANDOFF_FINISH_INPUTS) > $(HANDOFF_CASES)/gds/inputs.sha256
+	@def_digest=$$(awk '$$2 == "$(HANDOFF_DEF)" {print $$1}' $(HANDOFF_WORK)/inputs.sha256); \
+	grep -v "^$$def_digest " $(HANDOFF_FINISH_INPUTS) > $(HANDOFF_CASES)/gds/inputs.sha256
 	@if $(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_DIR=$(HANDOFF_CASES)/gds \
 	    HANDOFF_FINISH_INPUTS=$(HANDOFF_CASES)/gds/inputs.sha256 $(HANDOFF_CASES)/gds/$(HANDOFF_TOP).gds \
 	    > $(HANDOFF_CASES)/gds/case.log 2>&1; then \

@@ -469,7 +469,12 @@ proc check_spef {} {
     finish
   }
 
-  # Drivers without parasitics pass only when nothing loads their net
+  # Drivers without parasitics pass only when nothing loads their net, or
+  # when the layout has no wire on it
+  set unrouted {}
+  foreach name $::reference_unrouted_nets {
+    dict set unrouted [string map {\\ ""} $name] 1
+  }
   tee -quiet -variable report {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found ([0-9]+) unannotated drivers} $report -> unannotated]
       || ![regexp {Found ([0-9]+) partially unannotated drivers} $report -> partial]} {
@@ -480,6 +485,7 @@ proc check_spef {} {
     fault "$partial drivers are annotated in part"
   }
   set open_ended 0
+  set without_wire 0
   set listing 0
   foreach line [split $report \n] {
     if {[regexp {Found ([0-9]+) (partially )?unannotated} $line -> count partly]} {
@@ -489,24 +495,29 @@ proc check_spef {} {
     if {!$listing || ![regexp {^\s+(\S+)\s*$} $line -> name]} {
       continue
     }
+    # A port's net carries the port's name
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-      set pin [get_ports -quiet $name]
+    if {[llength $pin] > 0} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads 0
     if {[llength $net] > 0} {
       set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction != output"]]
         + [llength [get_ports -quiet -of_objects $net -filter "direction != input"]]}]
     }
-    if {$loads > 0} {
+    if {$loads > 0 && [llength $net] == 1 && [dict exists $unrouted [string map {\\ ""} [get_full_name $net]]]} {
+      incr without_wire
+    } elseif {$loads > 0} {
       fault "net of $name has $loads loads and no parasitics"
     } else {
       incr open_ended
     }
   }
   set nets [llength [get_nets *]]
-  note "$nets nets, every one with loads annotated, $open_ended unloaded outputs without wire"
+  note "$nets nets, every one with wire and loads annotated, $without_wire nets without wire,\
+    $open_ended unloaded outputs without wire"
 }
 
 note "reading [file tail $view_file] as $view"

@@ -60,6 +60,19 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Nets without routed wire, such as a port's net where the bond pad sits
+# on the pad's pin, which the extraction leaves without parasitics
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+flow_note "[llength $unrouted] signal nets without routed wire"
+
 set die [$block getDieArea]
 set channel [open $output_dir/reference.tcl w]
 puts $channel [list set reference_die [list [um [$die dx]] [um [$die dy]]]]
@@ -70,6 +83,7 @@ puts $channel [list set reference_macros $macros]
 puts $channel [list set reference_pads $pads]
 puts $channel [list set reference_scan_flops $scan_flops]
 puts $channel [list set reference_physical_masters $physical_masters]
+puts $channel [list set reference_unrouted_nets [lsort $unrouted]]
 close $channel
 set channel [open $output_dir/physical_masters.txt w]
 puts $channel [join $physical_masters \n]

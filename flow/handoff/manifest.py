@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off folder"""
+
+import argparse
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+
+def fail(message):
+    print(f"manifest: FAIL: {message}")
+    sys.exit(1)
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as channel:
+        for block in iter(lambda: channel.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True, help="hand-off folder")
+    parser.add_argument("--views", nargs="+", required=True)
+    parser.add_argument("--sources", required=True, help="digests of the layout files, as sha256sum writes them")
+    parser.add_argument("--layout", required=True, help="the layout database")
+    parser.add_argument("--def", dest="def_file", required=True, help="the DEF saved with the database")
+    parser.add_argument("--signoff-run", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # Every view present and not empty, and nothing else in the folder
+    missing = [view for view in args.views
+               if not os.path.isfile(os.path.join(args.dir, view)) or os.path.getsize(os.path.join(args.dir, view)) == 0]
+    if missing:
+        fail(f"missing or empty in {args.dir}: {' '.join(missing)}")
+    stray = sorted(name for name in os.listdir(args.dir)
+                   if os.path.isfile(os.path.join(args.dir, name))
+                   and name not in args.views and name != os.path.basename(args.out))
+    if stray:
+        fail(f"files in {args.dir} that are no view: {' '.join(stray)}")
+
+    # Layout sources, as the copies were made
+    sources = {}
+    with open(args.sources) as listing:
+        for line in listing:
+            value, path = line.split(maxsplit=1)
+            sources[path.strip()] = value
+    for path in (args.layout, args.def_file):
+        if path not in sources:
+            fail(f"{args.sources} lists no digest of {path}")
+
+    # The sign-off run must have judged this very layout
+    report = os.path.join(args.signoff_run, "report.json")
+    if not os.path.isfile(report) or os.path.getsize(report) == 0:
+        fail(f"{report} is missing or empty")
+    with open(report) as channel:
+        run = json.load(channel)
+    for key in ("verdict", "release", "inputs"):
+        if key not in run:
+            fail(f"{report} has no {key}")
+    judged = [path for path, value in run["inputs"].items() if value == sources[args.def_file]]
+    if not judged:
+        fail(f"the sign-off run {args.signoff_run} judged no DEF with the digest of {args.def_file}")
+
+    commit = git("rev-parse", "HEAD").strip()
+    changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line.strip()]
+    state = f"work tree has {len(changed)} uncommitted changes" if changed else "work tree clean"
+
+    lines = [f"# hand-off of {run.get('top', '?')}",
+             f"# commit {commit}, {state}",
+             f"# layout {args.layout} sha256 {sources[args.layout]}",
+             f"# layout DEF {args.def_file} sha256 {sources[args.def_file]}"]
+    for path, value in sources.items():
+        if path not in (args.layout, args.def_file):
+            lines.append(f"# source {path} sha256 {value}")
+    lines.append(f"# sign-off run {args.signoff_run}: verdict {run['verdict']},"
+                 f" release {'yes' if run['release'] else 'no'}, judged {judged[0]}")
+    lines.append(f"{'file':32} {'bytes':>12}  sha256")
+    for view in args.views:
+        path = os.path.join(args.dir, view)
+        lines.append(f"{view:32} {os.path.getsize(path):12d}  {digest(path)}")
+    with open(args.out + ".new", "w") as out:
+        out.write("\n".join(lines) + "\n")
+    os.replace(args.out + ".new", args.out)
+    print(f"manifest: {len(args.views)} files in {args.dir}, sign-off verdict {run['verdict']}, {state}")
+
+
+if __name__ == "__main__":
+    main()
