@@ -10,13 +10,116 @@ if {$place_timing_driven} {
   set timing_driven -timing_driven
 }
 if {[catch {global_placement {*}$timing_driven -skip_initial_place -density $place_density \
-      -random_seed 1} message]} {
+      -keep_resize_below_overflow $place_keep_repair_overflow -random_seed 1} message]} {
   if {$timing_driven eq ""} {
     flow_fail "global placement: $message"
   }
   flow_note "timing-driven placement failed ($message); placing by wire length"
   global_placement -skip_initial_place -density $place_density -random_seed 1
 }
+
+# Move each bus station register halfway from the driver of its data input
+# to the middle of its loads. Wire length alone leaves a register between
+# two point-to-point nets anywhere on its route, and the stations had been
+# left at the interleaver's end, so that one leg ran the whole route. A
+# register with more loads than the fanout limit goes to the middle of its
+# loads, where its buffer tree starts. Where the halfway point lies on a
+# macro or its halo, the nearest free point on the line is taken.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [list $x $y]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set clearance [expr {[info exists plan_halo_used] ? $plan_halo_used : $macro_halo}]
+set macro_boxes {}
+foreach inst [instances_of_type BLOCK] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - [dbu $clearance]}] [expr {[$box yMin] - [dbu $clearance]}] \
+    [expr {[$box xMax] + [dbu $clearance]}] [expr {[$box yMax] + [dbu $clearance]}]]
+}
+
+proc free_point {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved 0
+set kept 0
+set station_shift 0.0
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  foreach station $station_names {
+    set prefix "u_core.g_lane\[$lane\].$station."
+    foreach inst [instances_of_type CORE*] {
+      if {[string first $prefix [plain_name [$inst getName]]] != 0 || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set data_pin [$inst findITerm D]
+      if {$data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} {
+        incr kept
+        continue
+      }
+      set data_net [$data_pin getNet]
+      set source {}
+      foreach iterm [$data_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [pin_point $iterm]
+        }
+      }
+      set load_x {}
+      set load_y {}
+      foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+          lassign [pin_point $iterm] x y
+          lappend load_x $x
+          lappend load_y $y
+        }
+      }
+      if {$source eq "" || [llength $load_x] == 0} {
+        incr kept
+        continue
+      }
+      set sink [list [median $load_x] [median $load_y]]
+      set share [expr {[llength $load_x] > $max_fanout ? 1.0 : 0.5}]
+      set target {}
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set t [expr {min(1.0, max(0.0, $share + 0.05 * $step))}]
+        set x [expr {round([lindex $source 0] + $t * ([lindex $sink 0] - [lindex $source 0]))}]
+        set y [expr {round([lindex $source 1] + $t * ([lindex $sink 1] - [lindex $source 1]))}]
+        if {[free_point $x $y]} {
+          set target [list $x $y]
+          break
+        }
+      }
+      if {$target eq ""} {
+        incr kept
+        continue
+      }
+      lassign [$inst getLocation] old_x old_y
+      set box [$inst getBBox]
+      set x [expr {[lindex $target 0] - [$box dx] / 2}]
+      set y [expr {[lindex $target 1] - [$box dy] / 2}]
+      set station_shift [expr {max($station_shift, [um [expr {abs($x - $old_x) + abs($y - $old_y)}]])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+flow_note [format "stations: %d registers moved halfway along their routes (at most %.0f um), %d kept" \
+  $moved $station_shift $kept]
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -190,7 +293,7 @@ foreach net [list $power_net $ground_net] {
 set stations [open $report_dir/6_place_stations.rpt w]
 puts $stations [format "%-30s %6s %9s %9s %5s" station cells "x um" "y um" band]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  foreach station {u_disp_station u_req_station u_ret_station} {
+  foreach station $station_names {
     set prefix "u_core.g_lane\[$lane\].$station."
     set count 0
     set x 0.0
