@@ -82,59 +82,71 @@ proc tune_sram {inst buffer root} {
   set input [$buffer findITerm A]
   lassign [iterm_xy $input] x y
 
-  # taps within reach with room for one more load, by their arrival
-  set taps {}
-  foreach net [buffer_tree_nets $root] {
-    set driver [net_driver $net]
-    set loads [llength [$net getITerms]]
-    if {$net eq [$input getNet]} {
-      incr loads -1
-    }
-    if {$driver eq "NULL" || $loads > $::cts_cluster_size} {
-      continue
-    }
-    lassign [iterm_xy $driver] dx dy
-    if {abs($dx - $x) + abs($dy - $y) > $::sram_tap_reach} {
-      continue
-    }
-    set arrival [clock_arrival [sta_pin $driver] slow]
-    if {$arrival ne ""} {
-      lappend taps [list $net [lindex $arrival 1]]
-    }
-  }
-  if {[llength $taps] == 0} {
-    flow_fail "no tap of the clock tree within $::sram_tap_reach um of [plain_name [$inst getName]]"
-  }
-
   set net [$input getNet]
   set reached [lindex [clock_arrival $pin slow] 1]
   set delay [expr {$reached - [lindex [clock_arrival [sta_pin [net_driver $net]] slow] 1]}]
   set best [list $net [expr {$around - $reached}]]
   set tried [list [$net getId]]
-  for {set round 0} {$round < 6} {incr round} {
+
+  # Search the taps within reach first. Where the tree is shallow near a
+  # macro, no tap within reach is early enough, so search twice as far.
+  foreach reach [list $::sram_tap_reach [expr {2.0 * $::sram_tap_reach}]] {
     if {abs([lindex $best 1] - $::sram_clock_advance) <= $::sram_advance_tolerance / 3} {
       break
     }
-    set pick {}
-    foreach tap $taps {
-      lassign $tap net arrival
-      set miss [expr {abs($arrival + $delay - $aim)}]
-      if {[lsearch -exact $tried [$net getId]] < 0 && ($pick eq "" || $miss < [lindex $pick 2])} {
-        set pick [list $net $arrival $miss]
+
+    # taps within reach with room for one more load, by their arrival
+    set taps {}
+    foreach net [buffer_tree_nets $root] {
+      set driver [net_driver $net]
+      set loads [llength [$net getITerms]]
+      if {$net eq [$input getNet]} {
+        incr loads -1
+      }
+      if {$driver eq "NULL" || $loads > $::cts_cluster_size} {
+        continue
+      }
+      lassign [iterm_xy $driver] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $reach} {
+        continue
+      }
+      set arrival [clock_arrival [sta_pin $driver] slow]
+      if {$arrival ne ""} {
+        lappend taps [list $net [lindex $arrival 1]]
       }
     }
-    if {$pick eq ""} {
-      break
+    if {[llength $taps] == 0} {
+      flow_fail "no tap of the clock tree within $reach um of [plain_name [$inst getName]]"
     }
-    lassign $pick net arrival
-    lappend tried [$net getId]
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set reached [lindex [clock_arrival $pin slow] 1]
-    set delay [expr {$reached - $arrival}]
-    if {abs($around - $reached - $::sram_clock_advance) < abs([lindex $best 1] - $::sram_clock_advance)} {
-      set best [list $net [expr {$around - $reached}]]
+
+    for {set round 0} {$round < 6} {incr round} {
+      if {abs([lindex $best 1] - $::sram_clock_advance) <= $::sram_advance_tolerance / 3} {
+        break
+      }
+      set pick {}
+      foreach tap $taps {
+        lassign $tap net arrival
+        set miss [expr {abs($arrival + $delay - $aim)}]
+        if {[lsearch -exact $tried [$net getId]] < 0 && ($pick eq "" || $miss < [lindex $pick 2])} {
+          set pick [list $net $arrival $miss]
+        }
+      }
+      if {$pick eq ""} {
+        break
+      }
+      lassign $pick net arrival
+      lappend tried [$net getId]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set reached [lindex [clock_arrival $pin slow] 1]
+      set delay [expr {$reached - $arrival}]
+      if {abs($around - $reached - $::sram_clock_advance) < abs([lindex $best 1] - $::sram_clock_advance)} {
+        set best [list $net [expr {$around - $reached}]]
+      }
+    }
+    if {abs([lindex $best 1] - $::sram_clock_advance) <= $::sram_advance_tolerance} {
+      break
     }
   }
 
@@ -146,6 +158,14 @@ proc tune_sram {inst buffer root} {
   }
   flow_note [format "%s: tap %s, %.3f ns ahead of its registers at %.3f ns" \
     [plain_name [$inst getName]] [[lindex $best 0] getName] [lindex $best 1] $around]
+
+  # Name the taps that were within reach when the aim is missed
+  if {abs([lindex $best 1] - $::sram_clock_advance) > $::sram_advance_tolerance} {
+    set earliest [lindex [lsort -real -index 1 $taps] 0]
+    flow_note [format "%s: %d taps within %.0f um, %d tried, earliest %s at %.3f ns against an aim of %.3f ns less %.3f ns of buffer" \
+      [plain_name [$inst getName]] [llength $taps] $reach [llength $tried] [[lindex $earliest 0] getName] \
+      [lindex $earliest 1] $aim $delay]
+  }
 }
 
 # Hang the SRAM clock pins through a buffer of their own, placed beside
