@@ -26,6 +26,20 @@ BUSES = {
 }
 NUMBERS = {"paths": 1, "worst_slack": 1, "length": 1, "station_at": 2, "buffers": 2}
 
+# Kinds of repeater by the name prefix that repair gives its cells; delay
+# cells count as hold cells whatever their name
+KINDS = [
+    ("hold", "hold repair", ("hold",)),
+    ("design", "design repair (slew, capacitance, fanout)", ("fanout", "max_cap", "load_slew", "wire")),
+    ("timing", "timing repair (rebuffering)", ("rebuffer", "split")),
+    ("synthesis", "synthesis or hand", ()),
+]
+DELAY_CELLS = ("sg13g2_dlygate",)
+
+# Stages in flow order; a cell is counted to the first stage that holds it
+STAGES = ["1_floorplan", "2_scan_swap", "3_pdn", "4_place_global", "5_scan_stitch", "6_place", "6_cts",
+          "7_grt", "7_route", "8_eco", "9_eco_shift"]
+
 
 class Failure(Exception):
     pass
@@ -86,7 +100,48 @@ def leg_figures(name, fields):
         raise Failure(f"leg {name}: no timing path")
     if not figures["nets"] or not figures["station"]:
         raise Failure(f"leg {name}: no nets or no station")
+    words = tcl_words(fields.get("repeaters", ""))
+    if len(words) % 2 or len(words) // 2 != int(figures["buffers"][0]):
+        raise Failure(f"leg {name}: the repeater list does not match its count of {int(figures['buffers'][0])}")
+    figures["repeaters"] = list(zip(words[0::2], words[1::2]))
     return figures
+
+
+def repeater_kind(name, master):
+    if master.startswith(DELAY_CELLS):
+        return "hold"
+    base = name.rsplit(".", 1)[-1].rstrip("0123456789_")
+    for kind, _, prefixes in KINDS:
+        if base in prefixes:
+            return kind
+    return "synthesis"
+
+
+# Find the stage that first holds each cell, from the stage DEFs beside the
+# layout, up to the layout's own stage
+def cell_stages(def_file, names):
+    folder, own = Path(def_file).parent, Path(def_file).stem
+    if own not in STAGES:
+        return {}
+    found = {}
+    for stage in STAGES[:STAGES.index(own) + 1]:
+        path = folder / f"{stage}.def"
+        if not path.exists():
+            continue
+        print(f"bus: reading the cells of {path}")
+        with open(path) as channel:
+            for line in channel:
+                if line.startswith("COMPONENTS"):
+                    break
+            for line in channel:
+                if line.startswith("END COMPONENTS"):
+                    break
+                match = re.match(r"\s*- (\S+) ", line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    if name in names and name not in found:
+                        found[name] = stage
+    return found
 
 
 # Sum the wire length of each net on each layer from the DEF's routing
@@ -160,6 +215,20 @@ def main():
                         raise Failure(f"bus {kind} of lane {lane} has no {bus} {leg} leg in the report")
                     figures[key] = leg_figures(" ".join(map(str, key)), legs[key])
 
+        # Sort each leg's repeaters by kind and by the stage that added them
+        names = {name for leg in figures.values() for name, _ in leg["repeaters"]}
+        stages = cell_stages(args.def_file, names)
+        owners = defaultdict(set)
+        for (bus, lane, leg), values in figures.items():
+            for name, _ in values["repeaters"]:
+                owners[name].add(lane)
+        for values in figures.values():
+            kinds = defaultdict(lambda: defaultdict(int))
+            for name, master in values["repeaters"]:
+                kinds[repeater_kind(name, master)][stages.get(name, "")] += 1
+            values["kinds"] = kinds
+            values["shared"] = sum(1 for name, _ in values["repeaters"] if len(owners[name]) > 1)
+
         # Find the layer that carries most of each leg's wire
         if header["stage"] == "routed":
             wanted = {net for leg in figures.values() for net in leg["nets"]}
@@ -183,8 +252,10 @@ def main():
         sys.exit(1)
 
     for (bus, lane, leg), values in sorted(figures.items(), key=lambda item: (item[0][1], item[0][0])):
+        kinds = " ".join(f"{kind} {sum(values['kinds'][kind].values())}" for kind, _, _ in KINDS
+                         if values["kinds"].get(kind))
         print(f"  lane {lane} {bus:8s} {leg:6s} {values['length']:7.1f} um  slack {values['worst_slack']:6.3f} ns  "
-              f"{int(values['buffers'][0]):3d} buffers  {values['layer']}")
+              f"{int(values['buffers'][0]):3d} buffers ({kinds or 'none'})  {values['layer']}")
     print(f"bus: PASS every bus leg of the {LANES} lanes is timed and measured")
     if args.out:
         write_plan(args.out, header, figures)
@@ -192,7 +263,8 @@ def main():
 
 
 def write_plan(path, header, figures):
-    parasitics = "estimated from placement" if header["stage"] == "placed" else "extracted from the routing"
+    parasitics = ("estimated from placement" if header["stage"] == "placed" else
+                  "that the router extracted, with every capacitance scaled by 1.12 as sign-off scales it at that corner")
     lines = [
         ".. Generated by checks/bus_plan.py from the layout and its bus timing report; "
         "edit the generator, not this file.",
@@ -202,17 +274,34 @@ def write_plan(path, header, figures):
         "",
         "Each lane has a dispatch bus from the dispatcher and a stream read bus to and",
         "from the interleaver. Every leg of these buses starts or ends at a station of",
-        "the lane, a register stage whose place the placer chooses. This plan gives",
-        "each bus with its stations, and for each leg its length, repeaters, routing",
-        "layer and worst setup slack.",
+        "the lane, a register stage that placement moves halfway along its route. This",
+        "plan gives each bus with its stations, and for each leg its length, repeaters",
+        "by origin, routing layer and worst setup slack.",
         "",
         f"The figures come from the {header['stage']} layout ``{header['def']}`` at the",
         f"slow corner ({header['corner']}), with parasitics {parasitics}.",
         "The length of a leg is the largest Manhattan distance from a driver pin to a",
         "load pin. Repeaters are the buffers on the worst path to every endpoint of",
-        "the leg, given as their total and as the most on one path. The layer is the",
-        "one that carries most of the wire of the leg's nets, with its share of their",
-        f"length. A bus counts as long when one of its legs exceeds {LONG / 1000:g} mm.",
+        "the leg, given as their total and as the most on one path. Clock tree cells",
+        "never lie on these paths. The layer is the one that carries most of the wire",
+        "of the leg's nets, with its share of their length. A bus counts as long when",
+        f"one of its legs exceeds {LONG / 1000:g} mm.",
+        "",
+        "The repeaters of each leg are also sorted by the repair that added them,",
+        "which the names of its cells tell, with the first stage whose layout holds",
+        "them. Timing repair at ``6_place`` is the repair within timing-driven",
+        "placement.",
+        "",
+    ]
+    rows = [[title, ", ".join(f"``{prefix}*``" for prefix in prefixes) + (", delay cells" if kind == "hold" else "")
+             if prefixes else "any other name"] for kind, title, prefixes in KINDS]
+    lines += table(["kind", "cells"], rows)
+    lines += [
+        "",
+        "The request address of the interleaver feeds the request stations of all",
+        "three lanes, and the returns of the three lanes are merged before the",
+        "interleaver's receive registers. A repeater on the legs of several lanes is",
+        "counted in each of them and listed as shared.",
         "",
     ]
     summary = []
@@ -245,6 +334,21 @@ def write_plan(path, header, figures):
                              f"{values['length']:,.1f}", f"{total} ({most})", values["layer"],
                              f"{values['worst_slack']:.3f}"])
             lines += table(["leg", "station", "length (um)", "repeaters", "layer", "worst slack (ns)"], rows)
+            lines += ["", f"Repeaters of the {title.lower()} of lane {lane} by origin:", ""]
+            rows = []
+            for bus, leg, description in parts:
+                values = figures[(bus, lane, leg)]
+                row = [description]
+                for kind, _, _ in KINDS:
+                    by_stage = values["kinds"].get(kind, {})
+                    total = sum(by_stage.values())
+                    known = ", ".join(f"{stage} {count}" for stage, count in sorted(
+                        by_stage.items(), key=lambda item: STAGES.index(item[0]) if item[0] in STAGES else 99)
+                        if stage)
+                    row.append(f"{total} ({known})" if total and known else str(total))
+                row.append(str(values["shared"]))
+                rows.append(row)
+            lines += table(["leg", "hold repair", "design repair", "timing repair", "synthesis", "shared"], rows)
     lines.append("")
     Path(path).write_text("\n".join(lines))
 

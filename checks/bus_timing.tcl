@@ -25,14 +25,33 @@ foreach file [concat $::env(SDC) [expr {[info exists ::env(EXTRA_SDC)] ? $::env(
 }
 source $rc_script
 
-# Estimated wires on a placed layout, extracted ones on a routed layout,
-# where the clock tree is built
+# Estimated wires on a placed layout. A routed layout takes the flow's
+# extraction, with its capacitance scaled to the slow corner as sign-off
+# scales it, and its built clock tree. Extraction here would leave every
+# wire without capacitance, which made each leg look about 3 ns faster.
+set unannotated {}
 if {$stage eq "placed"} {
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  if {![info exists ::env(BUS_SPEF)] || ![file exists $::env(BUS_SPEF)]} {
+    puts "bus: FAIL a routed layout needs its extracted parasitics in BUS_SPEF"
+    exit 1
+  }
+  read_spef $::env(BUS_SPEF)
   set_propagated_clock [all_clocks]
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found [0-9]+ unannotated drivers} $annotation]} {
+    puts "bus: FAIL no parasitic annotation report"
+    exit 1
+  }
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set pin [string trim $line]
+    if {$pin ne "" && ![string match "Found *" $pin]} {
+      dict set unannotated [string map {\\ ""} $pin] 1
+    }
+  }
 }
 
 set block [ord::get_db_block]
@@ -125,9 +144,13 @@ proc report_leg {channel bus lane leg station from_pattern to_pattern} {
       set pin [get_property $point pin]
       set cell [get_cells -of_objects $pin]
       if {[get_property $pin direction] eq "output"} {
+        if {[dict exists $::unannotated [get_full_name $pin]]} {
+          puts "bus: FAIL leg $bus $lane $leg: net of [get_full_name $pin] has no parasitics"
+          exit 1
+        }
         lappend nets [get_full_name [get_nets -of_objects $pin]]
         if {[[get_property $cell liberty_cell] is_buffer]} {
-          lappend buffers [get_full_name $cell]
+          lappend buffers [list [get_full_name $cell] [get_property [get_property $cell liberty_cell] name]]
           incr on_path
         }
       }
@@ -138,7 +161,9 @@ proc report_leg {channel bus lane leg station from_pattern to_pattern} {
   lassign [pin_location [get_property $worst endpoint]] x1 y1
   puts $channel [format "  length %.1f" $length]
   puts $channel [format "  worst_ends %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
-  puts $channel "  buffers [llength [lsort -unique $buffers]] $most_buffers"
+  set buffers [lsort -unique -index 0 $buffers]
+  puts $channel "  buffers [llength $buffers] $most_buffers"
+  puts $channel "  repeaters [join $buffers]"
   puts $channel "  nets [lsort -unique $nets]"
   puts $channel "end"
 }

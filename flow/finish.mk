@@ -108,11 +108,20 @@ BUS_EXTRA_SDC ?= $(wildcard $(dir $(BUS_DEF))scan.sdc)
 BUS_REPORT := $(CHECKS_DIR)/bus_timing.rpt
 BUS_PLAN ?= doc/bus_plan.rst
 
+# The routed layout's extraction, at the slow corner's capacitance
+BUS_NOMINAL_SPEF ?= $(basename $(BUS_DEF)).spef
+BUS_SPEF := $(CHECKS_DIR)/bus_slow.spef
+BUS_CAP_SCALE := 1.12
+
 $(BUS_REPORT): FORCE
 	@mkdir -p $(@D)
-	@rm -f $@
+	@rm -f $@ $(BUS_SPEF)
+	@if [ "$(BUS_STAGE)" = routed ]; then \
+	  $(PYTHON) flow/handoff/spef_scale.py --spef $(BUS_NOMINAL_SPEF) --scale $(BUS_CAP_SCALE) --out $(BUS_SPEF) \
+	    | sed 's/^/  /' && test -s $(BUS_SPEF) || { echo "bus: no parasitics from $(BUS_NOMINAL_SPEF)"; exit 1; }; \
+	fi
 	@echo "bus: timing of $(BUS_DEF) ($(BUS_STAGE)) ..."
-	@BUS_DEF=$(BUS_DEF) BUS_STAGE=$(BUS_STAGE) BUS_REPORT=$@ SDC=$(BUS_SDC) EXTRA_SDC="$(BUS_EXTRA_SDC)" \
+	@BUS_DEF=$(BUS_DEF) BUS_STAGE=$(BUS_STAGE) BUS_REPORT=$@ BUS_SPEF=$(BUS_SPEF) SDC=$(BUS_SDC) EXTRA_SDC="$(BUS_EXTRA_SDC)" \
 	  $(PNR) checks/bus_timing.tcl > $(CHECKS_DIR)/bus_timing.log 2>&1 \
 	  || { grep -E '^(bus:|\[ERROR|Error)' $(CHECKS_DIR)/bus_timing.log | tail -20; \
 	       echo "bus: timing failed, see $(CHECKS_DIR)/bus_timing.log"; exit 1; }

@@ -145,6 +145,9 @@ def bus_cases():
     no_leg.write_text(re.sub(r"^leg request 2 load\n.*?^end\n", "", text, flags=re.S | re.M))
     no_figure = WORK / "bus_missing_figure.rpt"
     no_figure.write_text(re.sub(r"^  worst_slack \S+$", "  worst_slack", text, count=1, flags=re.M))
+    no_repeaters = WORK / "bus_missing_repeaters.rpt"
+    no_repeaters.write_text(re.sub(r"^(leg return 1 load\n.*?)^  repeaters [^\n]*\n", r"\1", text,
+                                   count=1, flags=re.S | re.M))
     no_wires = WORK / "bus_routed_without_wires.rpt"
     no_wires.write_text(text.replace("\nstage placed\n", "\nstage routed\n"))
 
@@ -169,11 +172,24 @@ def bus_cases():
     routed_check = [PYTHON, "checks/bus_plan.py", "--def", str(routed_def), "--report", str(routed)]
 
     routed_env = {**env, "BUS_STAGE": "routed", "BUS_REPORT": str(WORK / "bus_timing_unrouted.rpt")}
+
+    # Parasitics of one port's net alone, so that every leg's net is bare
+    bare_spef = WORK / "bus_bare.spef"
+    bare_spef.write_text("\n".join([
+        '*SPEF "IEEE 1481-1998"', '*DESIGN "ammanford_bpc"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""',
+        '*VERSION ""', '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+        "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "",
+        "*D_NET in_valid 0.001", "*CONN", "*P in_valid I", "*END", ""]))
+    bare_env = {**routed_env, "BUS_SPEF": str(bare_spef), "BUS_REPORT": str(WORK / "bus_timing_bare.rpt")}
     return [
-        ("the timing of an unrouted DEF as routed", BUS_TIMING, True, "", routed_env),
+        ("the timing of an unrouted DEF as routed", BUS_TIMING, True, "needs its extracted parasitics",
+         routed_env),
+        ("routed timing with parasitics for no net", BUS_TIMING, True, "has no parasitics", bare_env),
         ("the timing report as it is", check + [str(report)], False, "PASS"),
         ("a report without the request leg of lane 2", check + [str(no_leg)], True, "no request load leg"),
         ("a report with a slack missing", check + [str(no_figure)], True, "no figure for worst_slack"),
+        ("a report without the repeater list of a leg", check + [str(no_repeaters)], True,
+         "repeater list does not match"),
         ("a routed report of an unrouted DEF", check + [str(no_wires)], True, "have no wires"),
         ("a routed report with its wires", routed_check, False, "Metal3 (77%)"),
     ]
