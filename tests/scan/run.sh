@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift on the routed netlist
+# Scan shift and capture on the routed netlist
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -63,6 +63,22 @@ export_netlist() {
   fi
 }
 
+# Pick the clock gate and registers for the capture cycles from the
+# exported netlist. Every variant takes this map, and the bad inputs
+# leave the picked flops where they were.
+pick_capture() {
+  echo "scan: picking the capture gate"
+  rm -f "$build/capture.sv"
+  python3 "$here/scan_chains.py" capture "$build/chip.v" --output "$build/capture.sv" \
+    > "$build/capture.log" 2>&1
+  local status=$?
+  sed 's/^/  /' "$build/capture.log"
+  if [ $status -ne 0 ] || [ ! -s "$build/capture.sv" ]; then
+    echo "scan: no capture map was written, see $build/capture.log"
+    return 1
+  fi
+}
+
 # Trace and simulate one netlist. The trace writes each chain's length for
 # the testbench, and a copy without physical-only cells to simulate. The
 # variant passes only if the trace finds no fault, the simulation exits 0
@@ -100,7 +116,7 @@ run_variant() {
     echo "scan: traced lengths changed to $(tr '\n' ' ' < "$dir/lengths.f")"
   fi
 
-  { printf '%s\n' "${kit_models[@]}"; echo "$dir/netlist.v"; echo "$here/scan_tb.sv"; } > "$dir/files.f"
+  { printf '%s\n' "${kit_models[@]}"; echo "$dir/netlist.v"; echo "$build/capture.sv"; echo "$here/scan_tb.sv"; } > "$dir/files.f"
   echo "scan: simulating $variant"
   (cd "$dir" && timeout "$time_limit" "${simulator[@]}" "$dir/files.f" -f "$dir/lengths.f") > "$dir/sim.log" 2>&1
   status=$?
@@ -133,7 +149,7 @@ passed=0
 failed=0
 start=$SECONDS
 
-if ! export_netlist; then
+if ! export_netlist || ! pick_capture; then
   echo "scan: 0 passed, 1 failed"
   exit 1
 fi
@@ -158,6 +174,26 @@ case $mode in
     # two flops of chain 1 bypassed
     if python3 "$here/scan_chains.py" bad shortened "$build/chip.v" "$build/shortened.v" --chain 1 \
         && run_bad shortened "$build/shortened.v" "measured lengths differ by [2-9]"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+
+    # the capture gate's SCE pin back on test_mode, so the gate is open
+    # in capture whatever its enable
+    if python3 "$here/scan_chains.py" bad test_mode_gate "$build/chip.v" "$build/test_mode_gate.v" \
+        && run_bad test_mode_gate "$build/test_mode_gate.v" \
+          "capture 0: [0-9]+ of [0-9]+ registers behind the closed gate loaded"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+
+    # the capture gate's GATE pin tied low, so the gate stays closed
+    # when the pattern opens it
+    if python3 "$here/scan_chains.py" bad closed_gate "$build/chip.v" "$build/closed_gate.v" \
+        && run_bad closed_gate "$build/closed_gate.v" \
+          "capture 1: [0-9]+ of [0-9]+ registers behind the open gate did not load their D input"; then
       passed=$((passed + 1))
     else
       failed=$((failed + 1))

@@ -1,7 +1,9 @@
-// Scan shift testbench
+// Scan shift and capture testbench
 `timescale 1ns / 1ps
 
 module scan_tb;
+  import scan_capture::*;
+
   localparam int CHAINS = 4;
   localparam real PERIOD = 40.0;
   localparam int EXTRA_BITS = 1024;
@@ -10,6 +12,7 @@ module scan_tb;
   localparam int RUN_LENGTH = 64;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [3:0] scan_in = '0;
   wire [3:0] scan_out;
   wire in_ready, out_clk, out_valid, status_busy, status_error;
@@ -29,7 +32,7 @@ module scan_tb;
     .status_busy(status_busy),
     .status_error(status_error),
     .test_mode(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -89,6 +92,134 @@ module scan_tb;
     end
     return count;
   endfunction
+
+  // Capture cycles on the gate that the trace picked
+  logic gate_enable, gated_clock;
+  bit capturing = 1'b0;
+  int gated_edges;
+
+  scan_capture_probe probe (.enable(gate_enable), .gated_clock(gated_clock));
+
+  always @(posedge gated_clock) if (capturing) gated_edges++;
+
+  int depth;
+  bit load_bits [CHAINS][$];
+  logic unload_bits [CHAINS][$];
+  logic loaded [2][FLOPS];
+
+  // Fill every chain with random bits, then set the listed flops of
+  // pattern 0 or 1. A chain shorter than the depth drops its first bits.
+  function automatic void make_pattern(int pattern);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      load_bits[chain].delete();
+      for (int index = 0; index < depth; index++) load_bits[chain].push_back(bit'($urandom_range(1)));
+    end
+    if (pattern > 1) return;
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      int value = pattern == 0 ? FLOP_LOAD_0[flop] : FLOP_LOAD_1[flop];
+      int index = depth - 1 - FLOP_POSITION[flop];
+      if (value != ANY) load_bits[FLOP_CHAIN[flop]][index] = value[0] ^ FLOP_IN_INVERTED[flop];
+      loaded[pattern][flop] = load_bits[FLOP_CHAIN[flop]][index] ^ FLOP_IN_INVERTED[flop];
+    end
+  endfunction
+
+  // Shift a pattern in and the one before out. Sample j shows the flop
+  // j places before the end of its chain.
+  task automatic shift_pattern();
+    for (int chain = 0; chain < CHAINS; chain++) unload_bits[chain].delete();
+    for (int index = 0; index < depth; index++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        unload_bits[chain].push_back(scan_out[chain]);
+        scan_in[chain] = load_bits[chain][index];
+      end
+      @(posedge clk);
+      #(PERIOD / 2);
+    end
+  endtask
+
+  // Drop scan_en for one clock edge, with test_mode still high. Read the
+  // enable in the low phase, while the gate's latch is transparent.
+  task automatic capture(output logic enable, output int edges);
+    scan_en = 1'b0;
+    gated_edges = 0;
+    capturing = 1'b1;
+    #(PERIOD / 4);
+    enable = gate_enable;
+    @(posedge clk);
+    #(PERIOD / 2);
+    capturing = 1'b0;
+    scan_en = 1'b1;
+    edges = gated_edges;
+  endtask
+
+  // Compare the unloaded flops with the map
+  function automatic void check_capture(int pattern, logic enable, int edges);
+    string state = pattern == 0 ? "closed" : "open";
+    int checked = 0;
+    int changed = 0;
+    int wrong = 0;
+
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      int rule = pattern == 0 ? FLOP_EXPECT_0[flop] : FLOP_EXPECT_1[flop];
+      int chain = FLOP_CHAIN[flop];
+      logic value;
+      logic wanted;
+      if (rule == ANY) continue;
+      value = unload_bits[chain][CHAIN_LENGTH[chain] - 1 - FLOP_POSITION[flop]] ^ FLOP_OUT_INVERTED[flop];
+      wanted = rule == KEEP ? loaded[pattern][flop] : rule[0];
+      checked++;
+      if (value !== loaded[pattern][flop]) changed++;
+      if (value !== wanted) begin
+        wrong++;
+        if (wrong <= 4) begin
+          $display("scan: capture %0d: %s %s (chain %0d flop %0d) holds %b, %b expected, %b loaded",
+                   pattern, FLOP_ROLE[flop], FLOP_NAME[flop], chain, FLOP_POSITION[flop], value, wanted,
+                   loaded[pattern][flop]);
+        end
+      end
+    end
+    $display("scan: capture %0d: the pattern %s the gate, enable %b, %0d gated clock edges, %0d of %0d registers behind it changed, %0d differ from the prediction",
+             pattern, pattern == 0 ? "closes" : "opens", enable, edges, changed, checked, wrong);
+
+    if (enable !== pattern[0]) begin
+      fail($sformatf("capture %0d: the gate's enable is %b, the pattern sets %0d", pattern, enable, pattern));
+    end
+    if (edges != pattern) begin
+      fail($sformatf("capture %0d: the %s gate gave %0d clock edges", pattern, state, edges));
+    end
+    if (checked == 0) begin
+      fail($sformatf("capture %0d: no register to check", pattern));
+    end else if (wrong > 0 && pattern == 0) begin
+      fail($sformatf("capture 0: %0d of %0d registers behind the closed gate loaded", wrong, checked));
+    end else if (wrong > 0) begin
+      fail($sformatf("capture 1: %0d of %0d registers behind the open gate did not load their D input",
+                     wrong, checked));
+    end
+  endfunction
+
+  // Load with the gate closed and capture, then unload while loading
+  // with the gate open, capture and unload again with random bits
+  task automatic run_capture();
+    logic enable [2];
+    int edges [2];
+
+    depth = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (CHAIN_LENGTH[chain] > depth) depth = CHAIN_LENGTH[chain];
+    end
+    $display("scan: capture cycles on gate %s, %0d flops set or checked, %0d bits a pattern", GATE, FLOPS, depth);
+
+    make_pattern(0);
+    shift_pattern();
+    capture(enable[0], edges[0]);
+    make_pattern(1);
+    shift_pattern();
+    check_capture(0, enable[0], edges[0]);
+    capture(enable[1], edges[1]);
+    make_pattern(2);
+    shift_pattern();
+    check_capture(1, enable[1], edges[1]);
+  endtask
 
   initial begin
     automatic logic [15:0] state [CHAINS];
@@ -163,6 +294,8 @@ module scan_tb;
     if (longest_measured - shortest_measured > 1) begin
       fail($sformatf("measured lengths differ by %0d flops", longest_measured - shortest_measured));
     end
+
+    run_capture();
 
     if (failures == 0) $display("scan: passed");
     else $error("scan: failed with %0d errors", failures);
