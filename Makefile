@@ -132,6 +132,7 @@ readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 # own checks, then the sign-off command on every check. Its failures are
 # the next work.
 SIGNOFF_OUT ?= build/signoff/ammanford_bpc
+SIGNOFF_JOBS ?= 7
 .PHONY: signoff
 signoff:
 	$(MAKE) eco
@@ -139,7 +140,15 @@ signoff:
 	$(MAKE) final-gds
 	$(MAKE) layout-checks check-layout-bad
 	$(MAKE) latency latency-bad xprop xprop-bad scan-shift scan-shift-bad
-	signoff run signoff/ammanford_bpc.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/ammanford_bpc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+# Release: the sign-off command with the release bars, on the layout that
+# make signoff built, then the hand-off from that run
+RELEASE_OUT ?= build/signoff/release
+.PHONY: release
+release:
+	signoff run signoff/ammanford_bpc.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
+	$(MAKE) handoff SIGNOFF_RUN=$(RELEASE_OUT)
 
 # Checks of every landing (.ci/run)
 .PHONY: ci

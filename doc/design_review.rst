@@ -122,3 +122,13 @@ changed the flow, one RTL connection and the bus plan.
      - serious
      - The gates' test enable is driven by ``scan_en``. ``test_mode`` keeps the test clock mux and the reset bypass.
      - testbench and unit testbenches, equivalence, and the capture cycle of the scan simulation, with a bad netlist in which one gate's test enable is on ``test_mode``
+   * - L3
+     - The stream read buses carried 41 to 43 repeaters on return legs of 431 to 759 um, and each request station stood at the interleaver's end, so the request leg to the stream memory ran up to 1.52 mm.
+     - moderate
+     - Placement moves every station register halfway along its route, and keeps none of the buffers that timing-driven placement adds at high overflow, so repair buffers the nets as they finally stand. The return legs keep their repeaters for a reason: each of the 64 merged return bits drives five prefetch entries, and each lane's valid drives 64 merge gates, so design repair buffers them for fanout, slew and capacitance. The bus plan gives each leg's repeaters by origin.
+     - routed bus plan before and after, in the run record of the closure at the frozen outline
+   * - L4
+     - The bus plan timed a routed layout with an extraction that left every wire without capacitance, so each leg read about 3 ns more slack than sign-off's timing gives (lane 1 return leg 6.32 ns against 3.53 ns).
+     - moderate
+     - The bus timing reads the router's extraction with every capacitance scaled by 1.12, as sign-off scales the slow corner, and fails on a leg net without parasitics.
+     - layout check cases of a routed timing without parasitics and with parasitics for no leg net

@@ -59,21 +59,74 @@ up to 0.21 ns at the slow corner (``out_data[4]`` setup), 0.14 ns at the
 typical corner and 0.09 ns at the fast corner. Flat timing of the netlist with
 the SPEF gives the exact figures.
 
-Board requirements
-------------------
+Package and bonding
+-------------------
 
-* Drive ``clk`` at 117.6 MHz, and ``in_clk`` at 25 MHz from the transform FPGA
-  together with ``in_data`` and ``in_valid``, which must settle between 2 ns
-  and 16 ns after each rising edge of ``in_clk`` at the pads.
-* Hold ``rst_n`` low for at least 320 ns (8 ``in_clk`` cycles) with both clocks
-  running.
-* Tie ``test_mode`` and ``scan_en`` low in operation.
-* Capture ``out_data`` and ``out_valid`` on the rising edge of ``out_clk``.
-  The data is stable from 17.0 ns after one rising edge to the next.
-* Accept up to two more bytes after dropping ``out_ready``.
-* Synchronize ``status_busy`` and ``status_error`` before use. They may change
-  at any ``clk`` edge.
-* Every output is specified into 10 pF.
+The 60 pads stand in one ring, 23 on the west edge, 15 on the east edge and
+11 on each of the north and south edges. :doc:`pads` gives every pad with its
+port or supply net, its centre, its bond pad and the package pin that it is
+bonded to. Pins are numbered counter-clockwise from the north end of the west
+edge, so pin 1 is ``in_data[0]``. Bond every pad, the 16 supply pads too, and
+keep the coefficient input on the west edge and the compressed output on the
+east edge, as on the previous generation.
+
+Clocks
+------
+
+=============  ==========  ==========================================================
+clock          frequency   source
+=============  ==========  ==========================================================
+``clk``        117.6 MHz   board oscillator, on the south edge
+``in_clk``     25 MHz      forwarded by the transform FPGA with ``in_data`` and ``in_valid``
+``out_clk``    23.52 MHz   ``clk`` divided by 5 on the chip, forwarded with ``out_data`` and ``out_valid``
+=============  ==========  ==========================================================
+
+``clk`` and ``in_clk`` are asynchronous to each other, and the chip crosses
+between them in its input FIFO. The constraints give ``clk`` 0.25 ns of setup
+uncertainty and 50 ps of hold uncertainty. In test, ``clk`` shifts the scan
+chains at 25 MHz and also clocks the input side.
+
+Port budgets
+------------
+
+The timing assumes that a board driver with the drive of the kit's
+``sg13g2_buf_8`` cell feeds every input pad, the clocks too, and that every
+output drives 10 pF. Delays are at the pads.
+
+=================================  ======================  ================  =====================================
+ports                              reference               budget            meaning
+=================================  ======================  ================  =====================================
+``in_data[15:0]``, ``in_valid``    ``in_clk`` at its pad   2 ns to 16 ns     input delay after the rising edge
+``in_ready``                       ``in_clk``              16 ns, hold 2 ns  output delay
+``out_data[7:0]``, ``out_valid``   ``out_clk`` at its pad  19 ns, hold 2 ns  output delay that the formatter needs
+``out_ready``                      none                    asynchronous      synchronized on ``clk``
+``status_busy``, ``status_error``  none                    asynchronous      change at any ``clk`` edge
+``rst_n``                          none                    asynchronous      released through synchronizers
+``test_mode``, ``scan_en``         none                    static            tied low in operation
+=================================  ======================  ================  =====================================
+
+The output stage changes ``out_data`` and ``out_valid`` only at the ``clk``
+edge two cycles after a rising edge of ``out_clk``, so they are stable from
+17.0 ns after one rising edge of ``out_clk`` to the next. Capture them on the rising
+edge of ``out_clk``. After ``out_ready`` falls, accept up to two more bytes.
+Synchronize ``status_busy`` and ``status_error`` before use.
+
+Reset sequence
+--------------
+
+1. Start ``clk`` and ``in_clk`` and hold ``test_mode`` and ``scan_en`` low.
+2. Hold ``rst_n`` low for at least 320 ns (8 ``in_clk`` cycles) with both
+   clocks running. Every output is then at its reset value, ``out_clk`` is low
+   and ``in_ready`` is 0.
+3. Release ``rst_n``. Each clock domain leaves reset after two of its own
+   edges, and ``in_ready`` rises once both have, within a few ``in_clk``
+   cycles.
+4. Send the first word at the first rising edge of ``in_clk`` at which
+   ``in_ready`` is 1. The coding configuration is at its reset values until a
+   configuration packet changes it.
+
+A reset discards every word, block and segment in flight, and
+:doc:`interface` describes a reset of each domain alone.
 
 Supplies
 --------

@@ -1,17 +1,17 @@
 name,figure,value
 ammanford_bpc,bench_cycles,162160
 ammanford_bpc,bench_throughput_msps,16.62
-ammanford_bpc,cell_area_um2,861472
+ammanford_bpc,cell_area_um2,863366
 ammanford_bpc,core_area_um2,4.03086e+06
 ammanford_bpc,die_area_um2,7.5802e+06
-ammanford_bpc,excepted_endpoints,2990
+ammanford_bpc,excepted_endpoints,2980
 ammanford_bpc,exceptions,30
-ammanford_bpc,hold_slack_ns,0.117981
+ammanford_bpc,hold_slack_ns,0.123606
 ammanford_bpc,max_delays_ns,68.503
 ammanford_bpc,multicycles,7
 ammanford_bpc,period_ns,8.503
-ammanford_bpc,power_mw,50.6518
-ammanford_bpc,setup_slack_ns,0.890986
-ammanford_bpc,synth_cells,39543
-ammanford_bpc,timed_endpoints,35711
-ammanford_bpc,wire_length_um,2.97474e+06
+ammanford_bpc,power_mw,51.0218
+ammanford_bpc,setup_slack_ns,1.27174
+ammanford_bpc,synth_cells,39588
+ammanford_bpc,timed_endpoints,35706
+ammanford_bpc,wire_length_um,2.98037e+06

@@ -63,8 +63,9 @@ Weaknesses that are known and not closed:
   state bit that nothing reads after the block's last record, a node-bank
   write enable that the bank's own clock gate already holds off, and the
   test clock mux's clock input, which only a test-mode run could show.
-- The chip's Liberty models and SPEF use the platform's nominal extraction
-  at every corner; sign-off scales it by 1.12 and 0.88.
+- The Liberty models are pessimistic on `out_data` and `out_valid` by up to
+  0.21 ns at the slow corner against flat timing (measured on the first
+  sign-off's layout; `port_models.rpt` of each hand-off gives its own).
 - Capture (`test_mode` 1, `scan_en` 0) has no mode of its own in sign-off,
   so the timing of `scan_en` into the clock gates' test enables and the
   capture paths are checked only as the `func` and `shift` modes cover them.
