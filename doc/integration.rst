@@ -36,7 +36,12 @@ file                        content
 ==========================  ==========================================================
 
 The timing reports are timed from the hand-off's own layout and SPEF, one
-mode and corner to a session, as sign-off times them. The IR and power figures
+mode and corner to a session, as sign-off times them. Their limits section
+lists the pad pins of the 17 outputs over the slew and capacitance limits of
+the pads' Liberty views (1.2 ns, and 2.1 pF or 2.6 pF). Those limits lie below
+the board's 10 pF, while the pads' delay tables reach 15 pF and 30 pF, so
+sign-off holds these pins to their tables' range instead. No other pin is
+over a limit. The IR and power figures
 are those of the sign-off run, summarised from its tables.
 
 Corner views
@@ -45,8 +50,8 @@ Corner views
 Each corner's SPEF is OpenROAD's extraction of the final DEF with the kit's
 rules, as sign-off extracts it. The kit ships nominal rules only, so every
 capacitance, grounded and coupling, is scaled by 1.12 at the slow corner and
-0.88 at the fast one. This gives 503.3 pF, 449.4 pF and 395.5 pF of wire
-capacitance, which equals the sign-off run's. Resistance is nominal at every
+0.88 at the fast one. On the layout of release 1.0 this gives 514.8 pF,
+459.6 pF and 404.5 pF of wire capacitance, which equals the sign-off run's. Resistance is nominal at every
 corner. Each Liberty model is written from its corner's SPEF.
 
 The 44 port nets have no parasitics, because each bond pad sits on its pad's
@@ -54,10 +59,11 @@ pin and no wire joins them. Their pin capacitance is in the pad's Liberty view.
 
 ``port_models.rpt`` times each model on the board with ``func.sdc`` and
 compares every port's slack with the sign-off run's flat timing. Inputs agree
-within 10 ps. The models are pessimistic on ``out_data`` and ``out_valid`` by
-up to 0.21 ns at the slow corner (``out_data[4]`` setup), 0.14 ns at the
-typical corner and 0.09 ns at the fast corner. Flat timing of the netlist with
-the SPEF gives the exact figures.
+within 10 ps. On release 1.0 the models are pessimistic on ``out_data`` and
+``out_valid`` by up to 0.187 ns at the slow corner (``out_data[5]`` setup),
+0.116 ns at the typical corner and 0.076 ns at the fast corner, the largest
+difference of any port. Flat timing of the netlist with the SPEF gives the
+exact figures.
 
 Package and bonding
 -------------------

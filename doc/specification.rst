@@ -168,6 +168,11 @@ area is the standard-cell area at synthesis plus 1.425 mm2 of macros, divided
 by the starting utilization of 52%. For 0.82 mm2 of cells that is about
 4.3 mm2, so the core is about 2.4 mm wide and the die about 3.1 x 2.48 mm.
 
+With the supply pads' fillers the west edge came to 2,510 um, and the netlist
+at RTL freeze (0.671 mm2 of cells) gave a core of 2,278.56 x 1,769.04 um and a
+die of 3,020 x 2,510 um. That outline is frozen: every later netlist is laid
+out in it, and its utilization must stay within 2 points of 52%.
+
 The lanes stand north to south in three bands of about 570 um, lane 0 to the
 north, so that each lane's memories lie between the west dispatcher and the
 east interleaver. In each band the coefficient memory (west) and the list
@@ -191,14 +196,15 @@ Buses over 1 mm
 The dispatch buses to lanes 0 and 2 and the stream-read buses from lanes 0
 and 2 are longer than 1 mm. Each leg has one station, placed in its column at
 the height of the lane band that it serves, and lane 1's legs have a station
-too, so every lane sees the same depth. The worst leg is about 1.7 mm, about
-0.5 ns unrepeated, so one station is enough. The resulting latencies are
+too, so every lane sees the same depth. Placement moves each station register
+halfway along its route. The worst leg is about 1.7 mm, about 0.5 ns
+unrepeated, so one station is enough. The resulting latencies are
 3 cycles from the dispatcher's output register to the coefficient memory
 (bound 4) and 5 cycles for the stream-read round trip (bound 6). The bus plan
 lists every such bus with its stations, repeaters, layer and worst slack. In
 the routed layout the west column came out narrower than planned, so the
-dispatch legs stay under 1 mm, and only the stream-read buses of lanes 0
-and 2 exceed it.
+dispatch legs stay under 1 mm, and only the stream-read bus of lane 2 exceeds
+it.
 
 Power
 -----

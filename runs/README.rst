@@ -100,3 +100,13 @@ area without fill. A record of each run stands beside this table.
      - 0
      - 861,472
      - Sign-off fixes
+   * - 8
+     - clock gates' test enable on ``scan_en``, frozen outline, stations moved
+     - GDS, sign-off pass, release
+     - +1.272 (sign-off)
+     - 0
+     - +0.124 (sign-off)
+     - 0
+     - 0
+     - 863,366
+     - Closure at the frozen outline

@@ -12,50 +12,70 @@ cycles. The design holds about 49,000 placed cells and 10 SRAMs.
 
 ## Targets
 
-Figures from the sign-off run on commit 6775eff (run 7 of
-[runs/README.rst](runs/README.rst)) unless a row names another source.
+Figures from the release run, run 8 of [runs/README.rst](runs/README.rst):
+`make signoff` and `make release` from a clean checkout of commit 3d3d5d1,
+unless a row names another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), functional mode | slack at least 0 at 8.503 ns | +0.891 ns | sign-off slack |
-| hold, slow and fast corners, functional mode | slack at least 0 | +0.343 ns slow, +0.118 ns fast | sign-off slack |
-| setup and hold, scan shift at 25 MHz | slack at least 0 | +12.8 ns setup (slow), +0.118 ns hold (fast) | sign-off slack |
+| setup, slow corner (1.08 V, 125 C), functional mode | slack at least 0 at 8.503 ns | +1.272 ns | sign-off slack |
+| hold, slow and fast corners, functional mode | slack at least 0 | +0.391 ns slow, +0.124 ns fast | sign-off slack |
+| setup and hold, scan shift at 25 MHz | slack at least 0 | +12.8 ns setup (slow), +0.124 ns hold (fast) | sign-off slack |
 | sustained throughput | at least 12 Msamples/s | 16.62 Msamples/s | testbench run `workload` |
 | coefficient dispatch latency | at most 4 cycles | 3 cycles | `make latency` |
 | stream read round trip | at most 6 cycles | 5 cycles | `make latency` |
-| static IR drop per rail | at most 3% | 0.29% worst rail (3.5 mV) at 50.7 mW | sign-off ir, power |
-| lane block time | at most 15,000 cycles | 8,101 cycles worst (15 planes) | lane unit testbench |
-| bus plan | every bus over 1 mm | 2 buses over 1 mm (stream read, lanes 0 and 2), worst stage slack +5.6 ns | [doc/bus_plan.rst](doc/bus_plan.rst) |
+| static IR drop per rail | at most 3% | 0.28% worst rail (3.4 mV) at 51.0 mW | sign-off ir, power |
+| lane block time | at most 15,000 cycles | 9,771 cycles worst (15 planes) | lane unit testbench on commit 9d50cc9 |
+| bus plan | every bus over 1 mm | 1 bus over 1 mm (stream read, lane 2), worst stage slack +1.75 ns | [doc/bus_plan.rst](doc/bus_plan.rst) |
+| die outline | 3,020 x 2,510 um, frozen at RTL freeze | 3,020 x 2,510 um (7,580,200 um2) | sign-off goals |
 | DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
-| standard cells | planned 31,000, ceiling 62,000 | 39,543 synthesized, 49,194 placed | sign-off size, placement |
+| standard cells | planned 31,000, ceiling 62,000 | 39,588 synthesized, 49,026 placed | sign-off size, placement |
 | mutants caught | 85% of 30, 70% of 20 | 90%, 90% | sign-off mutants |
 | coverage | 90% of lines and branches | 99.6% lines, 98.5% branches | sign-off coverage |
 
+## Release 1.0
+
+Release 1.0 is commit 3d3d5d1. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS on every check, `signoff run signoff/ammanford_bpc.toml
+--release` gave SIGNOFF PASS with the release bars, and `make handoff` built
+every view and report. The project's own checks passed in the same run:
+scan shift and capture of all four chains, the four-state reset check, both
+latencies, the TopMetal2 spacing, the pad list and the bus plan, each with
+its bad inputs. Nothing stands in `signoff/pending`.
+
+The hand-off (`build/handoff/`, listed with digests in its `MANIFEST.txt`)
+holds the sealed and filled GDS, the LEF, the routed netlist, a Liberty model
+and a SPEF for each of the slow, typical and fast corners, the SDC of both
+modes, the pad list with its package bonding, the bus plan, the timing
+reports of each mode and corner with the exceptions, the IR report with its
+drop map, and the comparison of the models with flat timing.
+[doc/integration.rst](doc/integration.rst) tells the package and board teams
+what they need, and runs/ keeps excerpts of the reports.
 
 ## Status
 
-The chip is signed off: the sign-off command gave SIGNOFF PASS on every check for commit 6775eff (run 7), and the project's own checks pass (`make latency xprop scan-shift layout-checks`, with their bad inputs). Nothing stands in `signoff/pending`.
+The chip is signed off at the frozen outline, release 1.0. The RTL was
+frozen at commit 83db72b and changed once after that, in commit 9d50cc9,
+which moved the clock gates' test enable from `test_mode` to `scan_en`
+(design review L2).
 
 Closed: the function (testbench, gate-level simulation, coverage,
 mutants), equivalence of the final netlist with the synthesized netlist and
 the RTL, clock-domain crossings, timing of both modes at all three corners,
 slew, capacitance and fanout, placement, grid, routing on Metal1 to Metal5,
-antennas, power and static IR drop, LVS, both fixed latencies, the
-throughput, the scan chains (`make scan-shift`), the four-state reset check
-(`make xprop`) and the TopMetal2 spacing rule (`make check-tm2`).
+antennas, power and static IR drop, DRC and LVS, both fixed latencies, the
+throughput, the frozen outline, the scan chains in shift and capture
+(`make scan-shift`), the four-state reset check (`make xprop`) and the
+TopMetal2 spacing rule (`make check-tm2`).
 
-Open: nothing that the sign-off command or the specification's targets judge. The layout figures above rest on the kit's SRAM Liberty models as shipped.
-
-The RTL is frozen at commit 83db72b. Any later RTL change needs a reason from
-a report, a review or a failing test, written in its commit. The frozen
-netlist gives a die of 3,020 x 2,510 um at the 52% starting utilization
-(core 4.031 mm2), the figure that can join the locked limits.
+Open: nothing that the sign-off command or the specification's targets
+judge. The layout figures rest on the kit's SRAM Liberty models as shipped.
 
 Weaknesses that are known and not closed:
 
 - The output stage's multicycle path to `out_clk` rests on the RTL assertion
   in `bpc_out_if` and the testbench's waveform checks, not on a proof.
-- The allocator's compare products (68 registers) are matched to the RTL by
+- The allocator's compare products (67 registers) are matched to the RTL by
   20,000 random cycles, not by proof.
 - Five mutants survive the testbench (three of the 30 drawn over all
   modules, two of the 20 in control logic), within the bars: two resets of
@@ -63,15 +83,21 @@ Weaknesses that are known and not closed:
   state bit that nothing reads after the block's last record, a node-bank
   write enable that the bank's own clock gate already holds off, and the
   test clock mux's clock input, which only a test-mode run could show.
-- The Liberty models are pessimistic on `out_data` and `out_valid` by up to
-  0.21 ns at the slow corner against flat timing (measured on the first
-  sign-off's layout; `port_models.rpt` of each hand-off gives its own).
+- The return legs of the stream read buses keep 54 or 55 repeaters each,
+  42 of them shared by the three lanes, for the fanout of the merged return
+  bits into the five prefetch entries. A fence for the prefetch entries was
+  not tried.
+- The capture cycle of the scan simulation exercises one of the 23 clock
+  gates, the one whose enable comes straight from a scan flop.
 - Capture (`test_mode` 1, `scan_en` 0) has no mode of its own in sign-off,
   so the timing of `scan_en` into the clock gates' test enables and the
   capture paths are checked only as the `func` and `shift` modes cover them.
+- The Liberty models are pessimistic on `out_data` and `out_valid` against
+  flat timing, by up to 0.187 ns at the slow corner (`port_models.rpt` of
+  the release hand-off); the cause in the model writer was not traced.
 - The flow's own clock-skew bar was raised from 0.35 to 0.40 ns after the
-  routed tree read 0.355 ns at the slow corner; the record of the sign-off
-  fixes gives the reason.
+  routed tree read 0.355 ns at the slow corner in run 7; the record of the
+  sign-off fixes gives the reason.
 - Four sign-off checks had nothing to judge and read N/A: frozen (no ECO
   is frozen against a start), rebuilt (no committed view is compared),
   levels (no hardened block) and faults (no planted fault is listed).
@@ -95,8 +121,9 @@ if you like; every result is rebuilt from the checkout.
 | `make final-gds` | seal ring, fill and the GDS merge |
 | `make layout-checks` | TopMetal2 spacing, pad list and bus plan |
 | `make latency xprop scan-shift` | the project's own simulation checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the timing and IR reports in `build/handoff/`, from the sign-off run in `SIGNOFF_RUN` |
+| `make signoff` | everything from a clean checkout to GDS, then the own checks and the sign-off command |
+| `make release` | the sign-off command with the release bars on that layout, then the hand-off |
 
 ## Documents
 
