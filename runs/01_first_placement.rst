@@ -20,15 +20,15 @@ The units were still being completed at the time, and the allocator's RTL
 changed before the next netlist. The same flow on that netlist gave positive
 slack everywhere; which change removed the path was not isolated.
 
-==============================  ==================  ==================
-figure                          first RTL           final units
-==============================  ==================  ==================
-cells / flops                   39,611 / 7,859      39,568 / 7,861
-setup WNS / TNS (slow)          -0.116 / -0.153 ns  +0.685 / 0 ns
-utilization, floorplan / placed 52.0% / 55.8%       52.0% / 55.8%
-IR drop VDD / VSS (estimate)    0.71% / 0.66%       0.83% / 0.83%
-trial global route              routes              routes, 121% at worst
-==============================  ==================  ==================
+===============================  ==================  =====================
+figure                           first RTL           final units
+===============================  ==================  =====================
+cells / flops                    39,611 / 7,859      39,568 / 7,861
+setup WNS / TNS (slow)           -0.116 / -0.153 ns  +0.685 / 0 ns
+utilization, floorplan / placed  52.0% / 55.8%       52.0% / 55.8%
+IR drop VDD / VSS (estimate)     0.71% / 0.66%       0.83% / 0.83%
+trial global route               routes              routes, 121% at worst
+===============================  ==================  =====================
 
 Both runs read an extra constraints file with input delays on ``out_ready``
 and ``scan_in`` and an output delay on ``out_clk``, because the constraints of
