@@ -66,10 +66,16 @@ The run of ``make signoff`` ended with the same figures and the same verdict:
 
 Continuous integration (``.ci/run``) passed on the same commit from a fresh
 clone with an empty ``HOME`` and no kit variables: 14 passed, 0 failed, in
-7 minutes.
+7 minutes. It passed again, in the same way, on commit b301600, which records
+the release.
 
 Hand-off excerpts
 -----------------
+
+``make test-handoff`` on the release hand-off passed its 12 bad inputs,
+among them a hand-off with an empty ``exceptions.rpt``, which the manifest
+rule refuses (``manifest: FAIL: missing or empty in
+build/handoff/work/cases/manifest_empty: exceptions.rpt``).
 
 These lines come from ``build/handoff/`` of the release run. The manifest
 begins:
