@@ -71,12 +71,12 @@ lassign $core_box core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set row_count [expr {int(round($core_height / $row_height))}]
-set site_count [expr {int(round($core_width / $site_width))}]
 
 proc on_grid {value step} {
   return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
 }
-foreach {value step what} [list $core_x0 $site_width "core x0" $core_width $site_width "core width"     $core_y0 $row_height "core y0" $core_height $row_height "core height"] {
+foreach {value step what} [list $core_x0 $site_width "core x0" $core_width $site_width "core width" \
+    $core_y0 $row_height "core y0" $core_height $row_height "core height"] {
   if {![on_grid $value $step]} {
     flow_fail "frozen outline: $what $value is not a whole number of $step um steps"
   }

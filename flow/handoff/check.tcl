@@ -470,7 +470,7 @@ proc check_spef {} {
   }
 
   # Drivers without parasitics pass only when nothing loads their net, or
-  # when the layout has no wire on it
+  # when it is a port's net that the layout leaves without wire
   set unrouted {}
   foreach name $::reference_unrouted_nets {
     dict set unrouted [string map {\\ ""} $name] 1
@@ -516,7 +516,7 @@ proc check_spef {} {
     }
   }
   set nets [llength [get_nets *]]
-  note "$nets nets, every one with wire and loads annotated, $without_wire nets without wire,\
+  note "$nets nets, every one with wire and loads annotated, $without_wire port nets without wire,\
     $open_ended unloaded outputs without wire"
 }
 

@@ -66,21 +66,28 @@ def log_figures(path):
     return figures
 
 
+def table_rows(path, separator, header):
+    """Fields of every row of a sign-off table, after its expected header"""
+    with open(nonempty(path)) as table:
+        found = table.readline().rstrip("\n").split(separator)
+        if found != header:
+            fail(f"{path} has the header {found}")
+        for line in table:
+            fields = line.rstrip("\n").split(separator)
+            if len(fields) != len(header):
+                fail(f"unparsed line in {path}: {line.strip()}")
+            yield fields
+
+
 def read_voltages(path, rail, supply):
     names = []
     rows = []
-    with open(nonempty(path)) as table:
-        header = table.readline().strip().split(",")
-        if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
-            fail(f"{path} has the header {header}")
-        for line in table:
-            fields = line.rstrip("\n").split(",")
-            if len(fields) != 6:
-                fail(f"unparsed line in {path}: {line.strip()}")
-            voltage = float(fields[5])
-            drop = supply - voltage if rail == "VDD" else voltage - supply
-            names.append(fields[0])
-            rows.append((float(fields[3]), float(fields[4]), drop))
+    header = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+    for fields in table_rows(path, ",", header):
+        voltage = float(fields[5])
+        drop = supply - voltage if rail == "VDD" else voltage - supply
+        names.append(fields[0])
+        rows.append((float(fields[3]), float(fields[4]), drop))
     if not rows:
         fail(f"{path} lists no instance")
     return names, numpy.array(rows)
@@ -165,18 +172,13 @@ def cell_group(instance, cell):
 def power_groups(path):
     groups = {}
     drawing = set()
-    with open(nonempty(path)) as table:
-        header = table.readline().rstrip("\n").split("\t")
-        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            fail(f"{path} has the header {header}")
-        for line in table:
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6:
-                fail(f"unparsed line in {path}: {line.strip()}")
-            group = groups.setdefault(cell_group(fields[0], fields[1]), numpy.zeros(5))
-            group += [float(value) for value in fields[2:]] + [1]
-            if float(fields[5]) > 0 and cell_group(fields[0], fields[1]) != "fill, antenna and bond pads":
-                drawing.add(fields[0].replace(chr(92), ''))
+    header = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+    for fields in table_rows(path, "\t", header):
+        name = cell_group(fields[0], fields[1])
+        groups.setdefault(name, numpy.zeros(5))
+        groups[name] += [float(value) for value in fields[2:]] + [1]
+        if float(fields[5]) > 0 and name != "fill, antenna and bond pads":
+            drawing.add(fields[0].replace("\\", ""))
     if not groups:
         fail(f"{path} lists no instance")
     return groups, drawing

@@ -60,18 +60,20 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-# Nets without routed wire, such as a port's net where the bond pad sits
-# on the pad's pin, which the extraction leaves without parasitics
+# Port nets without routed wire, where the bond pad sits on the pad's pin,
+# which the extraction leaves without parasitics. Any other net without
+# wire stays a fault of the SPEF check.
 set unrouted {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+      || [llength [$net getBTerms]] == 0} {
     continue
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted [$net getName]
   }
 }
-flow_note "[llength $unrouted] signal nets without routed wire"
+flow_note "[llength $unrouted] port nets without routed wire"
 
 set die [$block getDieArea]
 set channel [open $output_dir/reference.tcl w]

@@ -144,6 +144,24 @@ run_bad() {
   echo "scan: bad input $variant failed as expected"
 }
 
+# Count one case: it passes when its command succeeds
+tally() {
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+# Edit a copy of the netlist and expect the simulation's error
+bad_edit() {
+  local edit=$1
+  local expect=$2
+  shift 2
+  python3 "$here/scan_chains.py" bad "$edit" "$build/chip.v" "$build/$edit.v" "$@" \
+    && run_bad "$edit" "$build/$edit.v" "$expect"
+}
+
 mode=${1:-good}
 passed=0
 failed=0
@@ -156,55 +174,26 @@ fi
 
 case $mode in
   good)
-    if run_variant good "$build/chip.v"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
+    tally run_variant good "$build/chip.v"
     ;;
   bad)
     # one scan input in the middle of chain 2 tied low
-    if python3 "$here/scan_chains.py" bad broken "$build/chip.v" "$build/broken.v" --chain 2 \
-        && run_bad broken "$build/broken.v" "chain 2 repeats its input at no length"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
+    tally bad_edit broken "chain 2 repeats its input at no length" --chain 2
 
     # two flops of chain 1 bypassed
-    if python3 "$here/scan_chains.py" bad shortened "$build/chip.v" "$build/shortened.v" --chain 1 \
-        && run_bad shortened "$build/shortened.v" "measured lengths differ by [2-9]"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
+    tally bad_edit shortened "measured lengths differ by [2-9]" --chain 1
 
     # the capture gate's SCE pin back on test_mode, so the gate is open
     # in capture whatever its enable
-    if python3 "$here/scan_chains.py" bad test_mode_gate "$build/chip.v" "$build/test_mode_gate.v" \
-        && run_bad test_mode_gate "$build/test_mode_gate.v" \
-          "capture 0: [0-9]+ of [0-9]+ registers behind the closed gate loaded"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
+    tally bad_edit test_mode_gate "capture 0: [0-9]+ of [0-9]+ registers behind the closed gate loaded"
 
     # the capture gate's GATE pin tied low, so the gate stays closed
     # when the pattern opens it
-    if python3 "$here/scan_chains.py" bad closed_gate "$build/chip.v" "$build/closed_gate.v" \
-        && run_bad closed_gate "$build/closed_gate.v" \
-          "capture 1: [0-9]+ of [0-9]+ registers behind the open gate did not load their D input"; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
+    tally bad_edit closed_gate \
+      "capture 1: [0-9]+ of [0-9]+ registers behind the open gate did not load their D input"
 
     # the unchanged netlist against a trace one flop too long on chain 3
-    if run_bad long_trace "$build/chip.v" "chain 3 measures [0-9]+ flops, the netlist traces [0-9]+" 3; then
-      passed=$((passed + 1))
-    else
-      failed=$((failed + 1))
-    fi
+    tally run_bad long_trace "$build/chip.v" "chain 3 measures [0-9]+ flops, the netlist traces [0-9]+" 3
     ;;
   *)
     echo "scan: unknown mode $mode, give good or bad"
