@@ -166,3 +166,8 @@ Mutants and coverage ran on the RTL of this commit inside both sign-off
 runs. The capture cycle of the scan simulation exercises one clock gate of
 23. The models' pessimism on the outputs was measured, and its cause was not
 traced. Four sign-off checks read N/A, as in run 7.
+
+After the release, commit a9436b0 narrowed the hand-off SPEF check's
+exemption for nets without wire to port nets. The release hand-off was
+checked with the wider exemption, which accepted exactly the 44 port nets,
+and the narrowed check gives the same result on the same layout.
