@@ -18,8 +18,9 @@ export NETLIST SDC PNR_DIR FLOW_OVERRIDE EXTRA_SDC
 
 STAMPS := $(PNR_DIR)/stamps
 
-# last stage of the layout, after the functional and shift-mode ECO rounds
-FINAL_STAGE ?= 9_eco_shift
+# last stage of the layout: the 1.0 layout after the functional and
+# shift-mode ECO rounds, then the capture-mode round of release 1.1
+FINAL_STAGE ?= 10_eco_capture
 export FINAL_STAGE
 SETTINGS := flow/settings
 
@@ -108,10 +109,13 @@ test-floorplan: $(PNR_DIR)/6_place.odb
 .PHONY: pnr-ci
 pnr-ci: place picture check-floorplan test-floorplan
 
+# sign-off configuration of the release
+SIGNOFF_CONFIG ?= signoff/ammanford_bpc_eco.toml
+
 # Constraints and taps on the placed layout, before routing
 .PHONY: signoff-early
 signoff-early: $(PNR_DIR)/6_place.odb
-	signoff run signoff/ammanford_bpc.toml --early $(PNR_DIR)/6_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def
 
 .PHONY: clean-pnr
 clean-pnr:
@@ -130,24 +134,25 @@ readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 
 # Full sign-off: the layout to its last stage and the GDS, the project's
 # own checks, then the sign-off command on every check. Its failures are
-# the next work.
-SIGNOFF_OUT ?= build/signoff/ammanford_bpc
+# the next work. The configuration is the capture ECO's, release 1.1.
+SIGNOFF_OUT ?= build/signoff/ammanford_bpc_eco
 SIGNOFF_JOBS ?= 7
 .PHONY: signoff
 signoff:
 	$(MAKE) eco
 	$(MAKE) eco-shift
+	$(MAKE) eco-capture
 	$(MAKE) final-gds
 	$(MAKE) layout-checks check-layout-bad
 	$(MAKE) latency latency-bad xprop xprop-bad scan-shift scan-shift-bad
-	signoff run signoff/ammanford_bpc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 # Release: the sign-off command with the release bars, on the layout that
 # make signoff built, then the hand-off from that run
 RELEASE_OUT ?= build/signoff/release
 .PHONY: release
 release:
-	signoff run signoff/ammanford_bpc.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
 	$(MAKE) handoff SIGNOFF_RUN=$(RELEASE_OUT)
 
 # Checks of every landing (.ci/run)

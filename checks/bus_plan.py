@@ -38,7 +38,7 @@ DELAY_CELLS = ("sg13g2_dlygate",)
 
 # Stages in flow order; a cell is counted to the first stage that holds it
 STAGES = ["1_floorplan", "2_scan_swap", "3_pdn", "4_place_global", "5_scan_stitch", "6_place", "6_cts",
-          "7_grt", "7_route", "8_eco", "9_eco_shift"]
+          "7_grt", "7_route", "8_eco", "9_eco_shift", "10_eco_capture"]
 
 
 class Failure(Exception):

@@ -21,13 +21,13 @@ HANDOFF_FINISH_INPUTS ?= $(FINISH_DIR)/inputs.sha256
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP := ammanford_bpc
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
 # Sign-off run of this layout, whose IR analysis and flat port timing the
 # hand-off takes
-SIGNOFF_RUN ?= build/signoff/ammanford_bpc
+SIGNOFF_RUN ?= build/signoff/ammanford_bpc_eco
 
 # The kit's extraction rules are nominal only. Sign-off times the slow
 # corner at 1.12 times their capacitance and the fast corner at 0.88, and
@@ -47,7 +47,7 @@ handoff_reports := timing_summary.rpt $(handoff_timing_reports) exceptions.rpt i
 handoff_views := $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef) \
-  func.sdc shift.sdc func_model.sdc pads.rst bus_plan.rst $(handoff_reports)
+  func.sdc shift.sdc capture.sdc func_model.sdc pads.rst bus_plan.rst $(handoff_reports)
 
 handoff_check = HANDOFF_REFERENCE=$(HANDOFF_WORK)/reference.tcl $(HANDOFF_READER) flow/handoff/check.tcl
 

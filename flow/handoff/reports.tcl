@@ -29,6 +29,12 @@ set port_groups(shift) {
   "outputs" to {in_ready out_clk out_data[*] out_valid status_busy status_error scan_out[*]} "clk at its pin"
   "functional inputs" from {in_data[*] in_valid out_ready rst_n} "no clock"
 }
+set port_groups(capture) {
+  "tester inputs" from {in_data[*] in_valid out_ready scan_in[*]} "clk at its pin"
+  "scan enable" from {scan_en} "clk at its pin"
+  "outputs" to {in_ready out_clk out_data[*] out_valid status_busy status_error scan_out[*]} "clk at its pin"
+  "reset" from {rst_n} "no clock"
+}
 if {![info exists port_groups($mode)]} {
   flow_fail "no port groups for mode $mode"
 }
