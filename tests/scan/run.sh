@@ -35,18 +35,12 @@ kit_models=(
 # write its netlist
 export_netlist() {
   local layout=${SCAN_LAYOUT:-}
-  local candidate
 
-  if [ -z "$layout" ]; then
-    for candidate in "$root/$pnr_dir/9_eco_shift.odb" "$root/$pnr_dir/8_eco.odb"; do
-      if [ -f "$candidate" ]; then
-        layout=$candidate
-        break
-      fi
-    done
+  if [ -z "$layout" ] && [ -n "${FINAL_STAGE:-}" ]; then
+    layout=$root/$pnr_dir/$FINAL_STAGE.odb
   fi
   if [ -z "$layout" ] || [ ! -f "$layout" ]; then
-    echo "scan: routed database ${layout:-9_eco_shift.odb or 8_eco.odb in $pnr_dir} not found; run make eco-shift first"
+    echo "scan: routed database ${layout:-of FINAL_STAGE in $pnr_dir} not found; run the layout to its last stage first"
     return 1
   fi
 
@@ -63,11 +57,12 @@ export_netlist() {
   fi
 }
 
-# Pick the clock gate and registers for the capture cycles from the
-# exported netlist. Every variant takes this map, and the bad inputs
-# leave the picked flops where they were.
-pick_capture() {
-  echo "scan: picking the capture gate"
+# Plan the capture patterns for every clock gate from the exported
+# netlist. Every variant takes this map, and the bad inputs leave the
+# planned flops where they were. The gate edits act on the gate that the
+# plan names.
+plan_capture() {
+  echo "scan: planning the capture patterns"
   rm -f "$build/capture.sv"
   python3 "$here/scan_chains.py" capture "$build/chip.v" --output "$build/capture.sv" \
     > "$build/capture.log" 2>&1
@@ -77,6 +72,7 @@ pick_capture() {
     echo "scan: no capture map was written, see $build/capture.log"
     return 1
   fi
+  bad_gate=$(sed -n 's/^scan: capture bad inputs act on gate //p' "$build/capture.log")
 }
 
 # Trace and simulate one netlist. The trace writes each chain's length for
@@ -167,7 +163,7 @@ passed=0
 failed=0
 start=$SECONDS
 
-if ! export_netlist || ! pick_capture; then
+if ! export_netlist || ! plan_capture; then
   echo "scan: 0 passed, 1 failed"
   exit 1
 fi
@@ -177,20 +173,36 @@ case $mode in
     tally run_variant good "$build/chip.v"
     ;;
   bad)
+    if [ -z "$bad_gate" ]; then
+      echo "scan: the capture plan names no gate for the bad inputs"
+      echo "scan: 0 passed, 1 failed"
+      exit 1
+    fi
+    gate_pattern=$(printf '%s' "$bad_gate" | sed 's/[][\\.*^$]/\\&/g')
+
     # one scan input in the middle of chain 2 tied low
     tally bad_edit broken "chain 2 repeats its input at no length" --chain 2
 
     # two flops of chain 1 bypassed
     tally bad_edit shortened "measured lengths differ by [2-9]" --chain 1
 
-    # the capture gate's SCE pin back on test_mode, so the gate is open
-    # in capture whatever its enable
-    tally bad_edit test_mode_gate "capture 0: [0-9]+ of [0-9]+ registers behind the closed gate loaded"
+    # the gate's SCE pin back on test_mode, so the gate is open in
+    # capture whatever its enable
+    tally bad_edit test_mode_gate \
+      "capture [0-9]+: gate $gate_pattern: [0-9]+ of [0-9]+ registers behind the closed gate loaded" \
+      --gate "$bad_gate"
 
-    # the capture gate's GATE pin tied low, so the gate stays closed
-    # when the pattern opens it
+    # the gate's GATE pin tied low, so the gate stays closed when the
+    # pattern opens it
     tally bad_edit closed_gate \
-      "capture 1: [0-9]+ of [0-9]+ registers behind the open gate did not load their D input"
+      "capture [0-9]+: gate $gate_pattern: [0-9]+ of [0-9]+ registers behind the open gate did not load their D input" \
+      --gate "$bad_gate"
+
+    # the gate's GATE pin tied high, so the gate stays open when the
+    # pattern closes it
+    tally bad_edit open_gate \
+      "capture [0-9]+: gate $gate_pattern: [0-9]+ of [0-9]+ registers behind the closed gate loaded" \
+      --gate "$bad_gate"
 
     # the unchanged netlist against a trace one flop too long on chain 3
     tally run_bad long_trace "$build/chip.v" "chain 3 measures [0-9]+ flops, the netlist traces [0-9]+" 3

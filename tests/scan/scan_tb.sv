@@ -93,30 +93,40 @@ module scan_tb;
     return count;
   endfunction
 
-  // Capture cycles on the gate that the trace picked
-  logic gate_enable, gated_clock;
+  // Capture cycles on every clock gate
+  logic [GATES-1:0] gate_enable, gated_clock;
+  logic [REGISTERS-1:0] register_data;
   bit capturing = 1'b0;
-  int gated_edges;
+  int gated_edges [GATES];
 
-  scan_capture_probe probe (.enable(gate_enable), .gated_clock(gated_clock));
+  scan_capture_probe probe (.enable(gate_enable), .gated_clock(gated_clock), .data(register_data));
 
-  always @(posedge gated_clock) if (capturing) gated_edges++;
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_edges
+    always @(posedge gated_clock[gate]) if (capturing) gated_edges[gate]++;
+  end
 
   int depth;
   bit load_bits [CHAINS][$];
   logic unload_bits [CHAINS][$];
-  logic loaded [2][FLOPS];
+  logic loaded [PATTERNS][FLOPS];
+  logic enable_seen [GATES];
+  int edges_seen [GATES];
+  logic data_seen [REGISTERS];
+  bit shown [GATES][2];
+  int predictions = 0;
+  int mispredictions = 0;
 
-  // Fill every chain with random bits, then set the listed flops of
-  // pattern 0 or 1. A chain shorter than the depth drops its first bits.
+  // Fill every chain with random bits, then set the flops that the
+  // pattern lists; past the last pattern all bits stay random. A chain
+  // shorter than the depth drops its first bits.
   function automatic void make_pattern(int pattern);
     for (int chain = 0; chain < CHAINS; chain++) begin
       load_bits[chain].delete();
       for (int index = 0; index < depth; index++) load_bits[chain].push_back(bit'($urandom_range(1)));
     end
-    if (pattern > 1) return;
+    if (pattern >= PATTERNS) return;
     for (int flop = 0; flop < FLOPS; flop++) begin
-      int value = pattern == 0 ? FLOP_LOAD_0[flop] : FLOP_LOAD_1[flop];
+      int value = FLOP_LOAD[pattern][flop];
       int index = depth - 1 - FLOP_POSITION[flop];
       if (value != ANY) load_bits[FLOP_CHAIN[flop]][index] = value[0] ^ FLOP_IN_INVERTED[flop];
       loaded[pattern][flop] = load_bits[FLOP_CHAIN[flop]][index] ^ FLOP_IN_INVERTED[flop];
@@ -138,87 +148,144 @@ module scan_tb;
   endtask
 
   // Drop scan_en for one clock edge, with test_mode still high. Read the
-  // enable in the low phase, while the gate's latch is transparent.
-  task automatic capture(output logic enable, output int edges);
+  // enables and the registers' D inputs in the low phase, while the
+  // gates' latches are transparent.
+  task automatic capture();
     scan_en = 1'b0;
-    gated_edges = 0;
+    foreach (gated_edges[gate]) gated_edges[gate] = 0;
     capturing = 1'b1;
     #(PERIOD / 4);
-    enable = gate_enable;
+    for (int gate = 0; gate < GATES; gate++) enable_seen[gate] = gate_enable[gate];
+    for (int register = 0; register < REGISTERS; register++) data_seen[register] = register_data[register];
     @(posedge clk);
     #(PERIOD / 2);
     capturing = 1'b0;
     scan_en = 1'b1;
-    edges = gated_edges;
+    edges_seen = gated_edges;
   endtask
 
-  // Compare the unloaded flops with the map
-  function automatic void check_capture(int pattern, logic enable, int edges);
-    string state = pattern == 0 ? "closed" : "open";
-    int checked = 0;
-    int changed = 0;
-    int wrong = 0;
+  function automatic logic unloaded(int flop);
+    int chain = FLOP_CHAIN[flop];
+    return unload_bits[chain][CHAIN_LENGTH[chain] - 1 - FLOP_POSITION[flop]] ^ FLOP_OUT_INVERTED[flop];
+  endfunction
 
-    for (int flop = 0; flop < FLOPS; flop++) begin
-      int rule = pattern == 0 ? FLOP_EXPECT_0[flop] : FLOP_EXPECT_1[flop];
-      int chain = FLOP_CHAIN[flop];
-      logic value;
-      logic wanted;
-      if (rule == ANY) continue;
-      value = unload_bits[chain][CHAIN_LENGTH[chain] - 1 - FLOP_POSITION[flop]] ^ FLOP_OUT_INVERTED[flop];
-      wanted = rule == KEEP ? loaded[pattern][flop] : rule[0];
-      checked++;
-      if (value !== loaded[pattern][flop]) changed++;
+  // Compare a gate's registers after the capture with their loads, when
+  // the gate is closed, or with the D inputs read before the edge, when
+  // it is open. A free gate, whose enable the random bits decide, is held
+  // to the enable read.
+  function automatic void check_gate(int pattern, int gate);
+    int state = GATE_STATE[pattern][gate];
+    logic enable = enable_seen[gate];
+    int edges = edges_seen[gate];
+    int count = GATE_REGISTERS[gate];
+    bit open = state == ANY ? enable === 1'b1 : state == 1;
+    string label = state == ANY ? "free" : open ? "open" : "closed";
+    string would = "";
+    string unknown_text = "";
+    int changed = 0;
+    int differ = 0;
+    int unknown = 0;
+    int wrong = 0;
+    int mispredicted = 0;
+
+    for (int offset = 0; offset < count; offset++) begin
+      int register = GATE_FIRST[gate] + offset;
+      int flop = REGISTER_FLOP[register];
+      int predicted = REGISTER_DATA[pattern][register];
+      logic load = loaded[pattern][flop];
+      logic data = data_seen[register];
+      logic value = unloaded(flop);
+      logic wanted = open ? data : load;
+      if (value !== load) changed++;
+      if (data !== 1'b0 && data !== 1'b1) unknown++;
+      else if (data !== load) differ++;
+      if (predicted != ANY) predictions++;
+      if (predicted != ANY && data !== predicted[0]) mispredicted++;
       if (value !== wanted) begin
         wrong++;
         if (wrong <= 4) begin
-          $display("scan: capture %0d: %s %s (chain %0d flop %0d) holds %b, %b expected, %b loaded",
-                   pattern, FLOP_ROLE[flop], FLOP_NAME[flop], chain, FLOP_POSITION[flop], value, wanted,
-                   loaded[pattern][flop]);
+          $display("scan: capture %0d: gate %s: register %s (chain %0d flop %0d) holds %b, %b expected, %b loaded, D %b",
+                   pattern, GATE_NAME[gate], FLOP_NAME[flop], FLOP_CHAIN[flop], FLOP_POSITION[flop], value, wanted,
+                   load, data);
         end
       end
     end
-    $display("scan: capture %0d: the pattern %s the gate, enable %b, %0d gated clock edges, %0d of %0d registers behind it changed, %0d differ from the prediction",
-             pattern, pattern == 0 ? "closes" : "opens", enable, edges, changed, checked, wrong);
+    if (!open) would = $sformatf(", %0d would have changed", differ);
+    if (unknown > 0) unknown_text = $sformatf(", %0d with an unknown D input", unknown);
+    $display("scan: capture %0d: gate %s %s, enable %b, %0d gated edges, %0d of %0d registers changed%s%s",
+             pattern, GATE_NAME[gate], label, enable, edges, changed, count, would, unknown_text);
 
-    if (enable !== pattern[0]) begin
-      fail($sformatf("capture %0d: the gate's enable is %b, the pattern sets %0d", pattern, enable, pattern));
+    if (enable !== 1'b0 && enable !== 1'b1) begin
+      fail($sformatf("capture %0d: gate %s: the enable is %b", pattern, GATE_NAME[gate], enable));
+    end else if (state != ANY && enable !== state[0]) begin
+      fail($sformatf("capture %0d: gate %s: the enable is %b, the pattern sets %0d", pattern, GATE_NAME[gate],
+                     enable, state));
     end
-    if (edges != pattern) begin
-      fail($sformatf("capture %0d: the %s gate gave %0d clock edges", pattern, state, edges));
+    if (edges != int'(open)) begin
+      fail($sformatf("capture %0d: gate %s: the %s gate gave %0d clock edges", pattern, GATE_NAME[gate], label,
+                     edges));
     end
-    if (checked == 0) begin
-      fail($sformatf("capture %0d: no register to check", pattern));
-    end else if (wrong > 0 && pattern == 0) begin
-      fail($sformatf("capture 0: %0d of %0d registers behind the closed gate loaded", wrong, checked));
+    mispredictions += mispredicted;
+    if (mispredicted > 0) begin
+      fail($sformatf("capture %0d: gate %s: %0d registers have a D input other than the predicted one",
+                     pattern, GATE_NAME[gate], mispredicted));
+    end
+    if (wrong > 0 && !open) begin
+      fail($sformatf("capture %0d: gate %s: %0d of %0d registers behind the closed gate loaded",
+                     pattern, GATE_NAME[gate], wrong, count));
     end else if (wrong > 0) begin
-      fail($sformatf("capture 1: %0d of %0d registers behind the open gate did not load their D input",
-                     wrong, checked));
+      fail($sformatf("capture %0d: gate %s: %0d of %0d registers behind the open gate did not load their D input",
+                     pattern, GATE_NAME[gate], wrong, count));
+    end
+
+    // A gate is shown closed when a register would have changed, and
+    // open when one did
+    if (state != ANY && enable === state[0] && edges == state && wrong == 0 && mispredicted == 0) begin
+      if (state == 0 && differ > 0) shown[gate][0] = 1'b1;
+      if (state == 1 && changed > 0) shown[gate][1] = 1'b1;
     end
   endfunction
 
-  // Load with the gate closed and capture, then unload while loading
-  // with the gate open, capture and unload again with random bits
+  // Load each pattern, capture, and check it while the next one shifts
+  // in; random bits follow the last
   task automatic run_capture();
-    logic enable [2];
-    int edges [2];
+    int exercised = 0;
 
     depth = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (CHAIN_LENGTH[chain] > depth) depth = CHAIN_LENGTH[chain];
     end
-    $display("scan: capture cycles on gate %s, %0d flops set or checked, %0d bits a pattern", GATE, FLOPS, depth);
+    $display("scan: capture cycles on %0d gates in %0d patterns, %0d registers checked, %0d bits a pattern",
+             GATES, PATTERNS, REGISTERS, depth);
 
     make_pattern(0);
     shift_pattern();
-    capture(enable[0], edges[0]);
-    make_pattern(1);
-    shift_pattern();
-    check_capture(0, enable[0], edges[0]);
-    capture(enable[1], edges[1]);
-    make_pattern(2);
-    shift_pattern();
-    check_capture(1, enable[1], edges[1]);
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+      capture();
+      make_pattern(pattern + 1);
+      shift_pattern();
+      for (int gate = 0; gate < GATES; gate++) check_gate(pattern, gate);
+    end
+
+    // Name each gate not shown both ways. The map gives the reason where
+    // scan loads cannot show a way; anywhere else it is a fault.
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (shown[gate][0] && shown[gate][1]) exercised++;
+    end
+    $display("scan: capture read %0d predicted D inputs, %0d of them other than predicted", predictions,
+             mispredictions);
+    $display("scan: capture exercised %0d of %0d gates both ways", exercised, GATES);
+    for (int gate = 0; gate < GATES; gate++) begin
+      for (int way = 0; way < 2; way++) begin
+        string state = way == 0 ? "closed" : "open";
+        if (shown[gate][way]) continue;
+        if (GATE_EXPECT[gate][way]) begin
+          fail($sformatf("capture gate %s was not exercised %s", GATE_NAME[gate], state));
+        end else begin
+          $display("scan: capture gate %s not exercised %s: %s", GATE_NAME[gate], state, GATE_NOTE[gate][way]);
+        end
+      end
+    end
   endtask
 
   initial begin
