@@ -31,8 +31,8 @@ set_case_analysis 1 [get_ports test_mode]
 # (scan_en low) and the shift edges on either side of it.
 #
 # The tester changes scan_en between 2.0 and 16.0 ns after a clk edge at
-# the pads. The 2.0 ns hold is needed because the scan_en net reaches the
-# nearest scan flops up to 1.2 ns sooner than the clock tree does (slow
+# the pads. The 2.0 ns is needed because a change at the edge itself
+# would reach the nearest scan flops 1.2 ns too soon for their hold (slow
 # corner, 1.0 layout).
 set_input_delay -clock clk -max 16.0 [get_ports scan_en]
 set_input_delay -clock clk -min 2.0 [get_ports scan_en]

@@ -132,3 +132,23 @@ changed the flow, one RTL connection and the bus plan.
      - moderate
      - The bus timing reads the router's extraction with every capacitance scaled by 1.12, as sign-off scales the slow corner, and fails on a leg net without parasitics.
      - layout check cases of a routed timing without parasitics and with parasitics for no leg net
+   * - L5
+     - In capture (``test_mode`` 1, ``scan_en`` 0) the test clock mux puts the input side's flops on ``clk``, so the input FIFO's crossings (``write_gray`` and ``read_gray`` into their synchronizers, the FIFO words into ``word_data``, ``core_up`` into its synchronizer, the ``capture_valid`` hop) become paths inside ``clk`` whose hold no mode timed. At the fast corner, a mux branch that arrives earlier or later than the core tree by more than such a path's delay fails hold, and the tester captures a wrong value.
+     - serious if present
+     - A ``capture`` mode in sign-off times these paths. On the 1.0 layout the mux branch reaches its 299 registers at 0.911 to 0.932 ns at the fast corner and the core tree its registers at 0.913 to 1.010 ns, and the worst crossing hold is +0.141 ns (``write_gray`` into its synchronizer), so no change was needed.
+     - sign-off slack, mode ``capture``, on the 1.0 layout and on release 1.1 (run 9)
+   * - L6
+     - ``scan_en`` was held by case analysis in both modes, so its net from the pad to 7,861 scan flops and 23 clock-gate test enables had no timing check and no budget. With ``scan_en`` dropped at the ``clk`` edge, as the shift budget allows for inputs, the nearest scan flops see it up to 1.18 ns before their clock at the slow corner, so the last shift edge loads functional data.
+     - serious
+     - ``capture`` times ``scan_en`` as an input. The tester changes it between 2.0 and 16.0 ns after a ``clk`` edge at the pads (doc/interface.rst), which leaves +0.82 ns of hold and +17.3 ns of setup at the slow corner. The net needs no change.
+     - sign-off slack, mode ``capture`` (run 9)
+   * - L7
+     - In capture the tester drives ``in_data``, ``in_valid`` and ``out_ready`` from the ``clk`` edge on, as it drives the scan inputs in shift, while the first registers behind them are clocked 2.2 ns after the pad edge at the slow corner. Hold fails by up to 1.96 ns (slow) and 0.84 ns (fast) on all 18 inputs, and the capture edge takes the next pattern's input.
+     - serious
+     - An ECO on the 1.0 database pads these 18 paths with 188 hold buffers. Nothing else moved or changed, as the frozen check shows. The ECO leaves +2.66 ns (slow) and +1.14 ns (fast) of hold, more than it needed, and takes ``out_ready``'s functional bound of 8.5 ns down to +1.67 ns of slack.
+     - sign-off slack and frozen, ``signoff/ammanford_bpc_eco.toml`` (run 9)
+   * - L8
+     - The capture cycle of the scan simulation exercised one of the 23 clock gates, so a gate with a faulty enable or test enable elsewhere would pass it.
+     - moderate
+     - Five capture patterns now set every gate's functional enable. 16 gates are shown both closed and open. The six node-bank gates and the framer's gate are shown open only, because with their enable low every register behind them has D equal to Q, so a closed gate cannot be told from an open one.
+     - ``make scan-shift``, with bad netlists of a gate's test enable on ``test_mode``, its enable tied low and its enable tied high

@@ -11,7 +11,7 @@ Hand-off views
 ``make handoff`` builds every view and report from the checkout into
 ``build/handoff/``. It takes the final layout of the router and the sign-off
 run of that layout, whose folder you can name with ``SIGNOFF_RUN`` (default
-``build/signoff/ammanford_bpc``). The build stops with an error when a view or
+``build/signoff/ammanford_bpc_eco``). The build stops with an error when a view or
 report is missing or empty, when a source report lacks a section that is
 read, or when the sign-off run judged another layout.
 
@@ -23,7 +23,7 @@ file                        content
 ``ammanford_bpc_*.lib``     the chip's port timing at the slow, typical and fast corners
 ``ammanford_bpc.v``         the routed Verilog netlist, with scan
 ``ammanford_bpc_*.spef``    the extracted parasitics at each corner
-``*.sdc``                   the constraints of the ``func`` and ``shift`` modes, and the copy without board drivers that the Liberty models were built from
+``*.sdc``                   the constraints of the ``func``, ``shift`` and ``capture`` modes, and the copy without board drivers that the Liberty models were built from
 ``pads.rst``                each pad with its edge, position, cell and bond pad
 ``bus_plan.rst``            every bus longer than 1 mm, with its stations and slack
 ``timing_summary.rpt``      setup and hold WNS, TNS and failing endpoints of every path group, and the clock skew, in each mode and corner
@@ -111,6 +111,8 @@ ports                              reference               budget            mea
 ``test_mode``, ``scan_en``         none                    static            tied low in operation
 =================================  ======================  ================  =====================================
 
+The budgets in test are given under `Test modes`_.
+
 The output stage changes ``out_data`` and ``out_valid`` only at the ``clk``
 edge two cycles after a rising edge of ``out_clk``, so they are stable from
 17.0 ns after one rising edge of ``out_clk`` to the next. Capture them on the rising
@@ -133,6 +135,50 @@ Reset sequence
 
 A reset discards every word, block and segment in flight, and
 :doc:`interface` describes a reset of each domain alone.
+
+Test modes
+----------
+
+The chip has full scan on four chains and is tested at 25 MHz on the
+``clk`` pad. With ``test_mode`` 1 the test clock mux clocks the input side
+from ``clk``, so every register is on one clock, and ``rst_n`` reaches every
+register's clear without the synchronizers. ``in_clk`` is not used.
+
+=======  =============  ===========  ==================================================================
+mode     ``test_mode``  ``scan_en``  use
+=======  =============  ===========  ==================================================================
+shift    1              1            load and unload the chains, one bit a chain per edge
+capture  1              0            one ``clk`` edge at which every register takes its functional input
+=======  =============  ===========  ==================================================================
+
+In capture each clock gate follows its functional enable, so a register
+behind a closed gate keeps its value.
+
+The tester's budgets are the same in both modes, at the pads and against
+the rising edge of ``clk`` at its pad. ``scan_en`` has its own window, given
+in :doc:`interface`.
+
+=====================================================  ============  =========================================
+ports                                                  budget        meaning
+=====================================================  ============  =========================================
+``clk``                                                40 ns         period, uncertainty 0.25 ns setup and 50 ps hold
+``scan_in[3:0]``                                       0 to 16 ns    input delay after the rising edge
+``in_data[15:0]``, ``in_valid``, ``out_ready``         0 to 16 ns    input delay after the rising edge, sampled at the capture edge only
+every output                                           0 to 16 ns    the tester strobes 16 ns before the next edge and needs no hold
+``rst_n``                                              40 ns         bound from the pad to every clear
+``test_mode``                                          static        1 throughout the test
+=====================================================  ============  =========================================
+
+To reset in test, hold ``test_mode`` at 1 and ``rst_n`` low for at least
+one ``clk`` period, then release ``rst_n`` at least one period before the
+first shift edge. Keep ``rst_n`` high while shifting and capturing, because
+with the synchronizers bypassed a low ``rst_n`` clears every register at
+once.
+
+Release 1.1 times the capture mode in sign-off. Its layout differs from
+release 1.0 only by hold buffers on the paths from ``in_data``, ``in_valid``
+and ``out_ready`` to their first registers, which the tester drives from the
+clock edge on.
 
 Supplies
 --------

@@ -39,8 +39,14 @@ open and the four scan chains shift from ``scan_in`` to ``scan_out`` on
 ``clk``. With ``scan_en`` 0 each gate follows its functional enable, so in a
 capture cycle (``test_mode`` 1, ``scan_en`` 0) a register behind a closed
 gate keeps its value and one behind an open gate loads, as in operation.
-Each gate samples its enables before the rising edge of ``clk``, so
-``scan_en`` must settle before that edge.
+
+``scan_en`` may change only between 2.0 ns and 16.0 ns after a rising edge
+of ``clk``, both at the pads. It is therefore stable from 24 ns before each
+capture edge until 2.0 ns after it, and the same holds at the shift edges
+on either side. At the slow corner the net takes at most 8.2 ns from the
+pad to every scan flop and clock gate. Changed at the edge itself, it would
+reach the nearest flops 1.2 ns too soon for their hold, which sets the
+2.0 ns.
 
 Input port
 ----------
