@@ -140,7 +140,7 @@ changed the flow, one RTL connection and the bus plan.
    * - L6
      - ``scan_en`` was held by case analysis in both modes, so its net from the pad to 7,861 scan flops and 23 clock-gate test enables had no timing check and no budget. With ``scan_en`` dropped at the ``clk`` edge, as the shift budget allows for inputs, the nearest scan flops see it up to 1.18 ns before their clock at the slow corner, so the last shift edge loads functional data.
      - serious
-     - ``capture`` times ``scan_en`` as an input. The tester changes it between 2.0 and 16.0 ns after a ``clk`` edge at the pads (doc/interface.rst), which leaves +0.82 ns of hold and +17.3 ns of setup at the slow corner. The net needs no change.
+     - ``capture`` times ``scan_en`` as an input. The tester changes it between 2.0 and 16.0 ns after a ``clk`` edge at the pads, as the interface chapter states, which leaves +0.82 ns of hold and +17.3 ns of setup at the slow corner. The net needs no change.
      - sign-off slack, mode ``capture`` (run 9)
    * - L7
      - In capture the tester drives ``in_data``, ``in_valid`` and ``out_ready`` from the ``clk`` edge on, as it drives the scan inputs in shift, while the first registers behind them are clocked 2.2 ns after the pad edge at the slow corner. Hold fails by up to 1.96 ns (slow) and 0.84 ns (fast) on all 18 inputs, and the capture edge takes the next pattern's input.

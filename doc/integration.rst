@@ -50,16 +50,16 @@ Corner views
 Each corner's SPEF is OpenROAD's extraction of the final DEF with the kit's
 rules, as sign-off extracts it. The kit ships nominal rules only, so every
 capacitance, grounded and coupling, is scaled by 1.12 at the slow corner and
-0.88 at the fast one. On the layout of release 1.0 this gives 514.8 pF,
-459.6 pF and 404.5 pF of wire capacitance, which equals the sign-off run's. Resistance is nominal at every
-corner. Each Liberty model is written from its corner's SPEF.
+0.88 at the fast one. On the layout of release 1.1 this gives 515.3 pF,
+460.1 pF and 404.9 pF of wire capacitance, which equals the sign-off run's.
+Resistance is nominal at every corner. Each Liberty model is written from its corner's SPEF.
 
 The 44 port nets have no parasitics, because each bond pad sits on its pad's
 pin and no wire joins them. Their pin capacitance is in the pad's Liberty view.
 
 ``port_models.rpt`` times each model on the board with ``func.sdc`` and
 compares every port's slack with the sign-off run's flat timing. Inputs agree
-within 10 ps. On release 1.0 the models are pessimistic on ``out_data`` and
+within 10 ps. On release 1.1, as on release 1.0, the models are pessimistic on ``out_data`` and
 ``out_valid`` by up to 0.187 ns at the slow corner (``out_data[5]`` setup),
 0.116 ns at the typical corner and 0.076 ns at the fast corner, the largest
 difference of any port. Flat timing of the netlist with the SPEF gives the
@@ -176,9 +176,10 @@ with the synchronizers bypassed a low ``rst_n`` clears every register at
 once.
 
 Release 1.1 times the capture mode in sign-off. Its layout differs from
-release 1.0 only by hold buffers on the paths from ``in_data``, ``in_valid``
-and ``out_ready`` to their first registers, which the tester drives from the
-clock edge on.
+release 1.0 only by 188 hold buffers on the paths from ``in_data``,
+``in_valid`` and ``out_ready`` to their first registers, which the tester
+drives from the clock edge on, 6 buffer and delay cells resized by the same
+repair, and the filler cells around them.
 
 Supplies
 --------

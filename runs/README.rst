@@ -7,6 +7,11 @@ figures at that stage. Setup is the worst slack at the slow corner (1.08 V,
 flow's own reports unless the row says sign-off. Area is the standard-cell
 area without fill. A record of each run stands beside this table.
 
+``signoff.csv`` is written by ``signoff run ... --record`` and holds the
+figures that the sign-off command's record check compares: those of the 1.0
+layout under ``ammanford_bpc`` and those of release 1.1 under
+``ammanford_bpc_eco``.
+
 .. list-table::
    :header-rows: 1
 
@@ -110,3 +115,13 @@ area without fill. A record of each run stands beside this table.
      - 0
      - 863,366
      - Closure at the frozen outline
+   * - 9
+     - as run 8, capture ECO on its database
+     - GDS, sign-off pass in three modes, release
+     - +1.272 (sign-off)
+     - 0
+     - +0.124 (sign-off)
+     - 0
+     - 0
+     - 866,138
+     - Capture mode and release 1.1
