@@ -7,8 +7,9 @@ include = ["signoff/ammanford_bpc.limits.toml", "signoff/ammanford_bpc.common.to
 layout_def = "build/pnr/10_eco_capture.def"
 layout_gds = "build/pnr/final.gds"
 
-# The ECO adds hold buffers and resizes cells on the functional inputs'
-# paths. Everything else stays as the 1.0 scripts built it.
+# The ECO adds hold buffers on the functional inputs' paths and resizes a
+# few buffer and delay cells. Everything else stays as the 1.0 scripts
+# built it.
 [frozen]
 start = "build/pnr/9_eco_shift.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
