@@ -1,0 +1,228 @@
+#!/usr/bin/env bash
+# Lockstep comparison with release 1.1
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${COMPARE_BUILD:-$root/build/compare}
+release=${COMPARE_RELEASE:-7175696}
+late_gate=${COMPARE_LATE_GATE:-u_core.u_framer.u_accumulate_gate}
+bad_run=${COMPARE_BAD_RUN:-+test=workload}
+time_limit=${COMPARE_TIME_LIMIT:-900}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
+
+# The four-state simulator's command comes from the make rules and ends in
+# the option that takes a file list.
+if [ -z "${COMPARE_SIM:-}" ]; then
+  echo "compare: COMPARE_SIM is not set; run this check through make"
+  echo "compare: 0 passed, 1 failed"
+  exit 2
+fi
+read -r -a four_state <<< "$COMPARE_SIM"
+
+kit_models=(
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$cells/sg13g2_stdcell.v"
+  "$cells/sg13g2_udp.v"
+  "$pads/sg13g2_io.v"
+)
+
+# Print one field of the bench in the design description, a line an item.
+bench_field() {
+  python3 - "$root/design.json" "$1" <<'PY'
+import json, sys
+bench = json.load(open(sys.argv[1]))["bench"]
+value = bench[sys.argv[2]]
+print("\n".join(value) if isinstance(value, list) else value)
+PY
+}
+
+# Copy both designs, write the wrapper and build it with the bench in
+# Verilator. The bad variant can take one gate's enable a cycle late.
+build_variant() {
+  local variant=$1
+  local dir=$build/$variant
+  local late_module=""
+  local bench_top
+  local file
+
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  [ "$variant" = bad ] && late_module=bpc_clock_gate
+  python3 "$here/prepare.py" --root "$root" --release "$release" --out "$dir" \
+    --late-gate-module "$late_module" || return 1
+
+  bench_top=$(bench_field top) || return 1
+  if [ "$bench_top" != ammanford_bpc_tb ]; then
+    echo "compare: the bench top is $bench_top, and the four-state command names ammanford_bpc_tb"
+    return 1
+  fi
+  {
+    cat "$dir/design.f"
+    printf '%s\n' "${kit_models[@]}"
+    bench_field files | sed "s|^|$root/|"
+  } > "$dir/files.f" || return 1
+
+  # check that every source is there before the build
+  while read -r file; do
+    if [ ! -e "$file" ]; then
+      echo "compare: missing source $file"
+      return 1
+    fi
+  done < "$dir/files.f"
+
+  # The kit's pad models drive their pad pin, which is an input of the chip
+  # top, so ASSIGNIN is waived to build them.
+  echo "compare: building $variant in Verilator"
+  local start=$SECONDS
+  if ! verilator --binary --timing -DFUNCTIONAL --timescale 1ns/1ps \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -j 4 --top-module "$bench_top" \
+      -f "$dir/files.f" --Mdir "$dir/obj_dir" -o bench > "$dir/build.log" 2>&1; then
+    echo "compare: build of $variant failed, see $dir/build.log"
+    grep -m 20 '%Error' "$dir/build.log"
+    return 1
+  fi
+  echo "compare: built $variant in $((SECONDS - start)) s"
+}
+
+# Run the bench once on the wrapper, in Verilator or in the four-state
+# simulator, from the top of the checkout as the bench expects. The last
+# line of the log gets the exit status and the seconds.
+run_leg() {
+  local variant=$1
+  local leg=$2
+  local log=$3
+  shift 3
+  local start=$SECONDS
+  local status
+
+  if [ "$leg" = verilator ]; then
+    (cd "$root" && timeout "$time_limit" "$build/$variant/obj_dir/bench" "$@") > "$log" 2>&1
+  else
+    (cd "$root" && timeout "$time_limit" "${four_state[@]}" "$build/$variant/files.f" "$@") > "$log" 2>&1
+  fi
+  status=$?
+  echo "compare-run: exit $status after $((SECONDS - start)) s" >> "$log"
+}
+
+# Judge one leg from its log: a clean exit, the bench's pass line and the
+# wrapper's summary with no mismatch. Prints one line, returns 0 on a pass.
+judge() {
+  local name=$1
+  local log=$2
+  local status seconds summary cycles outputs mismatches result
+
+  status=$(sed -n 's/^compare-run: exit \([0-9]*\) after .*/\1/p' "$log")
+  seconds=$(sed -n 's/^compare-run: exit [0-9]* after \([0-9]*\) s/\1/p' "$log")
+  summary=$(grep -m 1 '^compare: [0-9]* clk cycles' "$log")
+  cycles=$(sed -n 's/^compare: \([0-9]*\) clk cycles.*/\1/p' <<< "$summary")
+  outputs=$(sed -n 's/.* of \([0-9]*\) outputs (\([0-9]*\) bits).*/\1 outputs (\2 bits)/p' <<< "$summary")
+  mismatches=$(sed -n 's/.*, \([0-9]*\) mismatches$/\1/p' <<< "$summary")
+
+  result=passed
+  if [ -z "$status" ]; then
+    result="FAILED (no exit status)"
+  elif [ "$status" = 124 ]; then
+    result="FAILED (time limit of $time_limit s)"
+  elif [ -z "$cycles" ] || [ -z "$mismatches" ]; then
+    result="FAILED (no comparison summary)"
+  elif [ "$mismatches" != 0 ] || grep -q '^COMPARE MISMATCH' "$log"; then
+    result="FAILED ($mismatches mismatches)"
+  elif ! grep -q '^BENCH PASS' "$log"; then
+    result="FAILED (no BENCH PASS)"
+  elif [ "$status" != 0 ]; then
+    result="FAILED (exit $status)"
+  fi
+
+  echo "compare: $name: ${cycles:-?} clk cycles, ${outputs:-? outputs}, ${mismatches:-?} mismatches, ${seconds:-?} s, $result"
+  [ "$result" = passed ]
+}
+
+# Run both legs side by side and judge them; the run passes when both do.
+run_both() {
+  local variant=$1
+  local name=$2
+  shift 2
+  local verdict=0
+  local leg
+
+  run_leg "$variant" verilator "$build/$variant/$name.verilator.log" "$@" &
+  run_leg "$variant" four_state "$build/$variant/$name.four_state.log" "$@" &
+  wait
+  for leg in verilator four_state; do
+    if ! judge "${name//_/ }, ${leg/_/-}" "$build/$variant/$name.$leg.log"; then
+      grep -m 10 -E '^(compare: gate|COMPARE|BENCH FAIL|%Error)' "$build/$variant/$name.$leg.log" | sed 's/^/    /'
+      verdict=1
+    fi
+  done
+  return $verdict
+}
+
+mode=${1:-good}
+passed=0
+failed=0
+mapfile -t runs < <(bench_field plusargs)
+start_all=$SECONDS
+
+case $mode in
+  good)
+    if [ ${#runs[@]} -eq 0 ]; then
+      echo "compare: design.json lists no bench runs"
+      echo "compare: 0 passed, 1 failed"
+      exit 1
+    fi
+    if ! build_variant good; then
+      echo "compare: 0 passed, ${#runs[@]} failed"
+      exit 1
+    fi
+
+    for index in "${!runs[@]}"; do
+      number=$((index + 1))
+      read -r -a plusargs <<< "${runs[$index]}"
+      echo "compare: run $number of ${#runs[@]}: ${runs[$index]}"
+      if run_both good "run_$number" "${plusargs[@]}"; then
+        passed=$((passed + 1))
+      else
+        failed=$((failed + 1))
+      fi
+    done
+    ;;
+  bad)
+    # one bench run with the late gate, which each leg must catch
+    if build_variant bad; then
+      read -r -a plusargs <<< "$bad_run"
+      echo "compare: running $bad_run with the enable of $late_gate one cycle late"
+      run_both bad late_gate "${plusargs[@]}" +late_gate="$late_gate"
+      for leg in verilator four_state; do
+        log=$build/bad/late_gate.$leg.log
+        if [ "$(grep -c '^compare: gate .* takes its enable one cycle late' "$log")" != 1 ]; then
+          echo "compare: ${leg/_/-}: no single gate matched $late_gate, so nothing was broken"
+          failed=$((failed + 1))
+        elif ! grep -q '^COMPARE MISMATCH' "$log"; then
+          echo "compare: ${leg/_/-}: the late gate passed the comparison"
+          failed=$((failed + 1))
+        else
+          echo "compare: ${leg/_/-}: the late gate was caught"
+          grep -m 1 '^COMPARE MISMATCH' "$log" | sed 's/^/    /'
+          passed=$((passed + 1))
+        fi
+      done
+    else
+      failed=$((failed + 1))
+    fi
+    ;;
+  *)
+    echo "compare: unknown mode $mode, give good or bad"
+    exit 2
+    ;;
+esac
+
+echo "compare: $mode took $((SECONDS - start_all)) s"
+echo "compare: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
