@@ -1,9 +1,26 @@
 # Router steps outside OpenROAD's command set
 
 # Tree builder options beyond OpenROAD's: bound the skew, which the tree
-# builder otherwise spends on timing.
-proc hook_cts_options {max_skew} {
-  return [list -max_skew $max_skew]
+# builder otherwise spends on timing, and give the slew aim at register
+# clock pins and the cells that may drive the sink clusters, so that the
+# leaves are sized for the slew limit and not beyond it.
+proc hook_cts_options {max_skew {sink_slew {}} {leaf_buffers {}}} {
+  set options [list -max_skew $max_skew]
+  if {$sink_slew ne ""} {
+    lappend options -max_sink_slew $sink_slew
+  }
+  if {$leaf_buffers ne ""} {
+    lappend options -sink_clustering_buffer $leaf_buffers
+  }
+  return $options
+}
+
+# Hold repair options beyond OpenROAD's: pad only the ends that miss the
+# margin, and keep nothing in hand at the others. Without it the capture
+# round on the 1.0 layout padded the inputs to +1.18 ns at the fast corner
+# with 188 cells, against +0.18 ns with 88.
+proc hook_hold_options {} {
+  return [list -hold_missed_only]
 }
 
 # Congestion forecast from a trial global route; returns 1 if it routes

@@ -24,3 +24,22 @@ xprop:
 xprop-bad:
 	@test -n "$(SIM)" || { echo "xprop: SIM is not set, include tools/tools.mk first"; exit 2; }
 	XPROP_SIM='$(XPROP_SIM)' XPROP_BUILD=$(abspath $(XPROP_DIR)) bash tests/xprop/run.sh bad
+
+# Lockstep comparison of the current RTL with release 1.1, on every bench
+# run in Verilator and in four states. The four-state command ends in -f,
+# and the script adds the file list and each run's plusargs.
+COMPARE_DIR := build/compare
+COMPARE_GATE ?= u_core.u_framer.u_accumulate_gate
+COMPARE_SIM = $(SIM) --top ammanford_bpc_tb --seed 1 --threads 1 --build-threads 2 -DFUNCTIONAL --timescale 1ns/1ps -f
+
+.PHONY: compare compare-bad
+compare:
+	@test -n "$(SIM)" || { echo "compare: SIM is not set, include tools/tools.mk first"; exit 2; }
+	COMPARE_SIM='$(COMPARE_SIM)' COMPARE_BUILD=$(abspath $(COMPARE_DIR)) bash tests/compare/run.sh good
+
+# The enable of one clock gate, COMPARE_GATE below the chip top, arrives a
+# cycle late in the current design, which the comparison must catch.
+compare-bad:
+	@test -n "$(SIM)" || { echo "compare: SIM is not set, include tools/tools.mk first"; exit 2; }
+	COMPARE_SIM='$(COMPARE_SIM)' COMPARE_BUILD=$(abspath $(COMPARE_DIR)) COMPARE_LATE_GATE='$(COMPARE_GATE)' \
+	  bash tests/compare/run.sh bad
