@@ -42,8 +42,9 @@ read_rtl -top ammanford_bpc {*}$rtl_files
 link_design
 
 # Keep every pad, the scan pads too, which nothing reads until the chains
-# are stitched, and the instantiated clock gates, also those that are
-# always enabled, and the test clock mux. Registers have no library cell
+# are stitched, the instantiated clock gates, also those that are always
+# enabled, the test clock mux, and the scan-out gates, whose chain input is
+# tied low until the stitch. Registers have no library cell
 # yet; their names carry a tag such as $_DFF_P_, so they are passed over.
 set kept {}
 foreach cell [get_cells *] {
@@ -51,12 +52,12 @@ foreach cell [get_cells *] {
     continue
   }
   set ref [get_property $cell ref_name]
-  if {[string match sg13g2_IOPad* $ref] || $ref in {sg13g2_slgcp_1 sg13g2_mux2_1}} {
+  if {[string match sg13g2_IOPad* $ref] || $ref in {sg13g2_slgcp_1 sg13g2_mux2_1 sg13g2_and2_1}} {
     lappend kept $cell
   }
 }
 set_dont_touch $kept
-puts "synth: [llength $kept] pads, clock gates and clock muxes kept"
+puts "synth: [llength $kept] pads, clock gates, clock muxes and scan-out gates kept"
 
 read_sdc $sdc_file
 
