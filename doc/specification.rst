@@ -218,6 +218,139 @@ the workload's power. TopMetal2 lines wider than 5 um keep 5 um from any
 parallel TopMetal2 line that runs beside them for over 50 um, in straps and
 rings too.
 
+Power budget and clock gating
+-----------------------------
+
+From release 2.0 the chip must draw at most 40.0 mW in the workload (the
+testbench run ``workload``, ``func`` mode, typical corner, with the routed
+parasitics), with its function unchanged to the cycle at every port.
+Release 1.1 drew 51.05 mW there. Its power report, grouped by unit and cell
+kind (``runs/power/groups_1_1.csv``), shows where the power went:
+
+=======================================================  =========  ======
+group                                                    instances  mW
+=======================================================  =========  ======
+``out_clk`` and ``out_data`` pads                        9          10.18
+clock tree and its 23 gates                              1,318      10.00
+lane coders' registers                                   1,761      8.54
+coefficient and list SRAMs                               6          4.94
+allocator, framer, interleaver, FIFO, dispatcher, output 2,236      3.85
+lane packers' registers                                  717        3.79
+lane top-level registers and bus stations                693        3.10
+lane records' registers                                  348        1.76
+registers of the lanes' SRAM wrappers                    354        1.63
+logic                                                               1.60
+``scan_out`` pads                                        4          1.56
+other pads, stream and table SRAMs                                  0.09
+node-bank registers, behind 6 gates                      1,752      0.02
+=======================================================  =========  ======
+
+About 22.7 mW is the registers' own, and almost all of it is the internal
+power of their clock pins. A flop on the free clock takes about 4.9 uW at
+117.6 MHz whatever its data does, and its share of the leaf buffers about
+1.6 uW more. Behind a closed gate it takes about 0.14 uW. Release 1.1 had
+only 23 gates for 7,861 registers, and about 5,000 of the rest were enable
+flops, which synthesis builds from a plain flop and a hold mux.
+
+Gating rules
+~~~~~~~~~~~~
+
+Every register group that is loaded in a small share of the cycles gets a
+clock gate, an instance of ``bpc_clock_gate`` with its test enable on
+``scan_en``. A gate takes about 2 uW while its clock runs, so a group of
+``n`` bits whose enable is on in a share ``f`` of the cycles saves about
+``6.5 n (1 - f) - 2`` uW. A group is gated when ``n (1 - f)`` is at least 4,
+where it saves ten times the gate's own power or more. Registers of one
+unit with the same enable share a gate.
+
+* The enable is the OR of every condition that loads a register behind the
+  gate, synchronous clears included. Where it equals the group's load
+  condition, the hold mux is left out, except in the framer, whose unit
+  testbench also codes with every gate held open.
+* A gate whose registers have an asynchronous reset also opens while
+  ``rst_n`` is low, as the framer's accumulator gate did in release 1.1.
+  The reset does not need the clock, but a simulation that starts with the
+  reset already low clears such registers only on a clock edge.
+* A free-running register gets a gate only where the value that it would
+  take in an unloaded cycle is never read: pipeline data beside its valid
+  flag, read capture registers loaded in the cycle after a read, and the
+  data of the dispatch, request and return stations beside their valid.
+* No gate stands in front of a synchronizer, the reset synchronizers, the
+  ``in_clk`` side of the input FIFO, the ``out_clk`` divider and the output
+  stage, or the test clock mux.
+* Each gate is placed at the middle of its registers and built into the
+  clock tree as a node, so that the leaf buffers below a closed gate stop
+  too. The leaves are ``sg13g2_buf_2``, sized for the clock pin slew limit
+  of 0.150 ns at the typical corner and not beyond it.
+
+Gated groups
+~~~~~~~~~~~~
+
+The table sums the gates by unit. The enable share is the mean of the
+gates' enables over their bits in the workload, measured in RTL simulation
+by ``tests/power/run.sh``. The power is release 1.1's for the same
+registers, and the saving is derived from it by the rule above.
+``runs/power/plan_2_0.csv`` lists each gate with its registers.
+
+=========================  =====  =====  ======  =========  ==========
+unit                       gates  bits   enable  1.1 mW     saving mW
+=========================  =====  =====  ======  =========  ==========
+lane coder (3 lanes)       30     1,110  16.4%   5.23       4.16
+lane list reader           6      165    40.4%   0.74       0.42
+lane distortion reduction  15     444    37.2%   2.25       1.34
+lane packer                9      711    17.7%   3.76       2.94
+lane records               3      342    0.4%    1.73       1.67
+lane SRAM wrappers         9      354    14.2%   1.63       1.30
+lane top level             9      171    0.01%   0.84       0.80
+bus stations               9      348    1.2%    1.46       1.38
+allocator                  18     849    1.3%    1.18       1.09
+framer                     7      434    9.6%    0.80       0.70
+dispatcher                 3      57     4.5%    0.25       0.23
+input FIFO read side       1      26     11.4%   0.11       0.10
+interleaver                11     491    1.6%    0.76       0.68
+node banks                 6      1,752  0.04%   0.02       0.01
+total                      136    7,254          20.76      16.83
+=========================  =====  =====  ======  =========  ==========
+
+The rows include the 23 gates of release 1.1, whose registers were gated
+already and save nothing more. The registers left on the free clock are
+the state machines, valid flags, FIFO pointers and counters that change in
+most cycles or drive gate enables, groups under the size rule (the 2-bit
+release stations, ``read_delay``, ``config_planes``), the lanes' input
+registers and bank flags, and everything that the rules above exclude.
+
+Other savings
+~~~~~~~~~~~~~
+
+``scan_out[3]`` was driven by its chain's last flop, which toggles with the
+function, into a 10 pF board load, and took 1.56 mW. Each ``scan_out`` now
+leaves through an AND gate with ``test_mode`` (``bpc_scan_out``), so it
+stays low outside test mode.
+
+Each lane read the list memory once per entry, although a word holds two
+entries, and read a coefficient word again for the second coefficient of a
+pair. The reader now skips the read of an odd entry fetched right after its
+even neighbour, and the coder skips a coefficient read whose word it holds
+already. Both use the gated capture register of the wrapper, which keeps
+the last word read. In the workload this halves the list reads (65,148 to
+32,651 in lane 0) and cuts the coefficient reads by 16% (71,136 to 59,681),
+about 0.4 and 0.15 mW a lane at 36 to 42 pJ an access. The allocator
+re-reads pass records from its table, 4,251 of its 5,126 reads, but a cache
+would shorten the allocation and move the output bytes, so it stays. No
+memory holds its chip enable while idle.
+
+``out_clk``, ``out_data`` and ``out_valid`` take 10.2 mW in their 30 mA pads
+into 10 pF. Their waveforms are the interface's, so they stay.
+
+Derived total
+~~~~~~~~~~~~~
+
+From 51.05 mW, the gates save about 16.8 mW in the registers, the leaf
+buffers under closed gates and the smaller leaves about 3 mW, ``scan_out``
+1.5 mW and the skipped reads about 1.6 mW, which gives about 28 mW against
+the target of 40.0 mW. The new gate enables and the hold mux they remove
+change the logic's power by less than 0.5 mW either way.
+
 Routing
 -------
 
