@@ -21,6 +21,7 @@
     "rtl/bpc_lane_reduce.sv",
     "rtl/bpc_out_if.sv",
     "rtl/bpc_reset_sync.sv",
+    "rtl/bpc_scan_out.sv",
     "rtl/bpc_sram_1p256x48.sv",
     "rtl/bpc_sram_1p512x64.sv",
     "rtl/bpc_sram_2p512x32.sv",

@@ -180,6 +180,20 @@ module bpc_alloc #(
   logic [1:0][2:0]      done;
   logic                 slot;
   logic                 offer_taken;
+  logic                 done_enable;
+  logic                 done_clk;
+
+  // Run the gates of registers with a reset also while in reset: a simulator
+  // that starts with the reset already low sees no reset edge, and clears
+  // these registers only at a clock edge.
+  assign done_enable = offer_taken || (write_valid && write_last) || !rst_n;
+
+  bpc_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_enable),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic            slot_clk;
@@ -217,7 +231,7 @@ module bpc_alloc #(
     assign lane[s] = slot_lane;
     assign budget[s] = slot_budget;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge done_clk or negedge rst_n) begin
       if (!rst_n) begin
         done[s] <= 3'd0;
       end else if (offer_taken && (slot == 1'(s))) begin
@@ -248,6 +262,7 @@ module bpc_alloc #(
 
   bpc_sram_1p256x48 u_table (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (table_write || table_read),
     .wr      (table_write),
     .addr    (table_write ? write_address : read_address),
@@ -497,40 +512,33 @@ module bpc_alloc #(
 
   // Control
 
+  logic slot_done;
+  logic total_fits;
+  logic hull_drop;
+
+  assign slot_done = &done[slot];
+  assign total_fits = ({1'b0, total} <= budget[slot]);
+  assign hull_drop = (state == HULL_CMP) && compare_done && (compare_greater || compare_equal);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       slot <= 1'b0;
       block <= 2'd0;
-      pass_j <= 5'd0;
-      index_a <= 5'd0;
-      index_b <= 5'd0;
-      mask <= '0;
-      position <= '0;
-      block_bytes <= '0;
-      best <= 2'd0;
       best_valid <= 1'b0;
-      best_next <= 5'd0;
-      best_bytes <= 13'd0;
-      total <= 15'd0;
       compare_start <= 1'b0;
     end else begin
       compare_start <= 1'b0;
       case (state)
         IDLE: begin
-          if (&done[slot]) begin
+          if (slot_done) begin
             block <= 2'd0;
-            position <= '0;
-            block_bytes <= '0;
             state <= HULL_INIT;
           end
         end
 
         // build the hull of one block
         HULL_INIT: begin
-          mask[block] <= '0;
-          index_b <= 5'd0;
-          pass_j <= 5'd0;
           state <= HULL_NEXT;
         end
         HULL_NEXT: begin
@@ -542,7 +550,6 @@ module bpc_alloc #(
               state <= HULL_INIT;
             end
           end else begin
-            pass_j <= pass_j + 5'd1;
             state <= HULL_READ_J;
           end
         end
@@ -573,9 +580,6 @@ module bpc_alloc #(
           if (compare_done) begin
             if (compare_greater || compare_equal) begin
               // drop b; a becomes the top
-              mask[block][index_b] <= 1'b0;
-              index_b <= index_a;
-              index_a <= new_a;
               if (index_a == 5'd0) begin
                 state <= HULL_APPEND;
               end else if (new_a == 5'd0) begin
@@ -599,9 +603,6 @@ module bpc_alloc #(
           end
         end
         HULL_APPEND: begin
-          mask[block][pass_j] <= 1'b1;
-          index_a <= index_b;
-          index_b <= pass_j;
           state <= HULL_NEXT;
         end
 
@@ -614,14 +615,10 @@ module bpc_alloc #(
         SEL_BLOCK: begin
           if (next_point == 5'd0) begin
             state <= SEL_NEXT;
+          end else if (block_position == 5'd0) begin
+            state <= SEL_READ_B;
           end else begin
-            index_a <= block_position;
-            index_b <= next_point;
-            if (block_position == 5'd0) begin
-              state <= SEL_READ_B;
-            end else begin
-              state <= SEL_READ_A;
-            end
+            state <= SEL_READ_A;
           end
         end
         SEL_READ_A: begin
@@ -662,10 +659,7 @@ module bpc_alloc #(
           end
         end
         SEL_TAKE: begin
-          best <= block;
           best_valid <= 1'b1;
-          best_next <= index_b;
-          best_bytes <= byte_count(rate_b);
           state <= SEL_NEXT;
         end
         SEL_NEXT: begin
@@ -678,19 +672,13 @@ module bpc_alloc #(
         end
         SEL_CHECK: begin
           if (best_valid) begin
-            total <= 15'(HEADER_BYTES) +
-                     ((best == 2'd0) ? {2'd0, best_bytes} : {2'd0, block_bytes[0]}) +
-                     ((best == 2'd1) ? {2'd0, best_bytes} : {2'd0, block_bytes[1]}) +
-                     ((best == 2'd2) ? {2'd0, best_bytes} : {2'd0, block_bytes[2]});
             state <= SEL_FIT;
           end else begin
             state <= OFFER;
           end
         end
         SEL_FIT: begin
-          if ({1'b0, total} <= budget[slot]) begin
-            position[best] <= best_next;
-            block_bytes[best] <= best_bytes;
+          if (total_fits) begin
             state <= SEL_ROUND;
           end else begin
             state <= OFFER;
@@ -708,6 +696,147 @@ module bpc_alloc #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // hull point indices
+  logic index_enable;
+  logic index_clk;
+
+  // Step pass_j in every HULL_NEXT cycle and load a and b in every SEL_BLOCK
+  // cycle, even where no pass or hull segment is left, to keep the pass
+  // count compare and next_point out of the gate enable. None of these is
+  // read before its next load.
+  assign index_enable = (state == HULL_INIT) || (state == HULL_NEXT) || hull_drop ||
+                        (state == HULL_APPEND) || (state == SEL_BLOCK) || !rst_n;
+
+  bpc_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_j <= 5'd0;
+      index_a <= 5'd0;
+      index_b <= 5'd0;
+    end else if (state == HULL_INIT) begin
+      pass_j <= 5'd0;
+      index_b <= 5'd0;
+    end else if (state == HULL_NEXT) begin
+      pass_j <= pass_j + 5'd1;
+    end else if (hull_drop) begin
+      index_b <= index_a;
+      index_a <= new_a;
+    end else if (state == HULL_APPEND) begin
+      index_a <= index_b;
+      index_b <= pass_j;
+    end else if (state == SEL_BLOCK) begin
+      index_a <= block_position;
+      index_b <= next_point;
+    end
+  end
+
+  // hull masks
+  logic mask_enable;
+  logic mask_clk;
+
+  assign mask_enable = (state == HULL_INIT) || hull_drop || (state == HULL_APPEND) || !rst_n;
+
+  bpc_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask <= '0;
+    end else if (state == HULL_INIT) begin
+      mask[block] <= '0;
+    end else if (hull_drop) begin
+      mask[block][index_b] <= 1'b0;
+    end else if (state == HULL_APPEND) begin
+      mask[block][pass_j] <= 1'b1;
+    end
+  end
+
+  // best candidate of the round
+  logic best_enable;
+  logic best_clk;
+
+  assign best_enable = (state == SEL_TAKE) || !rst_n;
+
+  bpc_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_enable),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best <= 2'd0;
+      best_next <= 5'd0;
+      best_bytes <= 13'd0;
+    end else begin
+      best <= block;
+      best_next <= index_b;
+      best_bytes <= byte_count(rate_b);
+    end
+  end
+
+  // segment total with the best candidate moved
+  logic total_enable;
+  logic total_clk;
+
+  assign total_enable = ((state == SEL_CHECK) && best_valid) || !rst_n;
+
+  bpc_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_enable),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total <= 15'd0;
+    end else begin
+      total <= 15'(HEADER_BYTES) +
+               ((best == 2'd0) ? {2'd0, best_bytes} : {2'd0, block_bytes[0]}) +
+               ((best == 2'd1) ? {2'd0, best_bytes} : {2'd0, block_bytes[1]}) +
+               ((best == 2'd2) ? {2'd0, best_bytes} : {2'd0, block_bytes[2]});
+    end
+  end
+
+  // truncation points
+  logic truncation_enable;
+  logic truncation_clk;
+
+  // The fit compare, 16 bits wide, makes this the deepest enable of the unit.
+  assign truncation_enable = ((state == IDLE) && slot_done) || ((state == SEL_FIT) && total_fits) || !rst_n;
+
+  bpc_clock_gate u_truncation_gate (
+    .clk         (clk),
+    .enable      (truncation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (truncation_clk)
+  );
+
+  always_ff @(posedge truncation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+      block_bytes <= '0;
+    end else if ((state == IDLE) && slot_done) begin
+      position <= '0;
+      block_bytes <= '0;
+    end else if ((state == SEL_FIT) && total_fits) begin
+      position[best] <= best_next;
+      block_bytes[best] <= best_bytes;
     end
   end
 

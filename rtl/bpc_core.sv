@@ -74,6 +74,7 @@ module bpc_core #(
     .in_ready   (in_ready),
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .core_up    (core_up),
     .word_data  (word_data),
     .word_valid (word_valid),
@@ -120,6 +121,7 @@ module bpc_core #(
   ) u_dispatch (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .fr_valid     (fr_valid),
     .fr_ready     (fr_ready),
     .fr_kind      (fr_kind),
@@ -163,10 +165,12 @@ module bpc_core #(
 
     // dispatch bus station, one per lane at equal depth
     bpc_station #(
-      .WIDTH (DISPATCH_WIDTH)
+      .WIDTH     (DISPATCH_WIDTH),
+      .GATE_DATA (1'b1)
     ) u_disp_station (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .valid_in  (dl_valid[lane]),
       .data_in   ({dl_kind, dl_bank, dl_addr, dl_data}),
       .valid_out (disp_valid),
@@ -179,6 +183,7 @@ module bpc_core #(
     ) u_crel_station (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .valid_in  (|coef_release_lane[lane]),
       .data_in   (coef_release_lane[lane]),
       .valid_out (crel_valid),
@@ -189,10 +194,12 @@ module bpc_core #(
 
     // stream read request station
     bpc_station #(
-      .WIDTH (9)
+      .WIDTH     (9),
+      .GATE_DATA (1'b1)
     ) u_req_station (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .valid_in  (sr_req[lane]),
       .data_in   (sr_addr),
       .valid_out (req_valid),
@@ -201,10 +208,12 @@ module bpc_core #(
 
     // stream read return station
     bpc_station #(
-      .WIDTH (64)
+      .WIDTH     (64),
+      .GATE_DATA (1'b1)
     ) u_ret_station (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .valid_in  (lane_rvalid),
       .data_in   (lane_rdata),
       .valid_out (sr_rvalid[lane]),
@@ -217,6 +226,7 @@ module bpc_core #(
     ) u_rel_station (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .valid_in  (|stream_release[lane]),
       .data_in   (stream_release[lane]),
       .valid_out (release_valid),
@@ -341,7 +351,15 @@ module bpc_core #(
     end
   end
 
-  // scan outputs are wired to the chain ends when scan is inserted
-  assign scan_out = 4'b0000;
+  // Hold each scan output low outside test mode, so the chain end does not
+  // toggle the pad in operation. The stitch connects the chain's last flop
+  // to chain_end in place of the tie.
+  for (genvar chain = 0; chain < 4; chain++) begin : g_scan_out
+    bpc_scan_out u_scan_out (
+      .chain_end (1'b0),
+      .test_mode (test_mode),
+      .scan_out  (scan_out[chain])
+    );
+  end
 
 endmodule

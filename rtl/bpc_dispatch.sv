@@ -4,6 +4,7 @@ module bpc_dispatch #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           fr_valid,
   output logic                           fr_ready,
   input  logic [1:0]                     fr_kind,
@@ -41,6 +42,11 @@ module bpc_dispatch #(
   logic                       block_start;
   logic                       block_end;
   logic                       take;
+  logic                       position_enable;
+  logic                       position_clk;
+  logic                       bank_enable;
+  logic                       bank_clk;
+  logic                       output_clk;
 
   // select the target lane's next bank
   always_comb begin
@@ -60,14 +66,26 @@ module bpc_dispatch #(
   assign fr_ready = !(fr_valid && block_start && target_full);
   assign take = fr_valid && fr_ready;
 
-  // block position
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Advance the block position at each loaded word, which is never stalled
+  // and so is taken whenever it is valid. The gates of registers with a
+  // reset also run in reset, because a simulator that starts with the reset
+  // already low clears such registers only at a clock edge.
+  assign position_enable = (fr_valid && block_end) || !rst_n;
+
+  bpc_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       target_lane <= '0;
       next_bank <= '0;
       block_in_segment <= '0;
       segment_parity <= 1'b0;
-    end else if (take && block_end) begin
+    end else begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (target_lane == LANE_BITS'(lane)) begin
           next_bank[lane] <= !target_bank;
@@ -82,7 +100,16 @@ module bpc_dispatch #(
   end
 
   // bank occupancy
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign bank_enable = (take && block_start) || (|coef_release) || !rst_n;
+
+  bpc_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_full <= '0;
     end else begin
@@ -109,15 +136,20 @@ module bpc_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      dl_kind <= fr_kind;
-      dl_bank <= target_bank;
-      dl_addr <= fr_addr;
-      dl_data <= fr_data;
-      if (block_end) begin
-        dl_data[22:20] <= {segment_parity, block_in_segment};
-      end
+  bpc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    dl_kind <= fr_kind;
+    dl_bank <= target_bank;
+    dl_addr <= fr_addr;
+    dl_data <= fr_data;
+    if (block_end) begin
+      dl_data[22:20] <= {segment_parity, block_in_segment};
     end
   end
 

@@ -67,6 +67,20 @@ module bpc_framer (
   logic        loaded_load;
   logic [3:0]  node_word;
   logic        clear_pending;
+  logic        config_accept;
+  logic        block_header;
+
+  logic        coef_enable;
+  logic        coef_clk;
+  logic        even_enable;
+  logic        even_clk;
+  logic        stage2_clk;
+  logic        pending_enable;
+  logic        pending_clk;
+  logic        segment_enable;
+  logic        segment_clk;
+  logic        output_enable;
+  logic        output_clk;
 
   logic        accumulate_enable;
   logic        accumulate_clk;
@@ -107,7 +121,6 @@ module bpc_framer (
       state <= STATE_HEADER;
       error_flag <= 1'b0;
       config_planes <= '0;
-      coef_count <= '0;
       node_word <= '0;
       clear_pending <= 1'b0;
     end else begin
@@ -136,7 +149,6 @@ module bpc_framer (
         end
         STATE_COEF: begin
           if (coef_take) begin
-            coef_count <= coef_count + 9'd1;
             if (coef_count == 9'd511) begin
               state <= STATE_DRAIN;
             end
@@ -170,25 +182,56 @@ module bpc_framer (
   end
 
   // configuration registers
+  assign config_accept = (state == STATE_BUDGET) && word_take && (config_planes != 4'd0) && (word_data >= BUDGET_MIN);
+  assign block_header = (state == STATE_HEADER) && word_take && (header_type == TYPE_BLOCK);
+
+  // count the blocks of a segment
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_in_segment <= '0;
+    end else if (block_header) begin
+      block_in_segment <= (block_in_segment == 2'd2) ? 2'd0 : block_in_segment + 2'd1;
+    end
+  end
+
+  // Hold a valid configuration until the next segment. As the accumulator's
+  // below, the gates of registers with a reset also run in reset.
+  assign pending_enable = config_accept || !rst_n;
+
+  bpc_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_planes <= bpc_pkg::PLANES_RESET;
       pending_budget <= bpc_pkg::BUDGET_RESET;
+    end else if (config_accept) begin
+      pending_planes <= config_planes;
+      pending_budget <= word_data;
+    end
+  end
+
+  // take the pending configuration at the first block of a segment
+  assign segment_enable = (block_header && (block_in_segment == 2'd0)) || !rst_n;
+
+  bpc_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (segment_enable),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
+    if (!rst_n) begin
       segment_planes <= bpc_pkg::PLANES_RESET;
       segment_budget <= bpc_pkg::BUDGET_RESET;
-      block_in_segment <= '0;
-    end else begin
-      if (state == STATE_BUDGET && word_take && config_planes != 4'd0 && word_data >= BUDGET_MIN) begin
-        pending_planes <= config_planes;
-        pending_budget <= word_data;
-      end
-      if (state == STATE_HEADER && word_take && header_type == TYPE_BLOCK) begin
-        if (block_in_segment == 2'd0) begin
-          segment_planes <= pending_planes;
-          segment_budget <= pending_budget;
-        end
-        block_in_segment <= (block_in_segment == 2'd2) ? 2'd0 : block_in_segment + 2'd1;
-      end
+    end else if (block_header && block_in_segment == 2'd0) begin
+      segment_planes <= pending_planes;
+      segment_budget <= pending_budget;
     end
   end
 
@@ -214,7 +257,24 @@ module bpc_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign coef_enable = coef_take || !rst_n;
+
+  bpc_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_count <= '0;
+    end else if (coef_take) begin
+      coef_count <= coef_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge coef_clk) begin
     if (coef_take) begin
       stage1_coef <= coef_sign_magnitude;
       stage1_index <= coef_count;
@@ -222,8 +282,17 @@ module bpc_framer (
   end
 
   // hold the even coefficient of a pair
-  always_ff @(posedge clk) begin
-    if (stage1_valid && !stage1_index[0]) begin
+  assign even_enable = stage1_valid && !stage1_index[0];
+
+  bpc_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_enable),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    if (even_enable) begin
       even_coef <= stage1_coef;
     end
   end
@@ -247,9 +316,16 @@ module bpc_framer (
     end
   end
 
+  bpc_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
   // Index bits 8:6, 5:3 and 2:0 are band, row and column. The root octant
   // takes bit 2 of each, the level-1 octant bit 1 of each.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     if (stage1_valid) begin
       stage2_code <= magnitude_code;
       stage2_node <= {stage1_index[8], stage1_index[5], stage1_index[2],
@@ -323,7 +399,16 @@ module bpc_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign output_enable = pair_load || node_load || loaded_load;
+
+  bpc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (pair_load) begin
       fr_kind <= bpc_pkg::KIND_COEF;
       fr_addr <= stage1_index[8:1];

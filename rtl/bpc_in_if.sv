@@ -7,6 +7,7 @@ module bpc_in_if (
   output logic        in_ready,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_up,
   output logic [15:0] word_data,
   output logic        word_valid,
@@ -39,6 +40,8 @@ module bpc_in_if (
   logic [ADDR_BITS:0] write_gray_sync;
   logic               fifo_empty;
   logic               read_load;
+  logic               read_enable;
+  logic               read_clk;
 
   // capture the pads with the ready value of the same edge
   always_ff @(posedge in_clk or negedge in_rst_n) begin
@@ -129,26 +132,43 @@ module bpc_in_if (
 
   assign fifo_empty = (read_gray == write_gray_sync);
   assign read_load = !fifo_empty && (!word_valid || word_ready);
-  assign read_pointer_next = read_pointer + {{ADDR_BITS{1'b0}}, read_load};
+  assign read_pointer_next = read_pointer + {{ADDR_BITS{1'b0}}, 1'b1};
 
-  // advance the read pointer
+  // hold the read word until the framer takes it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-      read_gray <= '0;
       word_valid <= 1'b0;
     end else begin
-      read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       word_valid <= read_load || (word_valid && !word_ready);
     end
   end
 
-  // read the entry that the synchronized pointer has made valid
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      word_data <= memory[read_pointer[ADDR_BITS-1:0]];
+  // Clock the read pointer and the read word only for a read. The gate runs
+  // in reset too, because a simulator that starts with the reset already
+  // low clears the pointer only at a clock edge.
+  assign read_enable = read_load || !rst_n;
+
+  bpc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // advance the read pointer
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end
+  end
+
+  // read the entry that the synchronized pointer has made valid
+  always_ff @(posedge read_clk) begin
+    word_data <= memory[read_pointer[ADDR_BITS-1:0]];
   end
 
   // check the write side never overruns

@@ -25,6 +25,11 @@ module bpc_interleave #(
 
   import bpc_pkg::*;
 
+  // stream words that hold a block's bytes
+  function automatic logic [12:0] word_count(logic [14:0] bytes);
+    return 13'((16'(bytes) + 16'd7) >> 3);
+  endfunction
+
   // Words in flight plus words buffered never exceed the depth, which
   // covers the 5-cycle read round trip.
   localparam int DEPTH = 5;
@@ -44,6 +49,7 @@ module bpc_interleave #(
   logic [2:0]       bank;
   logic [7:0]       segment_number;
   logic             accept;
+  logic             descriptor_clk;
 
   // read requests
   logic                request_active;
@@ -53,12 +59,14 @@ module bpc_interleave #(
   logic [PTR_BITS-1:0] reserved;
   logic                send_request;
   logic                request_block_done;
-  logic [14:0]         request_count;
+  logic [14:0]         next_request_count;
   logic [1:0]          request_lane;
   logic                request_bank;
   logic [1:0]          send_lane;
   logic                send_bank;
   logic [14:0]         next_count;
+  logic                request_enable;
+  logic                request_clk;
 
   // prefetch buffer
   logic [DEPTH-1:0][63:0] buffer;
@@ -69,6 +77,8 @@ module bpc_interleave #(
   logic                   pop;
   logic [63:0]            return_data;
   logic [63:0]            head;
+  logic                   pointer_enable;
+  logic                   pointer_clk;
 
   // byte sequencer
   send_state_t  send_state;
@@ -88,26 +98,37 @@ module bpc_interleave #(
   logic [1:0]   ob_lane;
   logic         ob_bank;
   logic [NUM_LANES-1:0][1:0] release_next;
+  logic         sequence_enable;
+  logic         sequence_clk;
+  logic         byte_enable;
+  logic         byte_clk;
+  logic         output_enable;
+  logic         output_clk;
 
   // Descriptor
   assign seg_ready = (send_state == SEND_IDLE) && !request_active;
   assign accept = seg_valid && seg_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      first_plane <= seg_first_plane;
-      passes <= seg_passes;
-      byte_count <= seg_bytes;
-      lane <= seg_lane;
-      bank <= seg_bank;
-    end
+  bpc_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    first_plane <= seg_first_plane;
+    passes <= seg_passes;
+    byte_count <= seg_bytes;
+    lane <= seg_lane;
+    bank <= seg_bank;
   end
 
   // Read requests
 
   // select the fields of the blocks being requested and sent
   always_comb begin
-    request_count = 15'd0;
+    next_request_count = 15'd0;
     request_lane = 2'd0;
     request_bank = 1'b0;
     send_lane = 2'd0;
@@ -115,7 +136,6 @@ module bpc_interleave #(
     next_count = 15'd0;
     for (int k = 0; k < 3; k++) begin
       if (request_block == 2'(k)) begin
-        request_count = byte_count[k];
         request_lane = lane[k];
         request_bank = bank[k];
       end
@@ -123,31 +143,51 @@ module bpc_interleave #(
         send_lane = lane[k];
         send_bank = bank[k];
       end
+      if (request_block == 2'(k - 1)) begin
+        next_request_count = byte_count[k];
+      end
       if (send_block == 2'(k - 1)) begin
         next_count = byte_count[k];
       end
     end
   end
 
-  assign request_words = 13'((16'(request_count) + 16'd7) >> 3);
+  // The word count of the block being requested is held in a register, so
+  // that the block-done compare, which also opens the request gate, compares
+  // two registers.
   assign request_block_done = (request_word == request_words);
   assign send_request = request_active && !request_block_done && (reserved < PTR_BITS'(DEPTH));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of registers with a reset also run in reset, because a simulator
+  // that starts with the reset already low clears such registers only at a
+  // clock edge.
+  assign request_enable = accept || (request_active && request_block_done) || send_request || !rst_n;
+
+  bpc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_active <= 1'b0;
       request_block <= 2'd0;
       request_word <= 13'd0;
+      request_words <= 13'd0;
     end else if (accept) begin
       request_active <= 1'b1;
       request_block <= 2'd0;
       request_word <= 13'd0;
+      request_words <= word_count(seg_bytes[0]);
     end else if (request_active && request_block_done) begin
       request_word <= 13'd0;
       if (request_block == 2'd2) begin
         request_active <= 1'b0;
       end else begin
         request_block <= request_block + 2'd1;
+        request_words <= word_count(next_request_count);
       end
     end else if (send_request) begin
       request_word <= request_word + 13'd1;
@@ -165,7 +205,7 @@ module bpc_interleave #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (send_request) begin
       sr_addr <= {request_bank, request_word[7:0]};
     end
@@ -215,7 +255,16 @@ module bpc_interleave #(
     assign buffer[e] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pointer_enable = push || pop || !rst_n;
+
+  bpc_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
@@ -267,53 +316,95 @@ module bpc_interleave #(
   assign block_end = empty_block || (load_block && (bytes_left == 15'd1));
   assign pop = load_block && ((byte_index == 3'd7) || (bytes_left == 15'd1));
 
+  // step the sequencer through the header and the three blocks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_state <= SEND_IDLE;
-      header_index <= 4'd0;
-      send_block <= 2'd0;
-      bytes_left <= 15'd0;
-      byte_index <= 3'd0;
-      segment_number <= 8'd0;
     end else begin
       case (send_state)
         SEND_IDLE: begin
           if (accept) begin
             send_state <= SEND_HEADER;
-            header_index <= 4'd0;
           end
         end
         SEND_HEADER: begin
-          if (load_header) begin
-            header_index <= header_index + 4'd1;
-            if (header_index == 4'd11) begin
-              send_state <= SEND_BLOCK;
-              send_block <= 2'd0;
-              bytes_left <= byte_count[0];
-              byte_index <= 3'd0;
-            end
+          if (load_header && (header_index == 4'd11)) begin
+            send_state <= SEND_BLOCK;
           end
         end
         SEND_BLOCK: begin
-          if (load_block) begin
-            bytes_left <= bytes_left - 15'd1;
-            byte_index <= byte_index + 3'd1;
-          end
-          if (block_end) begin
-            byte_index <= 3'd0;
-            if (send_block == 2'd2) begin
-              send_state <= SEND_IDLE;
-              segment_number <= segment_number + 8'd1;
-            end else begin
-              send_block <= send_block + 2'd1;
-              bytes_left <= next_count;
-            end
+          if (block_end && (send_block == 2'd2)) begin
+            send_state <= SEND_IDLE;
           end
         end
         default: begin
           send_state <= SEND_IDLE;
         end
       endcase
+    end
+  end
+
+  // header byte, block and segment number
+  assign sequence_enable = accept || load_header || block_end || !rst_n;
+
+  bpc_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_index <= 4'd0;
+      send_block <= 2'd0;
+      segment_number <= 8'd0;
+    end else if (accept) begin
+      header_index <= 4'd0;
+    end else if (load_header) begin
+      header_index <= header_index + 4'd1;
+      if (header_index == 4'd11) begin
+        send_block <= 2'd0;
+      end
+    end else if (block_end) begin
+      if (send_block == 2'd2) begin
+        segment_number <= segment_number + 8'd1;
+      end else begin
+        send_block <= send_block + 2'd1;
+      end
+    end
+  end
+
+  // bytes left in the block and the byte of the word
+  assign byte_enable = (load_header && (header_index == 4'd11)) || load_block || block_end || !rst_n;
+
+  bpc_clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (byte_enable),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bytes_left <= 15'd0;
+      byte_index <= 3'd0;
+    end else if (load_header) begin
+      if (header_index == 4'd11) begin
+        bytes_left <= byte_count[0];
+        byte_index <= 3'd0;
+      end
+    end else begin
+      if (load_block) begin
+        bytes_left <= bytes_left - 15'd1;
+        byte_index <= byte_index + 3'd1;
+      end
+      if (block_end) begin
+        byte_index <= 3'd0;
+        if (send_block != 2'd2) begin
+          bytes_left <= next_count;
+        end
+      end
     end
   end
 
@@ -331,7 +422,16 @@ module bpc_interleave #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign output_enable = load_header || load_block;
+
+  bpc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (load_header) begin
       ob_data <= header_byte;
     end else if (load_block) begin

@@ -73,7 +73,23 @@ module bpc_lane #(
   assign start = !coder_busy && loaded[next_bank] && (settle[next_bank] == '0)
                  && stream_free[next_stream];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the bank control. Its clock also runs in reset, because a simulator
+  // that starts with the reset already low sees no reset edge and clears
+  // these registers only at a clock edge.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = loaded_write || start || coder_done || (settle != '0) || (coef_release != '0)
+                          || !rst_n;
+
+  bpc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded <= '0;
       settle <= '0;
@@ -102,12 +118,32 @@ module bpc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (loaded_write) begin
-      bank_planes[in_bank] <= in_data[19:16];
-      bank_budget[in_bank] <= in_data[15:0];
-      bank_tag[in_bank] <= in_data[22:20];
+  // block parameters, one clock gate per bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_params
+    logic        params_enable;
+    logic        params_clk;
+    logic [3:0]  planes;
+    logic [15:0] budget;
+    logic [2:0]  tag;
+
+    assign params_enable = loaded_write && (in_bank == bank[0]);
+
+    bpc_clock_gate u_params_gate (
+      .clk         (clk),
+      .enable      (params_enable),
+      .test_enable (scan_en),
+      .gated_clk   (params_clk)
+    );
+
+    always_ff @(posedge params_clk) begin
+      planes <= in_data[19:16];
+      budget <= in_data[15:0];
+      tag <= in_data[22:20];
     end
+
+    assign bank_planes[bank] = planes;
+    assign bank_budget[bank] = budget;
+    assign bank_tag[bank] = tag;
   end
 
   // stream banks, used alternately once the interleaver frees them
@@ -150,6 +186,7 @@ module bpc_lane #(
 
   bpc_sram_2p512x32 u_coef (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (coef_write),
     .wr_addr ({in_bank, in_addr}),
     .wr_data (in_data),
@@ -170,6 +207,7 @@ module bpc_lane #(
 
   bpc_sram_2p512x32 u_list (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (list_wr_en),
     .wr_addr (list_wr_addr),
     .wr_data (list_wr_data),
@@ -199,6 +237,7 @@ module bpc_lane #(
   ) u_coder (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .start             (start),
     .block_bank        (next_bank),
     .block_stream_bank (next_stream),
@@ -241,7 +280,7 @@ module bpc_lane #(
   logic [63:0] stream_data;
   logic [1:0]  read_delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_bank <= 1'b0;
     end else if (start) begin
@@ -252,6 +291,7 @@ module bpc_lane #(
   bpc_lane_packer u_packer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (pack_clear),
     .stream_bank (stream_bank),
     .in_count    (pack_count),
@@ -270,6 +310,7 @@ module bpc_lane #(
 
   bpc_sram_1p512x64 u_stream (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (stream_en),
     .wr      (stream_wr),
     .addr    (stream_addr),
@@ -293,6 +334,7 @@ module bpc_lane #(
   bpc_lane_records u_records (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (rec_push),
     .push_last (rec_push_last),
     .push_tag  (rec_push_tag),

@@ -4,6 +4,7 @@ module bpc_lane_coder #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            start,
   input  logic                            block_bank,
   input  logic                            block_stream_bank,
@@ -133,6 +134,9 @@ module bpc_lane_coder #(
   logic [8:0]  s5_payload;
   logic        s5_sig;
   logic [15:0] s5_coef;
+  logic        coef_word_valid;
+  logic [7:0]  coef_word;
+  logic        coef_held;
   logic        s6_valid;
   logic [1:0]  s6_count;
   logic [1:0]  s6_bits;
@@ -168,14 +172,6 @@ module bpc_lane_coder #(
     if (!rst_n) begin
       state <= IDLE;
       done <= 1'b0;
-      passes_done <= '0;
-      sorting <= 1'b1;
-      plane <= '0;
-      first_plane <= '0;
-      last_plane <= '0;
-      shift <= '0;
-      list_head <= '0;
-      refine_count <= '0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -185,20 +181,9 @@ module bpc_lane_coder #(
           end
         end
         INIT: begin
-          passes_done <= '0;
-          sorting <= 1'b1;
-          list_head <= '0;
-          refine_count <= '0;
-          plane <= top_plane;
-          first_plane <= (root_code == '0) ? 4'd15 : top_plane;
-          last_plane <= low_plane[4] ? 4'd0 : low_plane[3:0];
-          shift <= (top_plane > 4'd9) ? 4'({top_plane, 1'b0} - 5'd18) : 4'd0;
           state <= (root_code == '0) ? FINISH : SETUP;
         end
         SETUP: begin
-          if (sorting) begin
-            refine_count <= sig_count;
-          end
           state <= RUN;
         end
         RUN: begin
@@ -213,16 +198,9 @@ module bpc_lane_coder #(
         end
         RECORD: begin
           if (!rec_full) begin
-            passes_done <= passes_done + 5'd1;
-            if (sorting) begin
-              list_head <= reader_next;
-              sorting <= 1'b0;
-              state <= SETUP;
-            end else if (plane == last_plane) begin
+            if (!sorting && plane == last_plane) begin
               state <= FLUSH;
             end else begin
-              plane <= plane - 4'd1;
-              sorting <= 1'b1;
               state <= SETUP;
             end
           end
@@ -245,32 +223,111 @@ module bpc_lane_coder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      bank <= block_bank;
-      stream_bank <= block_stream_bank;
-      planes <= block_planes;
-      budget <= block_budget;
-      tag <= block_tag;
+  // Plane, pass and list head, set at the block start and between passes.
+  // Each gate of registers with a reset also runs in reset, because a
+  // simulator that starts with the reset already low sees no reset edge.
+  logic pass_enable;
+  logic pass_clk;
+
+  assign pass_enable = (state == INIT) || (state == SETUP && sorting) || (state == RECORD && !rec_full)
+                       || !rst_n;
+
+  bpc_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passes_done <= '0;
+      sorting <= 1'b1;
+      plane <= '0;
+      first_plane <= '0;
+      last_plane <= '0;
+      shift <= '0;
+      list_head <= '0;
+      refine_count <= '0;
+    end else begin
+      case (state)
+        INIT: begin
+          passes_done <= '0;
+          sorting <= 1'b1;
+          list_head <= '0;
+          refine_count <= '0;
+          plane <= top_plane;
+          first_plane <= (root_code == '0) ? 4'd15 : top_plane;
+          last_plane <= low_plane[4] ? 4'd0 : low_plane[3:0];
+          shift <= (top_plane > 4'd9) ? 4'({top_plane, 1'b0} - 5'd18) : 4'd0;
+        end
+        SETUP: begin
+          if (sorting) begin
+            refine_count <= sig_count;
+          end
+        end
+        RECORD: begin
+          if (!rec_full) begin
+            passes_done <= passes_done + 5'd1;
+            if (sorting) begin
+              list_head <= reader_next;
+              sorting <= 1'b0;
+            end else if (plane != last_plane) begin
+              plane <= plane - 4'd1;
+              sorting <= 1'b1;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
+  // block parameters
+  logic block_clk;
+
+  bpc_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    bank <= block_bank;
+    stream_bank <= block_stream_bank;
+    planes <= block_planes;
+    budget <= block_budget;
+    tag <= block_tag;
+  end
+
   // pass constants for the plane
-  always_ff @(posedge clk) begin
-    if (state == SETUP) begin
-      sig_root <= codes[0] > plane;
-      for (int k = 0; k < 8; k++) begin
-        sig_level1[k] <= codes[1+k] > plane;
-      end
-      for (int n = 0; n < 64; n++) begin
-        sig_level2[n] <= codes[9+n] > plane;
-      end
-      sig_mask <= 15'h7fff << plane;
-      bit_mask <= 15'h0001 << plane;
-      low_mask <= ~(15'h7ffe << plane);
-      three_plane <= 18'd3 << plane;
-      five_plane <= 18'd5 << plane;
+  logic constants_enable;
+  logic constants_clk;
+
+  assign constants_enable = (state == SETUP);
+
+  bpc_clock_gate u_constants_gate (
+    .clk         (clk),
+    .enable      (constants_enable),
+    .test_enable (scan_en),
+    .gated_clk   (constants_clk)
+  );
+
+  always_ff @(posedge constants_clk) begin
+    sig_root <= codes[0] > plane;
+    for (int k = 0; k < 8; k++) begin
+      sig_level1[k] <= codes[1+k] > plane;
     end
+    for (int n = 0; n < 64; n++) begin
+      sig_level2[n] <= codes[9+n] > plane;
+    end
+    sig_mask <= 15'h7fff << plane;
+    bit_mask <= 15'h0001 << plane;
+    low_mask <= ~(15'h7ffe << plane);
+    three_plane <= 18'd3 << plane;
+    five_plane <= 18'd5 << plane;
   end
 
   // list reader, the insignificant queue or the significant array
@@ -282,6 +339,7 @@ module bpc_lane_coder #(
   bpc_lane_reader u_reader (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .load         (reader_load),
     .load_region  (reader_region),
     .load_start   (reader_start),
@@ -335,7 +393,19 @@ module bpc_lane_coder #(
   end
 
   // split a significant set into a new frame on top
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stack_enable;
+  logic stack_clk;
+
+  assign stack_enable = (state == INIT) || select || !rst_n;
+
+  bpc_clock_gate u_stack_gate (
+    .clk         (clk),
+    .enable      (stack_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stack_clk)
+  );
+
+  always_ff @(posedge stack_clk or negedge rst_n) begin
     if (!rst_n) begin
       root_pending <= 1'b0;
       frame1_valid <= 1'b0;
@@ -399,23 +469,84 @@ module bpc_lane_coder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage loads its fields only with an entry, since every reader
+  // qualifies them with the stage's valid flag.
+  logic s2_clk;
+  logic s3_clk;
+  logic s4_clk;
+  logic s5_clk;
+
+  bpc_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  bpc_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  bpc_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  bpc_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_level <= select_level;
     s2_payload <= select_payload;
     s2_sig <= select_sig;
+  end
+
+  always_ff @(posedge s3_clk) begin
     s3_level <= s2_level;
     s3_payload <= s2_payload;
     s3_sig <= s2_sig;
+    if (s2_level == LEVEL_COEF) begin
+      coef_word <= s2_payload[8:1];
+    end
+  end
+
+  always_ff @(posedge s4_clk) begin
     s4_level <= s3_level;
     s4_payload <= s3_payload;
     s4_sig <= s3_sig;
+  end
+
+  always_ff @(posedge s5_clk) begin
     s5_level <= s4_level;
     s5_payload <= s4_payload;
     s5_sig <= s4_sig;
     s5_coef <= s4_payload[0] ? coef_rd_data[31:16] : coef_rd_data[15:0];
   end
 
-  assign coef_rd_en = s2_valid && (s2_level == LEVEL_COEF);
+  // Skip the read of the word that the capture register already holds.
+  // Octants 2k and 2k+1 share a word, and the bank is never written while
+  // it is coded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_word_valid <= 1'b0;
+    end else if (state == INIT) begin
+      coef_word_valid <= 1'b0;
+    end else if (s2_valid && s2_level == LEVEL_COEF) begin
+      coef_word_valid <= 1'b1;
+    end
+  end
+
+  assign coef_held = coef_word_valid && (coef_word == s2_payload[8:1]);
+  assign coef_rd_en = s2_valid && (s2_level == LEVEL_COEF) && !coef_held;
   assign coef_rd_addr = {bank, s2_payload[8:1]};
 
   // stage 5: test the coefficient
@@ -445,7 +576,16 @@ module bpc_lane_coder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic s6_clk;
+
+  bpc_clock_gate u_s6_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
     s6_entry <= {5'd0, s5_level, s5_payload};
     s6_write_sig <= (s5_level == LEVEL_COEF) && coef_sig;
     s6_reduce_bit <= refine_bit;
@@ -472,7 +612,19 @@ module bpc_lane_coder #(
   assign list_wr_data = {s6_entry, s6_entry};
   assign list_wr_mask = (s6_write_sig ? sig_count[0] : list_tail[0]) ? 32'hffff_0000 : 32'h0000_ffff;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic list_enable;
+  logic list_clk;
+
+  assign list_enable = (state == INIT) || s6_write || !rst_n;
+
+  bpc_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_enable),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       list_tail <= '0;
       sig_count <= '0;
@@ -496,6 +648,7 @@ module bpc_lane_coder #(
   bpc_lane_reduce u_reduce (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (state == INIT),
     .plane       (plane),
     .three_plane (three_plane),

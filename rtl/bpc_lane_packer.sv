@@ -4,6 +4,7 @@ module bpc_lane_packer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        stream_bank,
   input  logic [1:0]  in_count,
@@ -29,10 +30,11 @@ module bpc_lane_packer #(
   logic [63:0] push_data;
   logic [63:0] padded;
   logic [1:0]  queued;
+  logic        push_slot;
+  logic        write_slot;
   logic [1:0][63:0] queue_data;
   logic [1:0][7:0]  queue_index;
   logic        write;
-  logic [1:0]  queued_after_write;
 
   // shift the new bits in at the bottom, first bit higher
   always_comb begin
@@ -59,7 +61,23 @@ module bpc_lane_packer #(
 
   assign push = complete || (flush && fill != '0 && queued != 2'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The word and its counts change only with new bits, a flush or a clear. A
+  // word completes only as bits arrive, so the flush term stands for push.
+  // The clock also runs in reset, since a reset that starts low gives no edge.
+  logic word_enable;
+  logic word_clk;
+
+  assign word_enable = clear || (in_count != '0) || (flush && fill != '0 && queued != 2'd2)
+                       || !rst_n;
+
+  bpc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
       bit_count <= '0;
@@ -80,40 +98,60 @@ module bpc_lane_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     word <= shifted[63:0];
   end
 
-  // two-word buffer in front of the stream memory
+  // Two-word buffer in front of the stream memory. Each slot holds its word
+  // until it is written, so a slot loads only when a word is pushed into it.
   assign write = (queued != '0) && !sr_req;
-  assign queued_after_write = queued - 2'(write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= '0;
+      push_slot <= 1'b0;
+      write_slot <= 1'b0;
     end else begin
-      queued <= queued_after_write + 2'(push);
+      queued <= queued - 2'(write) + 2'(push);
+      if (push) begin
+        push_slot <= !push_slot;
+      end
+      if (write) begin
+        write_slot <= !write_slot;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (push && queued_after_write == 2'(slot)) begin
-        queue_data[slot] <= complete ? push_data : padded;
-        queue_index[slot] <= word_index;
-      end else if (write && slot == 0) begin
-        queue_data[0] <= queue_data[1];
-        queue_index[0] <= queue_index[1];
-      end
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic        slot_enable;
+    logic        slot_clk;
+    logic [63:0] data;
+    logic [7:0]  index;
+
+    assign slot_enable = push && (push_slot == slot[0]);
+
+    bpc_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= complete ? push_data : padded;
+      index <= word_index;
     end
+
+    assign queue_data[slot] = data;
+    assign queue_index[slot] = index;
   end
 
   // stream memory port, interleaver read first
   assign stream_en = sr_req || write;
   assign stream_wr = !sr_req;
-  assign stream_addr = sr_req ? sr_addr : {stream_bank, queue_index[0]};
+  assign stream_addr = sr_req ? sr_addr : {stream_bank, queue_index[write_slot]};
 
-  assign stream_data = queue_data[0];
+  assign stream_data = queue_data[write_slot];
 
   // stop new entries while the buffer could not take the bits in flight
   assign hold = (queued == 2'd2) || (queued == 2'd1 && 7'(fill) >= 7'(64 - FLIGHT_BITS));

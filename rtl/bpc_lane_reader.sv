@@ -2,6 +2,7 @@
 module bpc_lane_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        load_region,
   input  logic [8:0]  load_start,
@@ -25,6 +26,7 @@ module bpc_lane_reader (
   logic [8:0]  pointer;
   logic [9:0]  left;
   logic        left_nonzero;
+  logic        word_held;
   logic [1:0]  occupancy;
   logic        flight_1;
   logic        flight_2;
@@ -43,23 +45,43 @@ module bpc_lane_reader (
   assign list_rd_addr = {region, pointer[8:1]};
   assign collide = list_wr_en && (list_wr_addr == list_rd_addr);
   assign fetch = left_nonzero && room && !collide;
-  assign list_rd_en = fetch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // An odd entry fetched after its even neighbour is in the word that the
+  // capture register holds, so it needs no read. No write reaches an entry
+  // before it is fetched.
+  assign list_rd_en = fetch && !(pointer[0] && word_held);
+
+  logic pointer_enable;
+  logic pointer_clk;
+
+  // runs in reset too, since a reset that starts low gives no edge
+  assign pointer_enable = load || fetch || !rst_n;
+
+  bpc_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       region <= 1'b0;
       pointer <= '0;
       left <= '0;
       left_nonzero <= 1'b0;
+      word_held <= 1'b0;
     end else if (load) begin
       region <= load_region;
       pointer <= load_start;
       left <= load_count;
       left_nonzero <= (load_count != '0);
+      word_held <= 1'b0;
     end else if (fetch) begin
       pointer <= pointer + 9'd1;
       left <= left - 10'd1;
       left_nonzero <= (left != 10'd1);
+      word_held <= 1'b1;
     end
   end
 
@@ -93,7 +115,19 @@ module bpc_lane_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic buffer_enable;
+  logic buffer_clk;
+
+  assign buffer_enable = flight_2 || take;
+
+  bpc_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (flight_2 && held_after_take == 2'(slot)) begin
         buffer[slot] <= returned;

@@ -2,6 +2,7 @@
 module bpc_lane_records (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic        push_last,
   input  logic [2:0]  push_tag,
@@ -34,7 +35,19 @@ module bpc_lane_records (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic slots_enable;
+  logic slots_clk;
+
+  assign slots_enable = push || pop;
+
+  bpc_clock_gate u_slots_gate (
+    .clk         (clk),
+    .enable      (slots_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slots_clk)
+  );
+
+  always_ff @(posedge slots_clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (push && count_after_pop == 2'(slot)) begin
         slots[slot] <= {push_last, push_tag, push_pass, push_data};

@@ -1,6 +1,7 @@
 // Single-port 256x48 memory
 module bpc_sram_1p256x48 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        wr,
   input  logic [7:0]  addr,
@@ -9,6 +10,8 @@ module bpc_sram_1p256x48 (
 );
 
   logic [47:0] macro_dout;
+  logic        capture_enable;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -30,8 +33,22 @@ module bpc_sram_1p256x48 (
     .A_BIST_BM   (48'd0)
   );
 
-  // capture every read bit straight at the macro pins
+  // mark the cycle after a read
   always_ff @(posedge clk) begin
+    capture_enable <= en & ~wr;
+  end
+
+  // Capture only the word of a read. The allocator uses rd_data only in
+  // the cycle after such a capture, so the word held meanwhile is never used.
+  bpc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // capture every read bit straight at the macro pins
+  always_ff @(posedge capture_clk) begin
     rd_data <= macro_dout;
   end
 

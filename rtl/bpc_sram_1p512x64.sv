@@ -1,6 +1,7 @@
 // Single-port 512x64 memory
 module bpc_sram_1p512x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        wr,
   input  logic [8:0]  addr,
@@ -30,8 +31,23 @@ module bpc_sram_1p512x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // capture every read bit straight at the macro pins
+  // capture clock, on only in the cycle after a read
+  logic capture_enable;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    capture_enable <= en && !wr;
+  end
+
+  bpc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // capture every read bit straight at the macro pins, held between reads
+  always_ff @(posedge capture_clk) begin
     rd_data <= macro_dout;
   end
 

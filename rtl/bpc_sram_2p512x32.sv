@@ -1,6 +1,7 @@
 // Two-port 512x32 memory
 module bpc_sram_2p512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -50,8 +51,25 @@ module bpc_sram_2p512x32 (
     .B_BIST_BM   (32'd0)
   );
 
-  // capture every read bit straight at the macro pins
+  // capture clock, on only in the cycle after a read
+  logic capture_enable;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    capture_enable <= rd_en;
+  end
+
+  bpc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // Capture every read bit straight at the macro pins. The register keeps
+  // the last word read until the next read, and the lane relies on that to
+  // skip re-reads of the same word.
+  always_ff @(posedge capture_clk) begin
     rd_data <= macro_dout;
   end
 

@@ -10,7 +10,7 @@ module xprop_tb;
 
   // chip ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
   logic        in_clk = 1'b0;
   logic [15:0] in_data = '0;
   logic        in_valid = 1'b0;
@@ -100,12 +100,16 @@ module xprop_tb;
 
     $timeformat(-9, 1, " ns", 0);
 
-    // hold reset for the minimum length with both clocks running
+    // Hold reset for the minimum length with both clocks running. rst_n
+    // starts unknown, so that a skipped reset rises from X to 1 and gives
+    // no falling edge to the reset synchronizers at time 0.
     reset_ns = RESET_NS;
     void'($value$plusargs("reset_ns=%d", reset_ns));
     if ($test$plusargs("skip_reset")) begin
       rst_n = 1'b1;
       $display("xprop: reset skipped");
+    end else begin
+      rst_n = 1'b0;
     end
     #(reset_ns * 1.0ns);
     rst_n = 1'b1;

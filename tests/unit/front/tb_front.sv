@@ -159,6 +159,7 @@ module tb_front;
     .in_ready   (in_ready),
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .core_up    (core_up),
     .word_data  (word_data),
     .word_valid (word_valid),
@@ -186,6 +187,7 @@ module tb_front;
   ) u_dispatch (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .fr_valid     (fr_valid),
     .fr_ready     (fr_ready),
     .fr_kind      (fr_kind),
@@ -206,6 +208,7 @@ module tb_front;
     ) u_disp_station (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (1'b0),
       .valid_in  (dl_valid[lane]),
       .data_in   ({dl_kind, dl_bank, dl_addr, dl_data}),
       .valid_out (station_valid[lane]),
