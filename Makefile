@@ -18,8 +18,8 @@ export NETLIST SDC PNR_DIR FLOW_OVERRIDE EXTRA_SDC
 
 STAMPS := $(PNR_DIR)/stamps
 
-# last stage of the layout: the 1.0 layout after the functional and
-# shift-mode ECO rounds, then the capture-mode round of release 1.1
+# last stage of the layout: the routed layout after the repair rounds of
+# the functional, shift and capture modes
 FINAL_STAGE ?= 10_eco_capture
 export FINAL_STAGE
 SETTINGS := flow/settings
@@ -110,7 +110,7 @@ test-floorplan: $(PNR_DIR)/6_place.odb
 pnr-ci: place picture check-floorplan test-floorplan
 
 # sign-off configuration of the release
-SIGNOFF_CONFIG ?= signoff/ammanford_bpc_eco.toml
+SIGNOFF_CONFIG ?= signoff/ammanford_bpc.toml
 
 # Constraints and taps on the placed layout, before routing
 .PHONY: signoff-early
@@ -134,8 +134,8 @@ readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 
 # Full sign-off: the layout to its last stage and the GDS, the project's
 # own checks, then the sign-off command on every check. Its failures are
-# the next work. The configuration is the capture ECO's, release 1.1.
-SIGNOFF_OUT ?= build/signoff/ammanford_bpc_eco
+# the next work.
+SIGNOFF_OUT ?= build/signoff/ammanford_bpc
 SIGNOFF_JOBS ?= 7
 .PHONY: signoff
 signoff:
@@ -144,7 +144,7 @@ signoff:
 	$(MAKE) eco-capture
 	$(MAKE) final-gds
 	$(MAKE) layout-checks check-layout-bad
-	$(MAKE) latency latency-bad xprop xprop-bad scan-shift scan-shift-bad
+	$(MAKE) latency latency-bad xprop xprop-bad compare compare-bad scan-shift scan-shift-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 # Release: the sign-off command with the release bars, on the layout that

@@ -40,10 +40,10 @@ eco-shift: $(PNR_DIR)/8_eco.odb
 	  || { grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_shift.log | tail -20; exit 1; }
 	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_shift.log | sed 's/^/  /'
 
-# Release 1.1 adds a third round, under the capture-mode constraints. It
-# pads the hold of the functional inputs into their first flops, which the
-# tester drives from the clk edge on. Functional mode times them against
-# in_clk, whose tree is shorter, and shift mode leaves them unsampled.
+# A third round, under the capture-mode constraints, pads the hold of the
+# functional inputs into their first flops, which the tester drives from
+# the clk edge on. Functional mode times them against in_clk with 2 ns of
+# board hold, and shift mode leaves them unsampled.
 .PHONY: eco-capture
 eco-capture: $(PNR_DIR)/9_eco_shift.odb
 	ECO_INPUT=9_eco_shift ECO_OUTPUT=10_eco_capture ECO_SDC=constraints/capture.sdc ECO_REPAIR=hold \

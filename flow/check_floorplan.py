@@ -349,6 +349,8 @@ def check_scan(check, settings, design):
     chains = int(number(settings, "scan_chain_count"))
     scan_in = tcl_words(settings["scan_in_pads"])
     scan_out = tcl_words(settings["scan_out_pads"])
+    out_gates = tcl_words(settings["scan_out_gates"])
+    out_gate_pin = settings["scan_out_gate_pin"]
     faults, lengths, stitched, inverting = [], [], set(), 0
     for chain in range(chains):
         net = loads.get((scan_in[chain], "p2c"))
@@ -360,14 +362,18 @@ def check_scan(check, settings, design):
                      if pin == data_pin and components.get(inst, {}).get("master") in scan_masters]
             ends = [(inst, parity) for current, parity in nets
                     for inst, pin in design["nets"].get(current, ())
-                    if pin == "c2p" and inst in scan_out]
+                    if (pin == "c2p" and inst in scan_out) or (pin == out_gate_pin and inst in out_gates)]
             if len(heads) + len(ends) != 1:
                 faults.append(f"chain {chain}: after {length} flops the chain has "
                               f"{len(heads)} next flops and {len(ends)} scan outputs")
                 break
             if ends:
-                if ends[0][0] != scan_out[chain]:
-                    faults.append(f"chain {chain} ends at {ends[0][0]}, not {scan_out[chain]}")
+                # the chain must end on its scan-out gate, which drives its pad
+                if ends[0][0] != out_gates[chain]:
+                    faults.append(f"chain {chain} ends at {ends[0][0]}, not {out_gates[chain]}")
+                elif (scan_out[chain], "c2p") not in [
+                        (inst, pin) for inst, pin in design["nets"].get(loads.get((out_gates[chain], "X")), ())]:
+                    faults.append(f"chain {chain}: {out_gates[chain]} does not drive {scan_out[chain]}")
                 inverting += ends[0][1] % 2
                 break
             last, parity = heads[0]

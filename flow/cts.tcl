@@ -30,7 +30,8 @@ flow_note "[dict size $sram_pins] SRAMs taken off the clock net"
 
 # Build the trees of clk, and of in_clk behind the test clock mux
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size {*}[hook_cts_options $cts_max_skew]
+  -sink_clustering_size $cts_cluster_size \
+  {*}[hook_cts_options $cts_max_skew $cts_sink_slew $cts_leaf_buffers]
 report_cts -out_file $report_dir/6_cts_tree.rpt
 estimate_parasitics -placement
 

@@ -69,7 +69,7 @@ if {"setup" in $repairs} {
 }
 set before [llength [$block getInsts]]
 if {"hold" in $repairs} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hook_hold_options]
 }
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 

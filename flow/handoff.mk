@@ -27,7 +27,7 @@ HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
 # Sign-off run of this layout, whose IR analysis and flat port timing the
 # hand-off takes
-SIGNOFF_RUN ?= build/signoff/ammanford_bpc_eco
+SIGNOFF_RUN ?= build/signoff/ammanford_bpc
 
 # The kit's extraction rules are nominal only. Sign-off times the slow
 # corner at 1.12 times their capacitance and the fast corner at 0.88, and

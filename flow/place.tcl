@@ -121,8 +121,106 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 flow_note [format "stations: %d registers moved halfway along their routes (at most %.0f um), %d kept" \
   $moved $station_shift $kept]
 
+# Put each clock gate at the middle of the registers that it clocks, so
+# that its subtree stays compact and whole leaf buffers stop with it. The
+# placer leaves a gate between its registers and its enable logic, and the
+# station gates where their registers were before they moved.
+set gates_moved 0
+set gate_shift 0.0
+foreach inst [instances_of_type CORE*] {
+  if {[lsearch -exact $clock_gate_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set load_x {}
+  set load_y {}
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_point $iterm] x y
+      lappend load_x $x
+      lappend load_y $y
+    }
+  }
+  if {[llength $load_x] == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {round([median $load_x]) - [$box dx] / 2}]
+  set y [expr {round([median $load_y]) - [$box dy] / 2}]
+  if {![free_point $x $y]} {
+    continue
+  }
+  set gate_shift [expr {max($gate_shift, [um [expr {abs($x - $old_x) + abs($y - $old_y)}]])}]
+  $inst setLocation $x $y
+  incr gates_moved
+}
+flow_note [format "clock gates: %d moved to the middle of their registers (at most %.0f um)" \
+  $gates_moved $gate_shift]
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Split any scan_en net that repair left over the fanout limit: a buffer
+# that repair adds for capacitance can keep a dozen loads. Loads are taken
+# in groups of neighbours, each behind a buffer of its own.
+proc scan_enable_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$load getMaster] isSequential]
+          || [lsearch -exact $::clock_gate_masters [[$load getMaster] getName]] >= 0} {
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set enable_root [[[find_instance $scan_enable_pad] findITerm p2c] getNet]
+set split_buffers 0
+foreach net [scan_enable_nets $enable_root] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_point $iterm] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set loads [lsort -real -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+    set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set iterm [lindex $load 0]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set x [expr {$x + [um [lindex $load 1]] / [llength $group]}]
+      set y [expr {$y + [um [lindex $load 2]] / [llength $group]}]
+    }
+    set name "scan_en_split_[incr split_buffers]"
+    insert_buffer -buffer_cell $scan_enable_split_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name $name
+  }
+}
+flow_note "scan_en tree: $split_buffers buffers added to split nets over the fanout limit"
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $report_dir/6_place_check.rpt} message]} {
   flow_fail "check_placement: $message"
@@ -145,7 +243,7 @@ while {[llength $tree_nets] > 0} {
     }
     incr fanout
     set load [$iterm getInst]
-    if {[[$load getMaster] isSequential]} {
+    if {[[$load getMaster] isSequential] || [lsearch -exact $clock_gate_masters [[$load getMaster] getName]] >= 0} {
       continue
     }
     foreach output [$load getITerms] {
@@ -154,10 +252,16 @@ while {[llength $tree_nets] > 0} {
       }
     }
   }
-  set worst_fanout [expr {max($worst_fanout, $fanout)}]
+  if {$fanout > $worst_fanout} {
+    set worst_fanout $fanout
+    set worst_net $net
+  }
 }
 if {$worst_fanout > $max_fanout} {
-  flow_fail "scan_en tree has a net with fanout $worst_fanout, over $max_fanout"
+  foreach iterm [$worst_net getITerms] {
+    puts "  [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]"
+  }
+  flow_fail "scan_en tree has a net with fanout $worst_fanout, over $max_fanout ([plain_name [$worst_net getName]])"
 }
 flow_note "scan_en tree: $tree_count nets, fanout at most $worst_fanout"
 

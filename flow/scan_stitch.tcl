@@ -222,7 +222,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 
   # Wire scan_in, each flop's Q to the next flop's SCD, and the last Q to
-  # scan_out, whose tie-low driver from the RTL is taken off.
+  # the scan-out gate, whose tie-low driver from the RTL is taken off.
   set in_pad [find_instance [lindex $scan_in_pads $chain]]
   set previous_net [output_net $in_pad p2c]
   set previous_xy [center $in_pad]
@@ -247,7 +247,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous_xy $xy
     set previous_net [output_net $inst Q]
   }
-  set out_pin [[find_instance [lindex $scan_out_pads $chain]] findITerm c2p]
+  set out_gate [find_instance [lindex $scan_out_gates $chain]]
+  set out_pad [find_instance [lindex $scan_out_pads $chain]]
+  set pad_net [[$out_pad findITerm c2p] getNet]
+  set pad_driver [expr {$pad_net eq "NULL" ? "NULL" : [driver_of $pad_net]}]
+  if {$out_gate eq "NULL" || $pad_driver eq "NULL" || [$pad_driver getInst] ne $out_gate} {
+    flow_fail "the scan_out pad of chain $chain is not driven by [lindex $scan_out_gates $chain]"
+  }
+  set out_pin [$out_gate findITerm $scan_out_gate_pin]
   set tie_net [$out_pin getNet]
   if {$tie_net ne "NULL"} {
     $out_pin disconnect

@@ -1,5 +1,4 @@
-# Sign-off settings of ammanford-bpc, shared by the 1.0 layout and the
-# capture ECO
+# Sign-off settings of ammanford-bpc
 design = "design.json"
 
 [files]

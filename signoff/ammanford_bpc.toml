@@ -1,11 +1,25 @@
-# Sign-off of the 1.0 layout
+# Sign-off of release 2.0
 include = ["signoff/ammanford_bpc.limits.toml", "signoff/ammanford_bpc.common.toml"]
 
-# The layout as the 1.0 scripts build it, which the capture ECO starts
-# from. Its GDS is made with
-#   make final-gds FINAL_STAGE=9_eco_shift FINISH_GDS=build/pnr/9_eco_shift.gds FINISH_DIR=build/finish-1.0
-# It misses hold in the capture mode, which 1.0 did not time, at the
-# functional inputs (runs/07_release_1_1.rst).
+# Final layout, after the flow's functional, shift and capture rounds.
+# -D layout_def=FILE judges another stage.
 [vars]
-layout_def = "build/pnr/9_eco_shift.def"
-layout_gds = "build/pnr/9_eco_shift.gds"
+layout_def = "build/pnr/10_eco_capture.def"
+layout_gds = "build/pnr/final.gds"
+
+# Power target of release 2.0, in the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
+# The workload takes exactly as many cycles as in release 1.1, so that
+# the power is not bought with a slower workload.
+[[goal]]
+figure = "bench_cycles"
+min = 162160
+max = 162160
+
+# Setup slack kept at the slow corner, 5% of the period
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.43

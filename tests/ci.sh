@@ -30,7 +30,7 @@ step() {
 step model python3 model/test_model.py
 
 # locked limits, design description and testbench (and mutants)
-step signoff_function signoff run signoff/ammanford_bpc_eco.toml --only "${CI_SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_function
+step signoff_function signoff run signoff/ammanford_bpc.toml --only "${CI_SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_function
 
 # unit testbenches
 step unit_lane bash tests/unit/lane/run_lane.sh
@@ -43,6 +43,8 @@ step latency make latency
 step latency_bad make latency-bad
 step xprop make xprop
 step xprop_bad make xprop-bad
+step compare make compare
+step compare_bad make compare-bad
 
 # synthesis, layout through placement, floorplan check and its bad inputs
 step layout make pnr-ci

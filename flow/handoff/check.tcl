@@ -335,12 +335,22 @@ proc check_netlist {} {
     }
   }
 
-  # Trace every chain from its scan_in pad to its scan_out pad
+  # Trace every chain from its scan_in pad to its scan-out gate, which
+  # drives the scan_out pad
   set on_chains {}
   set lengths {}
-  foreach in_pad $::scan_in_pads out_pad $::scan_out_pads {
+  foreach in_pad $::scan_in_pads out_pad $::scan_out_pads out_gate $::scan_out_gates {
     set start [[find_instance $block $in_pad] findITerm p2c]
-    set end_iterm [[find_instance $block $out_pad] findITerm c2p]
+    set gate [find_instance $block $out_gate]
+    if {$gate eq "NULL"} {
+      fault "no scan-out gate $out_gate"
+      continue
+    }
+    set end_iterm [$gate findITerm $::scan_out_gate_pin]
+    set pad_net [[find_instance $block $out_pad] findITerm c2p]
+    if {[[$gate findITerm X] getNet] ne [$pad_net getNet]} {
+      fault "$out_gate does not drive $out_pad"
+    }
     set net [$start getNet]
     set length 0
     while {1} {

@@ -24,6 +24,16 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.25
+
+# Leaves are sized for the slew limit and not beyond it. In release 1.1
+# the builder's own pick made 813 of the leaves buf_4, which took 5.9 mW in
+# the workload, with clock pins at 0.106 ns (slow) after the tree. With
+# buf_2 at the leaves the same placement gave 1,204 buf_2 leaves, clock pins
+# at 0.168 ns (slow) and 0.100 ns (fast), against the sign-off limit of
+# 0.150 ns at the typical corner, and 7,800 um2 less area. A sink slew aim
+# of 0.20 ns with buf_2 or buf_4 at the leaves gave 1,108 buf_4 leaves.
+set cts_sink_slew {}
+set cts_leaf_buffers {sg13g2_buf_2}
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # The SRAMs' inputs need up to 1.04 ns of hold at the slow corner, and their

@@ -15,7 +15,16 @@ set scan_enable_pin SCE
 # Chain ports at the pad cells' core-side pins
 set scan_in_pads {{g_scan_in[0].u_pad} {g_scan_in[1].u_pad} {g_scan_in[2].u_pad} {g_scan_in[3].u_pad}}
 set scan_out_pads {{g_scan_out[0].u_pad} {g_scan_out[1].u_pad} {g_scan_out[2].u_pad} {g_scan_out[3].u_pad}}
+
+# Each chain ends on the data pin of its scan-out gate, which test_mode
+# opens, so that scan_out stays low in functional mode
+set scan_out_gates {
+  {u_core.g_scan_out[0].u_scan_out.u_cell} {u_core.g_scan_out[1].u_scan_out.u_cell}
+  {u_core.g_scan_out[2].u_scan_out.u_cell} {u_core.g_scan_out[3].u_scan_out.u_cell}
+}
+set scan_out_gate_pin A
 set scan_enable_pad u_pad_scan_en
+set scan_enable_split_buffer sg13g2_buf_2
 
 # First stages of the synchronizers (bpc_sync, bpc_reset_sync). Each is
 # stitched straight into its own second stage, so no chain ends on one and

@@ -180,6 +180,10 @@ case $mode in
     fi
     gate_pattern=$(printf '%s' "$bad_gate" | sed 's/[][\\.*^$]/\\&/g')
 
+    # chain 3's scan-out gate held open, so scan_out[3] follows the chain
+    # with test_mode low
+    tally bad_edit open_scan_out "scan_out\\[3\\] is [01x] with test_mode low" --chain 3
+
     # one scan input in the middle of chain 2 tied low
     tally bad_edit broken "chain 2 repeats its input at no length" --chain 2
 

@@ -12,6 +12,12 @@ CHAIN_COUNT = 4
 SCAN_IN_PAD = "g_scan_in[{}].u_pad"
 SCAN_OUT_PAD = "g_scan_out[{}].u_pad"
 OUT_PADS = {SCAN_OUT_PAD.format(chain): chain for chain in range(CHAIN_COUNT)}
+
+# Each chain reaches its pad through a gate that test_mode opens; the chain
+# enters on the gate's data pin
+SCAN_OUT_GATE = "u_core.g_scan_out[{}].u_scan_out.u_cell"
+OUT_GATES = {SCAN_OUT_GATE.format(chain): chain for chain in range(CHAIN_COUNT)}
+OUT_GATE_PINS = ("A", "X")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
 TEST_MODE_PAD = "u_pad_test_mode"
@@ -126,6 +132,8 @@ def scan_loads(net, loads):
                 found.append((instance, inverted))
             elif instance.name in OUT_PADS and pin == "c2p":
                 found.append((instance, inverted))
+            elif instance.name in OUT_GATES and pin == OUT_GATE_PINS[0]:
+                pending.append((instance.pins.get(OUT_GATE_PINS[1], ""), inverted))
             else:
                 passing = pass_cell(instance.cell)
                 if passing and pin == passing[0] and passing[1] in instance.pins:
@@ -1138,6 +1146,18 @@ def command_bad(arguments):
         text = reconnect(text, [(gate, "GATE", highs[0].pins["L_HI"])])
         print(f"scan: GATE of {gate.name} tied to {highs[0].name}")
 
+    # Tie the scan-out gate's test_mode input high, so the chain drives
+    # its pad in functional mode
+    elif arguments.kind == "open_scan_out":
+        gate = instances.get(SCAN_OUT_GATE.format(arguments.chain))
+        highs = [instance for instance in instances.values() if instance.cell == "sg13g2_tiehi"]
+        if gate is None or "B" not in gate.pins:
+            raise SystemExit(f"scan: no scan-out gate on chain {arguments.chain}")
+        if not highs:
+            raise SystemExit("scan: no tie-high cell to take a net from")
+        text = reconnect(text, [(gate, "B", highs[0].pins["L_HI"])])
+        print(f"scan: B of {gate.name} tied to {highs[0].name}")
+
     with open(arguments.output, "w") as handle:
         handle.write(text)
     return 0
@@ -1155,7 +1175,8 @@ def main():
                               help="copy of the netlist without physical-only cells")
 
     bad_parser = commands.add_parser("bad")
-    bad_parser.add_argument("kind", choices=["broken", "shortened", "test_mode_gate", "closed_gate", "open_gate"])
+    bad_parser.add_argument("kind", choices=["broken", "shortened", "test_mode_gate", "closed_gate", "open_gate",
+                                                    "open_scan_out"])
     bad_parser.add_argument("netlist")
     bad_parser.add_argument("output")
     bad_parser.add_argument("--chain", type=int, default=1)

@@ -10,9 +10,11 @@ module scan_tb;
   localparam int MIN_WINDOW = 256;
   localparam int RUN_START = 300;
   localparam int RUN_LENGTH = 64;
+  localparam int FUNCTIONAL_SHIFT = 64;
 
   logic clk = 1'b0;
   logic scan_en = 1'b1;
+  logic test_mode = 1'b0;
   logic [3:0] scan_in = '0;
   wire [3:0] scan_out;
   wire in_ready, out_clk, out_valid, status_busy, status_error;
@@ -31,7 +33,7 @@ module scan_tb;
     .out_ready(1'b0),
     .status_busy(status_busy),
     .status_error(status_error),
-    .test_mode(1'b1),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -311,6 +313,22 @@ module scan_tb;
     end
     if (longest == 0) longest = 4096 - EXTRA_BITS;
     cycles = longest + EXTRA_BITS;
+
+    // Shift random bits with test_mode low: scan_out must stay low
+    $display("scan: shifting %0d cycles with test_mode low", FUNCTIONAL_SHIFT);
+    for (int index = 0; index < FUNCTIONAL_SHIFT; index++) begin
+      scan_in = 4'($urandom());
+      @(posedge clk);
+      #(PERIOD / 2);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (scan_out[chain] !== 1'b0) begin
+          fail($sformatf("scan_out[%0d] is %b with test_mode low, cycle %0d", chain, scan_out[chain], index));
+        end
+      end
+    end
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(PERIOD / 2);
     $display("scan: shifting %0d bits into each chain at %0.1f ns", cycles, PERIOD);
 
     // Shift: drive each bit after a rising edge, and sample the output
