@@ -5,6 +5,8 @@ import argparse
 import os
 import random
 import re
+import shutil
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -435,6 +437,7 @@ def compile_function(tree):
         + f"    return {zero}, {one}\n"
     namespace = {}
     exec(text, namespace)
+    namespace["function"].tree = tree
     return namespace["function"], pins
 
 
@@ -545,7 +548,7 @@ class Logic:
                 missing = [name for name in reads if name not in instance.pins]
                 if missing:
                     raise CaptureError(f"pin {missing[0]} of {instance.name} is not connected")
-                return ("step", code, [instance.pins[name] for name in reads])
+                return ("step", code, [instance.pins[name] for name in reads], reads)
             if pin == "Q" and instance.name in self.flops:
                 return ("flop", instance.name)
             return ("unknown", f"{instance.name} pin {pin}", instance.cell)
@@ -739,7 +742,7 @@ def prove_hold(logic, gate, bit):
     equals it, or ("undecided", reason)."""
     flops = cone_flops(gate.enable_cone)
     if len(flops) > EXHAUSTIVE_FLOPS:
-        return "undecided", f"the enable depends on {len(flops)} flops"
+        return prove_hold_smt(logic, gate, bit)
     lanes, full = enumerate_lanes(flops)
     for register in gate.registers:
         cone = logic.cone([gate.enable, register.pins["D"], register.pins["Q"]])
@@ -759,8 +762,73 @@ def prove_hold(logic, gate, bit):
             same = definite(data, 1) & definite(state, 1) | definite(data, 0) & definite(state, 0)
             possible = values[gate.enable][bit]
             if possible & ~same & full:
-                return "undecided", f"the D input of {register.name} stays unknown"
+                return "unobservable", f"the D input of {register.name} depends on sources that scan cannot set"
     return "held", None
+
+
+def smt_term(tree, operands):
+    """An SMT-LIB term of a Liberty function tree over named operands."""
+    kind = tree[0]
+    if kind == "pin":
+        return operands[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {smt_term(tree[1], operands)})"
+    name = {"and": "and", "or": "or"}.get(kind, "xor")
+    return f"({name} {smt_term(tree[1], operands)} {smt_term(tree[2], operands)})"
+
+
+def prove_hold_smt(logic, gate, bit):
+    """Ask an SMT solver whether any value of the scan flops and of the
+    sources that scan cannot set gives the enable the bit while some
+    register's D input differs from its output. Return "held" when none
+    can, "found" with flop values that show a load for certain, or
+    "undecided" with the reason."""
+    solver = shutil.which("z3")
+    if solver is None:
+        raise CaptureError("the SMT solver z3 is not on PATH, so no gate with a large enable cone can be proved")
+    nets = [gate.enable] + [flop.pins[pin] for flop in gate.registers for pin in ("D", "Q")]
+    steps, sources = logic.cone(nets)
+    names = {}
+    lines = ["(set-logic QF_UF)"]
+    for net, node in sources.items():
+        names[net] = f"n{len(names)}"
+        if node[0] == "const":
+            lines.append(f"(define-fun {names[net]} () Bool {'true' if node[1] else 'false'})")
+        else:
+            lines.append(f"(declare-const {names[net]} Bool)")
+    for net, code, inputs in steps:
+        names[net] = f"n{len(names)}"
+        node = logic.nodes[net]
+        operands = dict(zip(node[3], (names[name] for name in inputs)))
+        lines.append(f"(define-fun {names[net]} () Bool {smt_term(code.tree, operands)})")
+    enable = names[gate.enable] if bit else f"(not {names[gate.enable]})"
+    differ = " ".join(f"(not (= {names[flop.pins['D']]} {names[flop.pins['Q']]}))" for flop in gate.registers)
+    lines.append(f"(assert (and {enable} (or false {differ})))")
+    lines.append("(check-sat)")
+    lines.append("(get-model)")
+    try:
+        result = subprocess.run([solver, "-in", "-T:60"], input="\n".join(lines), capture_output=True,
+                                text=True, timeout=120)
+    except subprocess.TimeoutExpired:
+        return "undecided", "the SMT solver ran out of time"
+    answer = result.stdout.split("\n", 1)[0].strip()
+    if answer == "unsat":
+        return "held", None
+    if answer != "sat":
+        return "undecided", f"the SMT solver answered '{answer or result.stderr.strip()}'"
+
+    # Try the model's flop values with the other sources unknown
+    model = dict(re.findall(r"\(define-fun (n\d+) \(\) Bool\s+(true|false)\)", result.stdout))
+    found = {}
+    for net, node in sources.items():
+        if node[0] == "flop" and names[net] in model:
+            found[node[1]] = 1 if model[names[net]] == "true" else 0
+    check = {flop: constant(value, 1) for flop, value in found.items()}
+    if load_predicate(gate, bit)(logic.evaluate(logic.cone(nets), check, 1)) & 1:
+        return "found", found
+    return "unobservable", "a load that differs needs sources that scan cannot set"
 
 
 def describe_sources(cone, limit=3):
@@ -784,6 +852,7 @@ def find_target(logic, gate, bit):
     fall back to the enable alone and note why. Raise where neither the
     search nor a proof decides."""
     rng = random.Random(f"{gate.name} {bit}")
+    unobservable = None
     if gate.registers:
         found = search(logic, gate.cone, load_predicate(gate, bit), {}, rng)
         if found is None:
@@ -794,6 +863,8 @@ def find_target(logic, gate, bit):
                 raise CaptureError(f"gate {gate.name}: no load was found that sets the enable to {bit} "
                                    f"and makes a register's D input differ, and none can be ruled out "
                                    f"because {detail}")
+            elif outcome == "unobservable":
+                unobservable = detail
         if found is not None:
             gate.targets[bit] = found
             gate.observed[bit] = True
@@ -815,7 +886,9 @@ def find_target(logic, gate, bit):
                            f"and {flop_count} flops are too many to try them all")
     gate.targets[bit] = found
     gate.observed[bit] = False
-    if gate.registers:
+    if gate.registers and unobservable:
+        gate.notes[bit] = f"with the enable at {bit} no scan load shows a load for certain, because {unobservable}"
+    elif gate.registers:
         gate.notes[bit] = (f"with the enable at {bit} each of its {len(gate.registers)} registers has a D input "
                            f"equal to its own output whatever scan loads, so none can show a load")
     else:
