@@ -82,11 +82,8 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay -ignore_clock_latency 8.503 -from [get_cells {u_core.u_in.capture_valid*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_core.u_in.capture_valid*}] -to [get_clocks clk]
 
-# The scan outputs carry the chain ends, which nothing samples in
-# functional operation. Their 16 mA pads into 10 pF cannot meet a clk
-# budget, so they are bounded like the status flags.
-set_max_delay 20.0 -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The scan outputs need no constraint: test_mode, held at 0 here, holds
+# each of them at 0 through its scan-out gate.
 
 # input FIFO crossings, in_clk to clk
 

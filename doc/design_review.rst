@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan added the cases S1 to S3. Each fault below was shown with
+reading of the plan added the cases S1 to S3. The power plan of release 2.0,
+which changes the clock structure, had a review round of its own by a reader
+who had only the specification with the plan, and added the cases P1 to P12. Each fault below was shown with
 a failing case, and the plan was fixed before the RTL was written. The last
 column names the test, assertion or run that covers the fix.
 
@@ -146,9 +148,69 @@ changed the flow, one RTL connection and the bus plan.
      - In capture the tester drives ``in_data``, ``in_valid`` and ``out_ready`` from the ``clk`` edge on, as it drives the scan inputs in shift, while the first registers behind them are clocked 2.2 ns after the pad edge at the slow corner. Hold fails by up to 1.96 ns (slow) and 0.84 ns (fast) on all 18 inputs, and the capture edge takes the next pattern's input.
      - serious
      - An ECO on the 1.0 database pads these 18 paths with 188 hold buffers. Nothing else moved or changed, as the frozen check shows. The ECO leaves +2.66 ns (slow) and +1.14 ns (fast) of hold, more than it needed, and takes ``out_ready``'s functional bound of 8.5 ns down to +1.67 ns of slack.
-     - sign-off slack and frozen, ``signoff/ammanford_bpc_eco.toml`` (run 9)
+     - sign-off slack and frozen of release 1.1's ECO configuration (run 9); from release 2.0 the flow's capture round pads these paths (P13)
    * - L8
      - The capture cycle of the scan simulation exercised one of the 23 clock gates, so a gate with a faulty enable or test enable elsewhere would pass it.
      - moderate
      - Five capture patterns now set every gate's functional enable. 16 gates are shown both closed and open. The six node-bank gates and the framer's gate are shown open only, because with their enable low every register behind them has D equal to Q, so a closed gate cannot be told from an open one.
      - ``make scan-shift``, with bad netlists of a gate's test enable on ``test_mode``, its enable tied low and its enable tied high
+   * - P1
+     - The list reader skips the read of an odd entry fetched right after its even neighbour and takes it from the capture register. If the queue's last entry of a pass is at ``2k`` and a split appends a child at ``2k+1``, word ``k`` is written after it was read, and a later skipped read would return the old half.
+     - serious if present
+     - None needed. A pass fetches only the count loaded at its start, and appends go beyond it, so the child at ``2k+1`` is fetched only in a later pass, whose load clears the held flag. A reader assertion now fails on a list write to the held word while a skipped read is still to come. With the pass count left out of it, the assertion fires in the lane unit test, which shows that such writes do happen after a pass ends.
+     - reader assertion in every simulation; ``make compare`` on all 12 bench runs; lane lockstep check
+   * - P2
+     - The coder skips a coefficient read when it holds the word. A block that reads no coefficient, a bank switch with the same word address, or a reset mid-block could leave a held word from an earlier block.
+     - serious if present
+     - None needed. The held word's valid flag has an asynchronous reset and is cleared in ``INIT`` at every block start, and a bank is fixed for a block. The dispatcher never writes the bank being coded, which an existing lane assertion checks.
+     - lane assertion on coefficient writes; bench runs ``reset_mid`` and ``reset_phases``; ``make compare``
+   * - P3
+     - A gate samples its enable at the gate, about 0.5 ns ahead of its flops, so an enable from deep logic loses slack that a hold mux would not, and the plan sets no bound.
+     - moderate
+     - The gates' enable checks are timed by sign-off at every corner and mode, like any other setup check, and the goal keeps 0.43 ns of setup at the slow corner. The run record names the worst gate enables.
+     - sign-off slack and the ``setup_slack_ns`` goal (release run)
+   * - P4
+     - Gated subtrees that the tree builder does not balance against the free tree make hold fail on short paths between them, scan hops included, and move the SRAMs' 0.5 ns clock advance.
+     - moderate
+     - The flow's clock report holds skew and each SRAM's advance at every corner, and hold is repaired and signed off in ``func``, ``shift`` and ``capture`` at the slow and fast corners.
+     - clock report of each stage; sign-off slack in all three modes
+   * - P5
+     - Leaves sized for 0.150 ns at the typical corner reach about 0.23 ns at the slow corner.
+     - low
+     - None. The 0.150 ns clock pin limit is sign-off's, at the typical corner, and no SDC sets a slew limit on clock paths. The slow corner's read paths are timed with the real slews.
+     - sign-off clocks and slack
+   * - P6
+     - Removing thousands of hold muxes could take the netlist below the frozen outline's utilization window of 50% to 54%.
+     - moderate
+     - The floorplan check holds the netlist's utilization at the floorplan to the window, on every landing.
+     - floorplan check in CI
+   * - P7
+     - "Unchanged to the cycle at every port" had no stated check, and the workload may not reach P1 and P2.
+     - moderate
+     - ``make compare`` runs release 1.1's RTL beside the current RTL on all 12 bench runs and compares every output in every cycle. It fails on a gate enable made a cycle late.
+     - ``make compare`` and ``make compare-bad`` in CI
+   * - P8
+     - ``scan_out[3]`` toggled in functional mode in 1.1 and is 0 in 2.0, and a ``test_mode`` input of the scan-out gate stuck at 1 cannot be found by scan, since ``test_mode`` is 1 throughout scan.
+     - low
+     - The interface chapter states that ``scan_out`` is 0 while ``test_mode`` is 0. The scan simulation shifts 64 cycles with ``test_mode`` low and fails if ``scan_out`` moves. The test notes in the integration chapter ask for one vector with ``test_mode`` low.
+     - ``make scan-shift``, with a bad netlist whose scan-out gate is held open
+   * - P9
+     - The reset term opens a gate in reset for all its registers, so one without reset and without hold mux loads during reset, and a reset from the raw pad would leave the enable untimed.
+     - low
+     - None. The term uses each unit's synchronized reset, a timed register path. Registers without reset hold data that a valid flag qualifies, so nothing reads what they load in reset.
+     - bench runs ``reset_mid``, ``reset_phases``; ``make compare``; four-state reset check
+   * - P10
+     - The saving column did not follow the stated rule ``6.5 n (1 - f) - 2`` uW, which gives more than the registers draw, and rows of release 1.1's gates were credited.
+     - low
+     - The text states the rule that the column uses, release 1.1's power of the registers times ``1 - f`` less each gate's own power, and the measured figures of the routed layout.
+     - ``tests/power/groups.py plan``; sign-off power (release run)
+   * - P11
+     - The skipped reads' saving was derived from lane 0's counts and the access energy.
+     - low
+     - The text gives the measured change of the SRAM power on the routed layout.
+     - sign-off power (release run)
+   * - P12
+     - The framer keeps its hold muxes for its testbench, so it might never be tested with its gates closing.
+     - low
+     - None. The front-end testbench runs two seeds with the gates working and a third with every gate held open.
+     - front-end unit testbench

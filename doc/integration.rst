@@ -152,7 +152,11 @@ capture  1              0            one ``clk`` edge at which every register ta
 =======  =============  ===========  ==================================================================
 
 In capture each clock gate follows its functional enable, so a register
-behind a closed gate keeps its value.
+behind a closed gate keeps its value. ``scan_out`` leaves each chain through
+an AND gate with ``test_mode``, so it is 0 whenever ``test_mode`` is 0. Scan
+cannot find that gate's ``test_mode`` input stuck at 1, because
+``test_mode`` is 1 throughout scan, so add one vector with ``test_mode`` and
+``scan_en`` low that shifts and checks that every ``scan_out`` stays 0.
 
 The tester's budgets are the same in both modes, at the pads and against
 the rising edge of ``clk`` at its pad. ``scan_en`` has its own window, given
@@ -175,11 +179,9 @@ first shift edge. Keep ``rst_n`` high while shifting and capturing, because
 with the synchronizers bypassed a low ``rst_n`` clears every register at
 once.
 
-Release 1.1 times the capture mode in sign-off. Its layout differs from
-release 1.0 only by 188 hold buffers on the paths from ``in_data``,
-``in_valid`` and ``out_ready`` to their first registers, which the tester
-drives from the clock edge on, 6 buffer and delay cells resized by the same
-repair, and the filler cells around them.
+The flow pads the hold of the paths from ``in_data``, ``in_valid`` and
+``out_ready`` to their first registers, which the tester drives from the
+clock edge on, in a repair round of its own under the capture constraints.
 
 Supplies
 --------

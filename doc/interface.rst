@@ -39,6 +39,7 @@ open and the four scan chains shift from ``scan_in`` to ``scan_out`` on
 ``clk``. With ``scan_en`` 0 each gate follows its functional enable, so in a
 capture cycle (``test_mode`` 1, ``scan_en`` 0) a register behind a closed
 gate keeps its value and one behind an open gate loads, as in operation.
+``scan_out`` is 0 whenever ``test_mode`` is 0, whatever the chains hold.
 
 ``scan_en`` may change only between 2.0 ns and 16.0 ns after a rising edge
 of ``clk``, both at the pads. It is therefore stable from 24 ns before each

@@ -289,8 +289,10 @@ Gated groups
 The table sums the gates by unit. The enable share is the mean of the
 gates' enables over their bits in the workload, measured in RTL simulation
 by ``tests/power/run.sh``. The power is release 1.1's for the same
-registers, and the saving is derived from it by the rule above.
-``runs/power/plan_2_0.csv`` lists each gate with its registers.
+registers, and the saving is that power times ``0.97 (1 - f)``, the share
+of a free flop's power that its clock pin takes, less 2 uW for each gate.
+The leaf buffers are left out of it. ``runs/power/plan_2_0.csv`` lists each
+gate with its registers.
 
 =========================  =====  =====  ======  =========  ==========
 unit                       gates  bits   enable  1.1 mW     saving mW
@@ -312,8 +314,9 @@ node banks                 6      1,752  0.04%   0.02       0.01
 total                      136    7,254          20.76      16.83
 =========================  =====  =====  ======  =========  ==========
 
-The rows include the 23 gates of release 1.1, whose registers were gated
-already and save nothing more. The registers left on the free clock are
+The rows include the 23 gates of release 1.1 (node banks, allocator,
+framer accumulator, interleaver entries), whose registers were gated
+already, so their saving is close to 0. The registers left on the free clock are
 the state machines, valid flags, FIFO pointers and counters that change in
 most cycles or drive gate enables, groups under the size rule (the 2-bit
 release stations, ``read_delay``, ``config_planes``), the lanes' input

@@ -29,7 +29,15 @@ instance                          module
 Memories: ``u_lane[i].u_coef``, ``u_lane[i].u_list`` (``bpc_sram_2p512x32``),
 ``u_lane[i].u_stream`` (``bpc_sram_1p512x64``) and ``u_alloc.u_table``
 (``bpc_sram_1p256x48``). Each wrapper holds one kit macro as ``u_macro`` and
-a capture register on every read data bit.
+a capture register on every read data bit. The capture register loads only
+in the cycle after a read, behind a clock gate, so it holds the last word
+read until the next read.
+
+The dispatch, request and return stations load their data only with
+``valid_in``, behind a clock gate, and every reader checks ``valid_out``.
+The two release stations carry their data on the free clock.
+``u_core.g_scan_out[i]`` (``bpc_scan_out``) passes the end of scan chain
+``i`` to ``scan_out[i]`` only while ``test_mode`` is 1.
 
 Input FIFO read side
 --------------------

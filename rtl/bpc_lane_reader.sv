@@ -149,5 +149,8 @@ module bpc_lane_reader (
     else $error("skid buffer overflow");
   assert property (@(posedge clk) disable iff (!rst_n) load |-> idle)
     else $error("list reader loaded while busy");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   word_held && pointer[0] && left_nonzero && list_wr_en |-> list_wr_addr != list_rd_addr)
+    else $error("list write to the word that a skipped read takes from the capture register");
 
 endmodule

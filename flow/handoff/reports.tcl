@@ -21,7 +21,7 @@ set port_groups(func) {
   "coefficient input" from {in_data[*] in_valid} "in_clk at its pin"
   "input ready" to {in_ready} "in_clk at its pin"
   "compressed output" to {out_data[*] out_valid} "out_clk at its pin"
-  "status and scan outputs" to {status_busy status_error scan_out[*]} "no clock"
+  "status outputs" to {status_busy status_error} "no clock"
   "asynchronous inputs" from {rst_n out_ready scan_in[*]} "no clock"
 }
 set port_groups(shift) {
