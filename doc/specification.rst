@@ -203,8 +203,8 @@ unrepeated, so one station is enough. The resulting latencies are
 (bound 4) and 5 cycles for the stream-read round trip (bound 6). The bus plan
 lists every such bus with its stations, repeaters, layer and worst slack. In
 the routed layout the west column came out narrower than planned, so the
-dispatch legs stay under 1 mm, and only the stream-read bus of lane 2 exceeds
-it.
+dispatch legs stay under 1 mm. In the layout of release 2.0 the stream-read
+buses of lanes 0 and 2 exceed it.
 
 Power
 -----

@@ -34,6 +34,8 @@ step signoff_function signoff run signoff/ammanford_bpc.toml --only "${CI_SIGNOF
 
 # unit testbenches
 step unit_lane bash tests/unit/lane/run_lane.sh
+step unit_lane_lockstep bash tests/unit/lane/run_lockstep.sh unit
+step unit_lane_lockstep_bad bash tests/unit/lane/run_lockstep.sh bad
 step unit_back_alloc bash tests/unit/back/run_alloc.sh
 step unit_back_out bash tests/unit/back/run_out.sh
 step unit_front bash tests/unit/front/run_front.sh
