@@ -227,23 +227,23 @@ parasitics), with its function unchanged to the cycle at every port.
 Release 1.1 drew 51.05 mW there. Its power report, grouped by unit and cell
 kind (``runs/power/groups_1_1.csv``), shows where the power went:
 
-=======================================================  =========  ======
-group                                                    instances  mW
-=======================================================  =========  ======
-``out_clk`` and ``out_data`` pads                        9          10.18
-clock tree and its 23 gates                              1,318      10.00
-lane coders' registers                                   1,761      8.54
-coefficient and list SRAMs                               6          4.94
-allocator, framer, interleaver, FIFO, dispatcher, output 2,236      3.85
-lane packers' registers                                  717        3.79
-lane top-level registers and bus stations                693        3.10
-lane records' registers                                  348        1.76
-registers of the lanes' SRAM wrappers                    354        1.63
-logic                                                               1.60
-``scan_out`` pads                                        4          1.56
-other pads, stream and table SRAMs                                  0.09
-node-bank registers, behind 6 gates                      1,752      0.02
-=======================================================  =========  ======
+==========================================================  =========  ======
+group                                                       instances  mW
+==========================================================  =========  ======
+``out_clk`` and ``out_data`` pads                           9          10.18
+clock tree and its 23 gates                                 1,318      10.00
+lane coders' registers                                      1,761      8.54
+coefficient and list SRAMs                                  6          4.94
+allocator, framer, interleaver, FIFO, dispatcher, output    2,236      3.85
+lane packers' registers                                     717        3.79
+lane top-level registers and bus stations                   693        3.10
+lane records' registers                                     348        1.76
+registers of the lanes' SRAM wrappers                       354        1.63
+logic                                                                  1.60
+``scan_out`` pads                                           4          1.56
+other pads, stream and table SRAMs                                     0.09
+node-bank registers, behind 6 gates                         1,752      0.02
+==========================================================  =========  ======
 
 About 22.7 mW is the registers' own, and almost all of it is the internal
 power of their clock pins. A flop on the free clock takes about 4.9 uW at
@@ -353,6 +353,12 @@ buffers under closed gates and the smaller leaves about 3 mW, ``scan_out``
 1.5 mW and the skipped reads about 1.6 mW, which gives about 28 mW against
 the target of 40.0 mW. The new gate enables and the hold mux they remove
 change the logic's power by less than 0.5 mW either way.
+
+The routed layout of release 2.0 draws 26.12 mW in sign-off's power check.
+The registers take 6.6 mW (22.7 mW in release 1.1), the clock tree 5.0 mW
+(10.0), the coefficient and list SRAMs 2.7 mW (4.9), so the skipped reads
+saved 2.3 mW, and ``scan_out`` nothing. ``runs/power`` holds the tables of
+both releases by group.
 
 Routing
 -------

@@ -8,9 +8,11 @@ flow's own reports unless the row says sign-off. Area is the standard-cell
 area without fill. A record of each run stands beside this table.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
-figures that the sign-off command's record check compares: those of the 1.0
-layout under ``ammanford_bpc`` and those of release 1.1 under
-``ammanford_bpc_eco``.
+figures that the sign-off command's record check compares, those of release
+2.0 under ``ammanford_bpc``. They were recorded on the candidate layout of
+run 11 in the work tree, which the release's clean checkout rebuilt. The
+rows of release 1.1's ECO configuration were taken out with it, and stand in
+that release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,23 @@ layout under ``ammanford_bpc`` and those of release 1.1 under
      - 0
      - 866,138
      - Capture mode and release 1.1
+   * - 10
+     - 136 clock gates, scan-out gates, skipped re-reads
+     - GDS, sign-off fail (exceptions, record)
+     - +1.343 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 858,322
+     - Power recovery and release 2.0
+   * - 11
+     - as run 10, ``scan_out`` bounds dropped from the functional SDC
+     - GDS, sign-off pass in three modes, release
+     - +1.343 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 858,322
+     - Power recovery and release 2.0
