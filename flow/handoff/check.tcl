@@ -457,8 +457,16 @@ proc check_liberty {} {
     dict set groups $name [regexp -all {timing\s*\(\s*\)} $block]
   }
   set timed 0
+  set constant {}
   dict for {name direction} [reference_signal_ports] {
     if {[dict exists $held $name]} {
+      continue
+    }
+    if {[lsearch -exact $::scan_out_ports $name] >= 0} {
+      if {![dict exists $groups $name]} {
+        fault "port $name is missing from the $corner model"
+      }
+      lappend constant $name
       continue
     }
     if {![dict exists $groups $name] || [dict get $groups $name] == 0} {
@@ -468,7 +476,7 @@ proc check_liberty {} {
     }
   }
   note "$library: $port_count ports, $timed with timing, held constant: [join [dict keys $held] {, }],\
-    [lindex $point 0] V, [lindex $point 1] C"
+    constant through the scan-out gates: [join $constant {, }], [lindex $point 0] V, [lindex $point 1] C"
 }
 
 proc check_spef {} {

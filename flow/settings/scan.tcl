@@ -23,6 +23,10 @@ set scan_out_gates {
   {u_core.g_scan_out[2].u_scan_out.u_cell} {u_core.g_scan_out[3].u_scan_out.u_cell}
 }
 set scan_out_gate_pin A
+
+# The scan outputs, which test_mode holds at 0 through those gates in the
+# functional mode that the hand-off models are written for
+set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set scan_enable_pad u_pad_scan_en
 set scan_enable_split_buffer sg13g2_buf_2
 
