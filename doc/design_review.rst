@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan added the cases S1 to S3. The power plan of release 2.0,
 which changes the clock structure, had a review round of its own by a reader
-who had only the specification with the plan, and added the cases P1 to P12. Each fault below was shown with
-a failing case, and the plan was fixed before the RTL was written. The last
+who had only the specification with the plan, and added the cases P1 to P12.
+Row P13 is the capture padding that release 1.1 left. Each fault below was
+shown with a failing case, and the plan was fixed before the RTL was
+written, except for the power plan, whose RTL was written beside it. The last
 column names the test, assertion or run that covers the fix.
 
 .. list-table::
@@ -214,3 +216,8 @@ changed the flow, one RTL connection and the bus plan.
      - low
      - None. The front-end testbench runs two seeds with the gates working and a third with every gate held open.
      - front-end unit testbench
+   * - P13
+     - Release 1.1's capture ECO padded the functional inputs' hold to +2.66 ns (slow) and +1.14 ns (fast) with 188 cells, about twice what either corner needed, and cut ``out_ready``'s functional bound to +1.67 ns of slack. A layout rebuilt for 2.0 would need the same padding again.
+     - moderate
+     - The capture round is a stage of the flow, after the functional and shift rounds, and every hold round pads only the ends that miss the margin. On release 2.0's layout it added 90 cells and left +0.48 ns (slow) and +0.18 ns (fast) on the inputs, and ``out_ready`` keeps +3.92 ns.
+     - sign-off slack in ``capture`` and ``func`` (run 11)

@@ -11,7 +11,7 @@ Hand-off views
 ``make handoff`` builds every view and report from the checkout into
 ``build/handoff/``. It takes the final layout of the router and the sign-off
 run of that layout, whose folder you can name with ``SIGNOFF_RUN`` (default
-``build/signoff/ammanford_bpc_eco``). The build stops with an error when a view or
+``build/signoff/ammanford_bpc``). The build stops with an error when a view or
 report is missing or empty, when a source report lacks a section that is
 read, or when the sign-off run judged another layout.
 
@@ -50,8 +50,8 @@ Corner views
 Each corner's SPEF is OpenROAD's extraction of the final DEF with the kit's
 rules, as sign-off extracts it. The kit ships nominal rules only, so every
 capacitance, grounded and coupling, is scaled by 1.12 at the slow corner and
-0.88 at the fast one. On the layout of release 1.1 this gives 515.3 pF,
-460.1 pF and 404.9 pF of wire capacitance, which equals the sign-off run's.
+0.88 at the fast one. On the layout of release 2.0 this gives 532.5 pF,
+475.4 pF and 418.4 pF of wire capacitance.
 Resistance is nominal at every corner. Each Liberty model is written from its corner's SPEF.
 
 The 44 port nets have no parasitics, because each bond pad sits on its pad's
@@ -59,10 +59,10 @@ pin and no wire joins them. Their pin capacitance is in the pad's Liberty view.
 
 ``port_models.rpt`` times each model on the board with ``func.sdc`` and
 compares every port's slack with the sign-off run's flat timing. Inputs agree
-within 10 ps. On release 1.1, as on release 1.0, the models are pessimistic on ``out_data`` and
-``out_valid`` by up to 0.187 ns at the slow corner (``out_data[5]`` setup),
-0.116 ns at the typical corner and 0.076 ns at the fast corner, the largest
-difference of any port. Flat timing of the netlist with the SPEF gives the
+within 10 ps. On release 2.0, as on releases 1.0 and 1.1, the models are
+pessimistic on ``out_data`` and ``out_valid``, by up to 0.206 ns at the slow
+corner (``out_data[4]`` setup), 0.129 ns at the typical corner and 0.085 ns
+at the fast corner, the largest difference of any port. Flat timing of the netlist with the SPEF gives the
 exact figures.
 
 Package and bonding
