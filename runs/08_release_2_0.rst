@@ -73,7 +73,7 @@ Before and after
 
 Power by group, from sign-off's ``power/instances.tsv`` (typical corner, the
 workload, routed parasitics). Release 1.1 is its release run; release 2.0 is
-the run named in the table of runs.
+run 11.
 
 ===========================================================  ========  ========
 group                                                        1.1 mW    2.0 mW
@@ -128,6 +128,47 @@ count compare, and the interleaver's pointer gate follows at +1.94 ns. Hold
 is closest at the fast corner (+0.067 ns, the same in all three modes) into
 lane 1's coefficient memory address from ``s2_payload``, which now sits
 behind the coder's stage-2 gate. Release 1.1's worst was +0.124 ns.
+
+Release runs
+------------
+
+The figures above were recorded with ``--record`` on the candidate layout
+(``build/signoff-cand2``, SIGNOFF PASS, 29 checks, record not applicable)
+and committed as 53bda3f. From a clean clone of that commit with an empty
+build folder, ``make signoff`` rebuilt everything in 51 minutes, passed the
+project's own checks (comparison 12 of 12 and its bad input, scan 1 and 7
+of 7, four-state 1 and 2 of 2, latency 1 and 5 of 5, layout checks) and
+gave SIGNOFF PASS with the same figures, and ``make release`` gave SIGNOFF
+PASS with the release bars. Its hand-off then stopped on its own check of
+the slow Liberty model:
+
+::
+
+  port scan_out[0] has no timing in the slow model
+  ...
+  CHECK FAIL: liberty ammanford_bpc_slow.lib: 4 faults
+
+``test_mode`` holds ``scan_out`` at 0 in the functional mode that the models
+are written for, so the check now requires those four ports in the model
+and lists them as constant (3a269ef). The release was made again from a
+clean clone of 8d3fb26 (run 11). ``make signoff`` gave, from
+``build/signoff/ammanford_bpc/report.json``:
+
+::
+
+  PASS  goals        6 of 6 items passed
+        power_mw | 26.121 (at most 40)
+        bench_cycles/min | 1.6216e+05 (at least 1.6216e+05)
+        bench_cycles/max | 1.6216e+05 (at most 1.6216e+05)
+        setup_slack_ns | 1.3431 (at least 0.43)
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS ammanford_bpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make release`` then gave SIGNOFF PASS with the release bars (30 passed,
+release yes), and its hand-off built 29 files; the manifest gives the
+verdict PASS, a clean work tree, and the final DEF's SHA-256 7fc5a136. In
+all, ``make signoff`` took 52 minutes and ``make release`` 21.
+``runs/power/groups_2_0.csv`` is the release run's power by group.
 
 Still open or weaker
 --------------------
