@@ -316,7 +316,8 @@ total                      136    7,254          20.76      16.83
 
 The rows include the 23 gates of release 1.1 (node banks, allocator,
 framer accumulator, interleaver entries), whose registers were gated
-already, so their saving is close to 0. The registers left on the free clock are
+already, so their saving is close to 0. The registers left on the free
+clock are
 the state machines, valid flags, FIFO pointers and counters that change in
 most cycles or drive gate enables, groups under the size rule (the 2-bit
 release stations, ``read_delay``, ``config_planes``), the lanes' input
@@ -356,8 +357,8 @@ change the logic's power by less than 0.5 mW either way.
 
 The routed layout of release 2.0 draws 26.12 mW in sign-off's power check.
 The registers take 6.6 mW (22.7 mW in release 1.1), the clock tree 5.0 mW
-(10.0), the coefficient and list SRAMs 2.7 mW (4.9), so the skipped reads
-saved 2.3 mW, and ``scan_out`` nothing. ``runs/power`` holds the tables of
+(10.0) and the coefficient and list SRAMs 2.7 mW (4.9), so the skipped
+reads saved 2.3 mW. The ``scan_out`` pads draw nothing. ``runs/power`` holds the tables of
 both releases by group.
 
 Routing

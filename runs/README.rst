@@ -138,7 +138,7 @@ that release's commit.
      - 858,322
      - Power recovery and release 2.0
    * - 11
-     - as run 10, ``scan_out`` bounds dropped from the functional SDC
+     - as run 10, ``scan_out`` bounds dropped from the functional SDC, hand-off check of the constant scan outputs
      - GDS, sign-off pass in three modes, release
      - +1.343 (sign-off)
      - 0

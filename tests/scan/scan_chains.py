@@ -739,7 +739,9 @@ def prove_hold(logic, gate, bit):
     enable's flops that may give the bit, with its own output at 0 and at
     1 and the other flops unknown. Return ("found", values) where a D
     input then differs from the output, ("held", None) where each D input
-    equals it, or ("undecided", reason)."""
+    equals it, ("unobservable", reason) where a D input depends on sources
+    that scan cannot set, or ("undecided", reason). An enable cone of more
+    than EXHAUSTIVE_FLOPS flops goes to the SMT solver instead."""
     flops = cone_flops(gate.enable_cone)
     if len(flops) > EXHAUSTIVE_FLOPS:
         return prove_hold_smt(logic, gate, bit)
@@ -775,16 +777,17 @@ def smt_term(tree, operands):
         return "true" if tree[1] else "false"
     if kind == "not":
         return f"(not {smt_term(tree[1], operands)})"
-    name = {"and": "and", "or": "or"}.get(kind, "xor")
-    return f"({name} {smt_term(tree[1], operands)} {smt_term(tree[2], operands)})"
+    # and, or and xor keep their names in SMT-LIB
+    return f"({kind} {smt_term(tree[1], operands)} {smt_term(tree[2], operands)})"
 
 
 def prove_hold_smt(logic, gate, bit):
     """Ask an SMT solver whether any value of the scan flops and of the
     sources that scan cannot set gives the enable the bit while some
     register's D input differs from its output. Return "held" when none
-    can, "found" with flop values that show a load for certain, or
-    "undecided" with the reason."""
+    can, "found" with flop values that show a load for certain,
+    "unobservable" when a differing D input needs sources that scan cannot
+    set, or "undecided" with the reason."""
     solver = shutil.which("z3")
     if solver is None:
         raise CaptureError("the SMT solver z3 is not on PATH, so no gate with a large enable cone can be proved")
