@@ -37,6 +37,20 @@ gone; ``signoff/ammanford_bpc.toml`` signs off the final layout with three new
 goals: ``power_mw`` at most 40.0, ``bench_cycles`` exactly 162,160 and
 ``setup_slack_ns`` at least 0.43.
 
+Trials on release 1.1's layout
+------------------------------
+
+Two settings were tried on release 1.1's databases before the new RTL was
+laid out. The tree builder's own pick made 813 ``buf_4`` leaves from that
+placement; a sink slew aim of 0.20 ns with ``buf_2`` or ``buf_4`` allowed made
+1,108 ``buf_4`` leaves, and ``buf_2`` alone made 1,204 ``buf_2`` leaves with
+clock pins at 0.168 ns (slow) and 7,800 um2 less cell area, so the flow takes
+``buf_2``. The capture hold round on the 1.0 database added 188 cells and
+left +1.18 ns at the fast corner by default, 88 cells and +0.18 ns when it
+padded only the ends that missed the margin, and 72 cells and +0.061 ns with
+a margin just under 0, so the hold rounds pad only the missing ends at the
+0.1 ns margin. ``tools/README.rst`` gives the router options behind them.
+
 Checks on the way
 -----------------
 
