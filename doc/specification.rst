@@ -368,6 +368,140 @@ Signals use Metal1 to Metal5. The memories block Metal1 to Metal4, so a net
 that crosses one uses Metal5, which it shares with the grid stripes.
 TopMetal1 and TopMetal2 carry only the grid and the ring.
 
+Spare cells
+-----------
+
+From release 2.1 the base layers carry spare cells, so that a logic fix
+found after tape-out can be made with new metal and vias alone. The plan
+below is drawn from the fixes that blocks most often need after tape-out:
+a condition of the wrong polarity, a term missing from an enable or a
+next-state equation, a wrong select or a bypass, a compare bit that must be
+inverted, a long or slow ECO wire, a hold miss, and a missing pipeline or
+state bit.
+
+Cluster
+~~~~~~~
+
+Each cluster holds 16 spare cells and 5 tie cells:
+
+==============  ===================  =====  ==========================================
+kind            cell                 count  typical use
+==============  ===================  =====  ==========================================
+inverter        ``sg13g2_inv_1``     2      fix a polarity, build a complement
+NAND2           ``sg13g2_nand2_1``   2      gate or qualify a term
+NOR2            ``sg13g2_nor2_1``    2      gate or qualify a term
+AND2            ``sg13g2_and2_1``    1      add a term to an enable, kill a load
+OR2             ``sg13g2_or2_1``     1      add a case to an enable or a flag
+AOI21           ``sg13g2_a21oi_1``   1      and-or in one stage (a set with a hold)
+OAI21           ``sg13g2_o21ai_1``   1      or-and in one stage (a clear with a hold)
+XOR2            ``sg13g2_xor2_1``    1      invert a bit under a condition
+XNOR2           ``sg13g2_xnor2_1``   1      equality of one bit
+MUX2            ``sg13g2_mux2_1``    1      select, bypass, load or hold
+buffer          ``sg13g2_buf_2``     1      drive a long ECO wire, add hold delay
+flop            ``sg13g2_dfrbpq_1``  2      add a pipeline or state bit, with reset
+tie             ``sg13g2_tielo``     5      hold the spares' inputs low
+==============  ===================  =====  ==========================================
+
+The flops are plain flops with an asynchronous reset, not scan flops, so
+that no chain or scan check meets a flop that is not stitched. A register
+that an ECO adds with one of them is therefore outside the scan chains,
+and the capture check lists it.
+
+Reach
+~~~~~
+
+A spare is only useful if an ECO can reach it without a new buffer. At the
+slow corner (1.08 V, 125 C) the kit's Liberty limits every output to
+2.507 ns of transition and 0.3 pF. The weakest output in the cluster is the
+OAI21's, whose rising transition reaches 2.507 ns at 0.169 pF with a
+0.097 ns input slew, so the capacitance limit does not bind. Less four
+loads of up to 5 fF, 0.149 pF is left for wire. Sign-off extracts a signal
+wire at 0.194 fF/um at the slow corner (0.173 fF/um nominal, times 1.12),
+so a spare can drive about 760 um of new wire.
+
+An ECO that puts a gate into a register's input adds two wires of about
+the distance from the register to the cluster: the old driver's net is
+extended to the spare, and the spare's output runs back. Each must stay
+within half of the 760 um, so that the old driver keeps the other half for
+its own wire. Every standard-cell register of the core therefore lies within
+380 um of the centre of a cluster, measured as the Manhattan distance from
+the register's centre to the mean of the cluster's cells.
+
+Placement
+~~~~~~~~~
+
+The clusters are added after the clock tree is built, so that the tree
+stays as it was. Each unit's registers are split among its clusters so
+that the farthest register is as close as it can be: the first centre is
+the register nearest the unit's median, each further centre is the
+register farthest from all centres, and each centre then moves to the
+middle of its registers (in the Manhattan metric) for ten rounds. A centre
+that falls on a macro or its halo takes the place of its nearest register.
+The legalizer then settles the cluster's cells, which stay within 40 um of
+its centre.
+
+============================================  ========  =========  ==========
+unit                                          clusters  registers  worst (um)
+============================================  ========  =========  ==========
+framer and input side                         4         786        190
+dispatcher                                    2         60         172
+lane 0, around its macros                     7         1,890      335
+lane 1, around its macros                     6         1,890      277
+lane 2, around its macros                     8         1,890      351
+allocator                                     5         871        320
+interleaver and output stage                  5         526        224
+every register of the core                    37        7,920      351
+============================================  ========  =========  ==========
+
+The worst distances are those of the release 2.1 layout. Seven registers
+(the reset synchronizers and the clock mux's) belong to no unit, and the
+last row counts them too. Lane 2 takes the
+most clusters because its logic stretches farthest east, past its stream
+memory.
+
+Share and cost
+~~~~~~~~~~~~~~
+
+The 37 clusters hold 592 spare cells, 1.21% of the 48,993 placed cells of
+release 2.1, against a floor of 1%. They take 8,526 um2 and their 185 tie
+cells 1,343 um2, together 1.1% of the cell area. Their leakage is 113 nW at
+the typical corner and 468 nW at the slow one. They draw no dynamic power,
+since every input is held low.
+
+Tie-offs
+~~~~~~~~
+
+Every input of a spare, the flops' clock and reset included, is tied low
+through a tie cell of the same cluster, and no tie cell takes more than
+eight inputs. The outputs are left open. A flop's clock pin is therefore
+off the clock tree and its reset is held active, so it draws no clock power
+and its output stays 0. The gates and the tie cells are marked so that
+repair neither sizes nor removes them. The flops are left free, because the
+tree builder stops on a flop that it may not touch, and repair does not
+remove a flop.
+
+``make check-spares`` measures a layout against this plan: the count and
+mix of every cluster, its place among its unit's registers, the reach over
+every register, the tie-offs and the share.
+
+Taking a spare
+~~~~~~~~~~~~~~
+
+An ECO takes a spare in three steps:
+
+#. Cut each input that it uses from the tie net. An unused input stays
+   tied, and an input of a used cell that must be constant stays on its tie.
+#. Connect those inputs to the functional nets, and the output to the load
+   pins that the fix moves to it, which are cut from their old nets.
+#. Route only the nets that gained or lost a pin, on Metal1 to Metal4, with
+   every other net's wiring held as it is.
+
+The change then touches the masks of Metal1 to Metal4 and the vias
+between them at most. Metal5, which the buses and the grid share,
+TopMetal1, TopMetal2 and their vias stay as they are, as do the
+transistors and the placement. Fill on the changed layers is redrawn
+around the new wires.
+
 Size
 ----
 
