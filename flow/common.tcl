@@ -94,21 +94,35 @@ proc check_constraints {tag} {
   # generated clock leaves the chip there (out_clk), or when a maximum
   # delay from an asynchronous input bounds every path to them.
   # Any other finding of the timer fails, as an unclocked register does.
+  # The clock pins of spare flops are tied low on purpose and pass too.
   set open_endpoints {}
   set other {}
-  set listing 0
+  set listing ""
+  set tied_spares 0
   foreach line [split $text "\n"] {
     if {[regexp {There (are|is) [0-9]+ unconstrained endpoints?} $line]} {
-      set listing 1
+      set listing endpoints
       continue
     }
-    if {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    if {[regexp {There (are|is) [0-9]+ unclocked register/latch pins?} $line]} {
+      set listing unclocked
+      continue
+    }
+    if {$listing eq "endpoints" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
       if {![endpoint_is_bounded $name]} {
         lappend open_endpoints $name
       }
       continue
     }
-    set listing 0
+    if {$listing eq "unclocked" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      if {[pin_is_tied_spare $name]} {
+        incr tied_spares
+      } else {
+        lappend open_endpoints $name
+      }
+      continue
+    }
+    set listing ""
     if {[string trim $line] ne ""} {
       lappend other [string trim $line]
     }
@@ -117,7 +131,35 @@ proc check_constraints {tag} {
     puts $text
     flow_fail "check_setup found unconstrained or unclocked endpoints: [concat $open_endpoints $other] (see $file)"
   }
+  if {$tied_spares > 0} {
+    flow_note "$tied_spares spare flop clock pins tied low"
+  }
   flow_note "check_setup clean"
+}
+
+# A spare cell's input on one of the spare tie nets
+proc pin_is_tied_spare {name} {
+  if {![regexp {^(spare_[^/]+)/([^/]+)$} $name -> inst_name pin_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {![string match spare_*_low_* [$net getName]]} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $::spare_tie_cell} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # A port that carries a generated clock, or a pin that a maximum delay

@@ -30,6 +30,7 @@ KIT = Path(setting("KIT"))
 PYTHON = setting("KLAYOUT_PYTHON")
 SEAL_RING = setting("SEAL_RING")
 BUS_TIMING = setting("BUS_TIMING")
+SPARE_DEF = Path(setting("SPARE_DEF"))
 LAYER_MAP = KIT / "libs.tech/klayout/tech/sg13g2.map"
 PAD_LEFS = ["--lef", str(PLATFORM / "lef/sg13g2_io.lef"), "--lef", str(PLATFORM / "lef/bondpad_70x70.lef")]
 
@@ -266,12 +267,37 @@ def finish_cases():
     ]
 
 
+# Spare cells: a cluster deleted, and one spare input left floating
+
+def spare_cases():
+    text = SPARE_DEF.read_text()
+    check = ["python3", "checks/spare_cells.py", "--settings", "flow/settings", "--def"]
+
+    deleted = WORK / "spares_cluster_deleted.def"
+    deleted.write_text(edit_components(
+        text, lambda name, line: None if name.startswith("spare_lane1_2_") else line))
+
+    # take input A of one NAND2 off its tie net
+    floating = WORK / "spares_input_floating.def"
+    pin = "( spare_front_0_nand2_0 A )"
+    if pin not in text:
+        sys.exit(f"cases: FAIL {pin} not found in {SPARE_DEF}")
+    floating.write_text(text.replace(" " + pin, "", 1))
+
+    return [
+        ("the final DEF as it is", check + [str(SPARE_DEF)], False, "PASS reach"),
+        ("cluster 2 of lane 1 deleted", check + [str(deleted)], True, "planned 6"),
+        ("input A of a spare NAND2 floating", check + [str(floating)], True,
+         "spare_front_0_nand2_0 has 1 tied inputs"),
+    ]
+
+
 def main():
     if WORK.exists():
         shutil.rmtree(WORK)
     WORK.mkdir(parents=True)
     groups = [("tm2_spacing", tm2_cases), ("pad_list", pad_cases), ("bus_plan", bus_cases),
-              ("finishing", finish_cases)]
+              ("finishing", finish_cases), ("spare_cells", spare_cases)]
     wrong = 0
     total = 0
     for group, make_cases in groups:
