@@ -156,14 +156,14 @@ def wrapper(top, ports, current_top, release_top):
     if any(port[0] == "inout" for port in ports):
         raise PrepareError("the top has inout ports, which the wrapper does not compare")
     bits = sum(width_of(port[1]) for port in outputs)
-    lines = ["// Lockstep comparison of release 1.1 and the current RTL", "`timescale 1ns/1ps", "",
+    lines = ["// Lockstep comparison of a reference release and the current RTL", "`timescale 1ns/1ps", "",
              f"module {top} ("]
     for index, (direction, width, name) in enumerate(ports):
         end = "," if index < len(ports) - 1 else ""
         lines.append(f"  {direction:<6} wire {width:<7} {name}{end}")
     lines += [");", ""]
 
-    lines.append("  // outputs of release 1.1")
+    lines.append("  // outputs of the reference release")
     for _, width, name in outputs:
         lines.append(f"  wire {width:<7} release_{name};")
     lines.append("")
@@ -187,7 +187,7 @@ def wrapper(top, ports, current_top, release_top):
         "  task automatic report(string port, string current_value, string release_value, string trigger);",
         "    mismatches++;",
         "    if (mismatches <= MAX_REPORTS)",
-        "      $display(\"COMPARE MISMATCH at %0.3f ns after %s: %s is %s in the current design, %s in release 1.1\",",
+        "      $display(\"COMPARE MISMATCH at %0.3f ns after %s: %s is %s in the current design, %s in the reference release\",",
         "               $realtime, trigger, port, current_value, release_value);",
         "    if (mismatches == MAX_REPORTS) begin",
         "      summary();",
@@ -282,32 +282,32 @@ def width_of(width):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", required=True, type=Path)
-    parser.add_argument("--release", required=True, help="commit of release 1.1")
+    parser.add_argument("--release", required=True, help="commit of the reference release")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--late-gate-module", default="", help="module whose enable may be taken late")
     args = parser.parse_args()
 
     try:
         # copy both designs, each with its own prefix
-        release = copy_design(release_reader(args.root, args.release), "r11_", args.out / "release", "")
+        release = copy_design(release_reader(args.root, args.release), "ref_", args.out / "release", "")
         current = copy_design(tree_reader(args.root), "cur_", args.out / "current", args.late_gate_module)
         release_top, release_files, release_ports = release
         current_top, current_files, current_ports = current
 
         # the ports must be the same, or the designs cannot run side by side
         if release_top != current_top:
-            raise PrepareError(f"the top is {current_top} now and was {release_top} in release 1.1")
+            raise PrepareError(f"the top is {current_top} now and was {release_top} in the reference release")
         if current_ports != release_ports:
             added = ", ".join(" ".join(filter(None, port)) for port in current_ports
                               if port not in release_ports) or "none"
             dropped = ", ".join(" ".join(filter(None, port)) for port in release_ports
                                 if port not in current_ports) or "none"
-            raise PrepareError(f"the top's ports differ from release 1.1's, new or changed: {added}, "
+            raise PrepareError(f"the top's ports differ from the reference release's, new or changed: {added}, "
                                f"gone or changed: {dropped}")
 
         # write the wrapper and the file list
         wrapper_file = args.out / "wrapper.sv"
-        wrapper_file.write_text(wrapper(current_top, current_ports, "cur_" + current_top, "r11_" + release_top))
+        wrapper_file.write_text(wrapper(current_top, current_ports, "cur_" + current_top, "ref_" + release_top))
         with open(args.out / "design.f", "w") as listing:
             for file in release_files + current_files + [wrapper_file]:
                 listing.write(f"{file}\n")
@@ -316,7 +316,7 @@ def main():
         return 1
 
     outputs = [port[2] for port in current_ports if port[0] == "output"]
-    print(f"compare: {len(release_files)} files of release 1.1 and {len(current_files)} current files, "
+    print(f"compare: {len(release_files)} files of the reference release and {len(current_files)} current files, "
           f"outputs compared: {' '.join(outputs)}")
     return 0
 

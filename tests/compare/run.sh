@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Lockstep comparison with release 1.1
+# Lockstep comparison with an earlier release
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${COMPARE_BUILD:-$root/build/compare}
-release=${COMPARE_RELEASE:-7175696}
+release=${COMPARE_RELEASE:-8d3fb26}
 late_gate=${COMPARE_LATE_GATE:-u_core.u_framer.u_accumulate_gate}
 bad_run=${COMPARE_BAD_RUN:-+test=workload}
 time_limit=${COMPARE_TIME_LIMIT:-900}
