@@ -25,7 +25,7 @@ xprop-bad:
 	@test -n "$(SIM)" || { echo "xprop: SIM is not set, include tools/tools.mk first"; exit 2; }
 	XPROP_SIM='$(XPROP_SIM)' XPROP_BUILD=$(abspath $(XPROP_DIR)) bash tests/xprop/run.sh bad
 
-# Lockstep comparison of the current RTL with release 1.1, on every bench
+# Lockstep comparison of the current RTL with release 2.0, on every bench
 # run in Verilator and in four states. The four-state command ends in -f,
 # and the script adds the file list and each run's plusargs.
 COMPARE_DIR := build/compare
