@@ -1,4 +1,4 @@
-# Sign-off of release 2.0
+# Sign-off of release 2.1: release 2.0's design with spare cells
 include = ["signoff/ammanford_bpc.limits.toml", "signoff/ammanford_bpc.common.toml"]
 
 # Final layout, after the flow's functional, shift and capture rounds.
@@ -7,7 +7,7 @@ include = ["signoff/ammanford_bpc.limits.toml", "signoff/ammanford_bpc.common.to
 layout_def = "build/pnr/10_eco_capture.def"
 layout_gds = "build/pnr/final.gds"
 
-# Power target of release 2.0, in the workload at the typical corner
+# Power target from release 2.0, in the workload at the typical corner
 [[goal]]
 figure = "power_mw"
 max = 40.0
