@@ -147,6 +147,6 @@ layout-checks: check-tm2 pad-list bus-plan check-spares
 # Bad inputs: every one must make its check fail.
 .PHONY: check-layout-bad
 check-layout-bad:
-	PAD_DEF=$(PAD_DEF) SPARE_DEF=$(SPARE_DEF) CASES_DIR=$(CHECKS_DIR)/cases PLATFORM=$(FINISH_PLATFORM) KIT=$(FINISH_KIT) \
+	PAD_DEF=$(PAD_DEF) SPARE_DEF=$(SPARE_DEF) SPARE_TAKEN=$(SPARE_TAKEN) CASES_DIR=$(CHECKS_DIR)/cases PLATFORM=$(FINISH_PLATFORM) KIT=$(FINISH_KIT) \
 	  KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) SEAL_RING="$(FINISH_SEAL_RING)" BUS_TIMING="$(PNR) checks/bus_timing.tcl" \
 	  $(KLAYOUT_PYTHON) tests/layout/run_cases.py

@@ -48,9 +48,11 @@ step xprop_bad make xprop-bad
 step compare make compare
 step compare_bad make compare-bad
 
-# synthesis, layout through placement, floorplan check and its bad inputs
+# synthesis, layout through placement, floorplan check and its bad inputs;
+# the spare cells, which the global routing stage adds, are checked there
 step layout make pnr-ci
-step layout_checks_bad make check-layout-bad
+step layout_grt make grt
+step layout_checks_bad make check-layout-bad SPARE_DEF=build/pnr/7_grt.def
 
 # equivalence of the synthesized netlist with the RTL
 step equivalence make equiv

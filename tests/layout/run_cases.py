@@ -271,15 +271,19 @@ def finish_cases():
 
 def spare_cases():
     text = SPARE_DEF.read_text()
-    check = ["python3", "checks/spare_cells.py", "--settings", "flow/settings", "--def"]
+    check = ["python3", "checks/spare_cells.py", "--settings", "flow/settings"]
+    if os.environ.get("SPARE_TAKEN"):
+        check += ["--taken", os.environ["SPARE_TAKEN"]]
+    check.append("--def")
 
     deleted = WORK / "spares_cluster_deleted.def"
     deleted.write_text(edit_components(
         text, lambda name, line: None if name.startswith("spare_lane1_2_") else line))
 
-    # take input A of one NAND2 off its tie net
+    # take input A of one NAND2 off its tie net, in a cluster that no ECO
+    # has used
     floating = WORK / "spares_input_floating.def"
-    pin = "( spare_front_0_nand2_0 A )"
+    pin = "( spare_back_0_nand2_0 A )"
     if pin not in text:
         sys.exit(f"cases: FAIL {pin} not found in {SPARE_DEF}")
     floating.write_text(text.replace(" " + pin, "", 1))
@@ -288,7 +292,45 @@ def spare_cases():
         ("the final DEF as it is", check + [str(SPARE_DEF)], False, "PASS reach"),
         ("cluster 2 of lane 1 deleted", check + [str(deleted)], True, "planned 6"),
         ("input A of a spare NAND2 floating", check + [str(floating)], True,
-         "spare_front_0_nand2_0 has 1 tied inputs"),
+         "spare_back_0_nand2_0 has 1 tied inputs"),
+    ]
+
+
+# Mask comparison: small layouts with one change each
+
+def mask_gds(path, extra=None, cell_x=0):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("chip")
+    cell = layout.create_cell("sg13g2_inv_1")
+    cell.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 2000))
+    via = layout.create_cell("VIA_Via1_XY")
+    via.shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 190, 190))
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans(cell_x, 0)))
+    top.insert(db.CellInstArray(via.cell_index(), db.Trans(500, 500)))
+    top.shapes(layout.layer(10, 0)).insert(db.Box(0, 0, 5000, 200))
+    top.shapes(layout.layer(67, 0)).insert(db.Box(0, 1000, 5000, 1200))
+    if extra:
+        layer, box = extra
+        top.shapes(layout.layer(*layer)).insert(box)
+    layout.write(str(path))
+    return str(path)
+
+
+def mask_cases():
+    check = [PYTHON, "checks/mask_diff.py"]
+    held = ["--unchanged", "Activ", "Via4", "Metal5", "TopMetal2"]
+    base = mask_gds(WORK / "masks_base.gds")
+    same = mask_gds(WORK / "masks_same.gds")
+    metal2 = mask_gds(WORK / "masks_metal2.gds", ((10, 0), db.Box(0, 3000, 5000, 3200)))
+    metal5 = mask_gds(WORK / "masks_metal5.gds", ((67, 0), db.Box(0, 3000, 5000, 3200)))
+    moved = mask_gds(WORK / "masks_moved.gds", cell_x=480)
+    return [
+        ("the same layout twice", check + [base, same] + held, False, "PASS 4 layers held"),
+        ("a new Metal2 wire", check + [base, metal2] + held, False, "layers changed: Metal2"),
+        ("a new Metal5 wire where Metal5 must stay", check + [base, metal5] + held, True,
+         "must stay as they are changed: Metal5"),
+        ("a cell moved by 0.48 um", check + [base, moved] + held, True, "the cells or their places differ"),
     ]
 
 
@@ -297,7 +339,8 @@ def main():
         shutil.rmtree(WORK)
     WORK.mkdir(parents=True)
     groups = [("tm2_spacing", tm2_cases), ("pad_list", pad_cases), ("bus_plan", bus_cases),
-              ("finishing", finish_cases), ("spare_cells", spare_cases)]
+              ("finishing", finish_cases), ("spare_cells", spare_cases),
+              ("mask_diff", mask_cases)]
     wrong = 0
     total = 0
     for group, make_cases in groups:
