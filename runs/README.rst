@@ -147,3 +147,13 @@ rebuilt to the same DEF.
      - 0
      - 858,322
      - Power recovery and release 2.0
+   * - 12
+     - release 2.0's RTL, 37 spare-cell clusters added after the clock tree
+     - GDS, sign-off fail (record), then pass
+     - +0.883 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 0
+     - 0
+     - 869,012
+     - Spare cells and release 2.1
