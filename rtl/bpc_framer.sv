@@ -17,6 +17,7 @@ module bpc_framer (
 
   localparam logic [3:0] TYPE_CONFIG = 4'd1;
   localparam logic [3:0] TYPE_BLOCK = 4'd2;
+  localparam logic [3:0] TYPE_CLEAR = 4'd4;
   localparam logic [15:0] BUDGET_MIN = 16'(bpc_pkg::HEADER_BYTES);
   localparam int CODE_BITS = 4;
   localparam int LEVEL2_NODES = 64;
@@ -133,6 +134,8 @@ module bpc_framer (
               state <= STATE_BUDGET;
             end else if (header_type == TYPE_BLOCK) begin
               state <= STATE_COEF;
+            end else if (header_type == TYPE_CLEAR) begin
+              error_flag <= 1'b0;
             end else begin
               error_flag <= 1'b1;
               state <= STATE_DISCARD;
