@@ -78,11 +78,15 @@ type        packet           words after the header
 ==========  ===============  ================================================
 1           configuration    1: the segment byte budget, in bytes, header included
 2           block            512 coefficients, two's complement
+4           error clear      none
 others      framing error    none
 ==========  ===============  ================================================
 
 In a configuration header, bits 3:0 give the bit-plane count and bits 11:4
-are ignored. In a block header, bits 11:0 are ignored.
+are ignored. In a block header and in an error clear, bits 11:0 are ignored.
+A word is a header only where the framer expects one. The word after a
+configuration header is its budget and the 512 words after a block header
+are its coefficients, whatever their bits 15:12 hold.
 
 A configuration with a bit-plane count of 0, or with a budget below 12 (the
 segment header), is dropped whole. The configuration in force stays, and
@@ -91,8 +95,8 @@ segment boundary: a segment uses the configuration in force when its first
 block header is accepted, and keeps it for all three of its blocks even if
 another configuration arrives in between.
 
-A header of any other type is a framing error. ``status_error`` is set, and
-every later word is accepted and discarded, with ``in_ready`` high, until
+A header of type 0, 3 or 5 to 15 is a framing error. ``status_error`` is set,
+and every later word is accepted and discarded, with ``in_ready`` high, until
 ``rst_n``. Segments whose three blocks are complete at the error are still
 coded and sent. The blocks of an incomplete segment are never sent. No resynchronization is attempted, because coefficient words can
 take any value.
@@ -131,10 +135,23 @@ Status flags
 
 ``status_busy`` is 1 from the acceptance of a block header until the last
 byte of that block's segment has been sent, and whenever any block or segment
-is held anywhere in the chip. ``status_error`` is set by a framing error or a
-dropped configuration and cleared only by ``rst_n``. Both are registered on
-``clk`` and may change at any ``clk`` edge, so the board must synchronize
-them.
+is held anywhere in the chip. Both flags are registered on ``clk`` and may
+change at any ``clk`` edge, so the board must synchronize them.
+
+``status_error`` is set by a framing error or a dropped configuration.
+Because a reset discards every block and segment in flight, you can
+acknowledge a dropped configuration with an error clear instead. The flag
+falls when the framer takes the error clear as a header, in order with the
+words before it, so a configuration dropped before the clear is covered by it
+and one dropped after it sets the flag again. Words can wait in the input
+FIFO behind a block, so the flag may fall some time after the error clear
+was accepted at the input port. An error clear with the flag
+already 0 has no effect. Apart from the flag, an error clear changes
+nothing: the configuration in force, the blocks and segments in flight,
+``status_busy`` and the timing of every other output stay as they are.
+
+A framing error cannot be cleared. Every word after it is discarded, error
+clears included, so ``status_error`` stays 1 until ``rst_n``.
 
 Resets
 ------

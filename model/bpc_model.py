@@ -14,6 +14,7 @@ BUDGET_RESET = 2400
 
 TYPE_CONFIG = 1
 TYPE_BLOCK = 2
+TYPE_CLEAR = 4
 
 # Entry kinds in the lists and the child stack
 SET = 0
@@ -315,6 +316,8 @@ Segment = namedtuple('Segment', 'number planes budget blocks allocation bytes')
 
 class RunResult(namedtuple('RunResult', 'bytes error')):
     segments = ()
+    error_changes = ()
+    clears = 0
 
 
 class Chip:
@@ -328,6 +331,8 @@ class Chip:
         self.budget = BUDGET_RESET
         self.error = False
         self.framing_error = False
+        self.clears = 0
+        self.error_changes = []
         self.segment_number = 0
         self.output = []
         self.segments = []
@@ -340,6 +345,12 @@ class Chip:
     def push(self, word):
         if not 0 <= word <= 0xFFFF:
             raise ValueError('input word %r is not 16 bits' % word)
+        error = self.error
+        self._take(word)
+        if self.error != error:
+            self.error_changes.append(int(self.error))
+
+    def _take(self, word):
         if self.framing_error:
             return
 
@@ -353,6 +364,9 @@ class Chip:
                     self._segment_config = (self.planes, self.budget)
                 self._coeffs = []
                 self._state = 'coeffs'
+            elif kind == TYPE_CLEAR:
+                self.clears += 1
+                self.error = False
             else:
                 self.error = True
                 self.framing_error = True
@@ -393,6 +407,8 @@ def run(words):
         chip.push(word)
     result = RunResult(list(chip.output), int(chip.error))
     result.segments = chip.segments
+    result.error_changes = chip.error_changes
+    result.clears = chip.clears
     return result
 
 
@@ -406,3 +422,7 @@ def block_words(coeffs, reserved=0):
     if len(coeffs) != BLOCK_SIZE:
         raise ValueError('a block holds %d coefficients' % BLOCK_SIZE)
     return [(TYPE_BLOCK << 12) | (reserved & 0xFFF)] + [v & 0xFFFF for v in coeffs]
+
+
+def clear_words(reserved=0):
+    return [(TYPE_CLEAR << 12) | (reserved & 0xFFF)]

@@ -397,9 +397,98 @@ def test_framing_error():
 
 
 def test_framing_error_types():
-    for kind in (0, 3, 4, 7, 15):
+    for kind in [0, 3] + list(range(5, 16)):
         result = model.run([kind << 12] + model.block_words([1] * 512) * 3)
         assert result.bytes == [] and result.error == 1, 'type %d' % kind
+
+
+def test_clear_after_dropped_configuration():
+    rng = random.Random(67)
+    blocks = [noise_block(rng, 900) for _ in range(3)]
+    data = sum((model.block_words(b) for b in blocks), [])
+    plain = model.run(model.config_words(5, 800) + data)
+    words = model.config_words(5, 800) + model.config_words(0, 1000)
+    words += model.clear_words(reserved=0xFFF) + data
+    result = model.run(words)
+    assert result.error == 0 and result.error_changes == [1, 0]
+    assert result.clears == 1
+    assert [(s.planes, s.budget) for s in result.segments] == [(5, 800)]
+    assert result.bytes == plain.bytes
+
+
+def test_clear_without_error():
+    rng = random.Random(71)
+    blocks = [noise_block(rng, 900) for _ in range(6)]
+    plain = model.run(model.config_words(9, 1000) + words_for([blocks[:3], blocks[3:]]))
+
+    # At the start, inside a segment, at a segment boundary and twice in a row
+    words = model.clear_words() + model.config_words(9, 1000)
+    words += model.block_words(blocks[0]) + model.clear_words(reserved=0x123)
+    words += model.block_words(blocks[1]) + model.block_words(blocks[2])
+    words += model.clear_words() + model.clear_words(reserved=0xABC)
+    words += sum((model.block_words(b) for b in blocks[3:]), [])
+    result = model.run(words)
+    assert result.error == 0 and result.error_changes == [] and result.clears == 4
+    assert result.bytes == plain.bytes
+
+
+def test_clear_between_dropped_configurations():
+    rng = random.Random(73)
+    blocks = [noise_block(rng, 900) for _ in range(3)]
+    words = model.config_words(0, 600) + model.clear_words() + model.config_words(4, 11)
+    words += sum((model.block_words(b) for b in blocks), [])
+    result = model.run(words)
+    assert result.error == 1 and result.error_changes == [1, 0, 1]
+    assert [(s.planes, s.budget) for s in result.segments] == [(12, 2400)]
+
+    # a second clear works as the first did
+    result = model.run(words + model.clear_words())
+    assert result.error == 0 and result.error_changes == [1, 0, 1, 0]
+
+
+def test_clear_inside_segment_with_dropped_configuration():
+    rng = random.Random(79)
+    blocks = [noise_block(rng, 900) for _ in range(6)]
+    words = model.block_words(blocks[0]) + model.config_words(0, 700)
+    words += model.block_words(blocks[1]) + model.config_words(6, 500)
+    words += model.clear_words() + model.block_words(blocks[2])
+    words += sum((model.block_words(b) for b in blocks[3:]), [])
+    result = model.run(words)
+    assert result.error == 0 and result.error_changes == [1, 0]
+    configs = [(s.planes, s.budget) for s in result.segments]
+    assert configs == [(12, 2400), (6, 500)], configs
+
+
+def test_clear_after_framing_error():
+    rng = random.Random(83)
+    blocks = [noise_block(rng, 900) for _ in range(5)]
+    good = sum((model.block_words(b) for b in blocks[:4]), [])
+    for kind in (0, 5, 15):
+        words = good + [(kind << 12) | 0x4C] + model.clear_words()
+        words += model.block_words(blocks[4]) + model.clear_words() + model.config_words(3, 100)
+        result = model.run(words)
+        assert result.error == 1 and result.error_changes == [1], 'type %d' % kind
+        assert result.clears == 0
+        assert result.bytes == model.run(good).bytes
+
+
+def test_clear_values_as_budget_and_coefficient():
+    rng = random.Random(89)
+    block = [0x4000 | rng.randrange(0x1000) for _ in range(512)]
+    others = [noise_block(rng, 900) for _ in range(2)]
+
+    # With the error set, neither the budget nor the coefficients clear it
+    words = model.config_words(0, 500) + model.config_words(7, 0x4000)
+    words += model.block_words(block) + sum((model.block_words(b) for b in others), [])
+    result = model.run(words)
+    assert result.error == 1 and result.error_changes == [1] and result.clears == 0
+    segment = result.segments[0]
+    assert (segment.planes, segment.budget) == (7, 0x4000)
+    assert segment.blocks[0].magnitudes == block
+    assert not decoder.check_stream(result.bytes, [([block] + others, 7)])
+
+    result = model.run(words + model.clear_words())
+    assert result.error == 0 and result.error_changes == [1, 0]
 
 
 def test_header_values_inside_block_data():

@@ -23,3 +23,15 @@ max = 162160
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.43
+
+# Runs of the error clear (packet type 4)
+[[extra_bench]]
+top = "ammanford_bpc_tb"
+files = ["tb/ammanford_bpc_tb.sv"]
+plusargs = [
+  "+test=clear_drop +seed=13 +next=clear_idle",
+  "+test=clear_between +gaps +seed=14 +next=clear_again",
+  "+test=clear_segment +toggle +seed=15",
+  "+test=clear_values +seed=16 +next=clear_framing",
+  "+test=reset_clear +case=clear_drop +seed=17",
+]

@@ -212,6 +212,15 @@ module ammanford_bpc_tb;
     return 1;
   endfunction
 
+  // optional case files
+  function automatic bit case_file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
   // input side of the stream being fed
   string  feed_case = "";
   int     feed_words[$];
@@ -221,6 +230,8 @@ module ammanford_bpc_tb;
   int     header_index = 0;
   longint header_times[$];
   int     feed_epoch = 0;
+  int     clear_headers[$];
+  int     clear_index = 0;
 
   // output side of the stream being checked
   string  check_case = "";
@@ -232,6 +243,10 @@ module ammanford_bpc_tb;
   int     segment_index = 0;
   logic [7:0] skid_bytes[$];
   bit     stream_open = 1'b0;
+  bit     error_steps_on = 1'b0;
+  int     expect_error_steps[$];
+  int     error_step = 0;
+  int     error_falls = 0;
 
   // load a case into the feed and the expectations of the next stream
   task automatic load_stream(string name);
@@ -249,6 +264,12 @@ module ammanford_bpc_tb;
     segment_index = 0;
     expect_status = 0;
     feed_epoch++;
+    clear_headers.delete();
+    clear_index = 0;
+    error_steps_on = 1'b0;
+    expect_error_steps.delete();
+    error_step = 0;
+    error_falls = 0;
 
     if (!read_case_file({cases_dir, "/", name, ".in.hex"})) end_run();
     foreach (file_values[k]) feed_words.push_back(file_values[k] & 16'hFFFF);
@@ -261,6 +282,13 @@ module ammanford_bpc_tb;
     end
     expect_status = file_values[0];
 
+    // status_error changes, for the cases that list them
+    if (case_file_exists({cases_dir, "/", name, ".error.hex"})) begin
+      if (!read_case_file({cases_dir, "/", name, ".error.hex"})) end_run();
+      foreach (file_values[k]) expect_error_steps.push_back(file_values[k]);
+      error_steps_on = 1'b1;
+    end
+
     // find the block headers up to a framing error
     i = 0;
     blocks = 0;
@@ -271,6 +299,9 @@ module ammanford_bpc_tb;
         feed_headers.push_back(i);
         blocks++;
         i += 513;
+      end else if (feed_words[i][15:12] == 4'd4) begin
+        clear_headers.push_back(i);
+        i += 1;
       end else begin
         break;
       end
@@ -305,6 +336,10 @@ module ammanford_bpc_tb;
     $display("[%10.3f us] case %s: %0d words, %0d blocks, %0d bytes in %0d segments, status_error %0d",
              us(now_ps()), name, feed_words.size(), blocks, expect_bytes.size(),
              segment_ends.size(), expect_status);
+    if (clear_headers.size() > 0 || error_steps_on)
+      $display("[%10.3f us] case %s: %0d clear header(s), %0s status_error changes listed",
+               us(now_ps()), name, clear_headers.size(),
+               error_steps_on ? $sformatf("%0d", expect_error_steps.size()) : "no");
   endtask
 
   // clocks
@@ -438,6 +473,8 @@ module ammanford_bpc_tb;
             header_times.push_back(t_edge);
             header_index++;
           end
+          if (clear_index < clear_headers.size() && clear_headers[clear_index] == word_index)
+            clear_index++;
           word_index++;
           if (word_index == feed_words.size())
             $display("[%10.3f us] %s: all %0d words accepted", us(t_edge), feed_case, word_index);
@@ -687,8 +724,31 @@ module ammanford_bpc_tb;
       fail($sformatf("status_busy/status_error changed to %b/%b off a clk rising edge", status_busy, status_error));
   end
 
-  always @(negedge status_error) if (armed && rst_n === 1'b1)
+  always @(negedge status_error) if (armed && rst_n === 1'b1 && clear_headers.size() == 0)
     fail("status_error fell without a reset");
+
+  // each fall needs a clear word taken at the input before it
+  always @(negedge status_error) if (armed && rst_n === 1'b1 && clear_headers.size() > 0) begin
+    error_falls++;
+    if (error_falls > clear_index)
+      fail($sformatf("%s: fall %0d of status_error with only %0d clear word(s) accepted",
+                     check_case, error_falls, clear_index));
+  end
+
+  // follow the case's list of status_error changes
+  always @(status_error) if (armed && rst_n === 1'b1 && stream_open && error_steps_on) begin
+    if (error_step >= expect_error_steps.size())
+      fail($sformatf("%s: status_error changed to %b after all %0d listed changes",
+                     check_case, status_error, expect_error_steps.size()));
+    else if (status_error !== 1'(expect_error_steps[error_step]))
+      fail($sformatf("%s: status_error changed to %b at change %0d, expected %0d",
+                     check_case, status_error, error_step + 1, expect_error_steps[error_step]));
+    else
+      $display("[%10.3f us] %s: status_error %b, change %0d of %0d, %0d of %0d words accepted",
+               us(now_ps()), check_case, status_error, error_step + 1, expect_error_steps.size(),
+               word_index, feed_words.size());
+    error_step++;
+  end
 
   always @(in_ready) if (armed) begin
     longint t;
@@ -735,6 +795,9 @@ module ammanford_bpc_tb;
                      check_case, status_busy, expect_held, feed_headers.size()));
     if (status_error !== 1'(expect_status))
       fail($sformatf("%s: status_error is %b at the end, expected %0d", check_case, status_error, expect_status));
+    if (error_steps_on && error_step != expect_error_steps.size())
+      fail($sformatf("%s: status_error changed %0d times, expected %0d", check_case, error_step,
+                     expect_error_steps.size()));
     $display("[%10.3f us] %s: %0d words and %0d bytes checked, status_error %b, status_busy %b",
              us(now_ps()), check_case, word_index, byte_index, status_error, status_busy);
   endtask
@@ -818,6 +881,33 @@ module ammanford_bpc_tb;
     finish_stream();
   endtask
 
+  // reset swept across the acceptance of the case's first clear word
+  task automatic test_reset_clear();
+    int     count;
+    longint step, t_word, t_clear, t_fall;
+    count = 12;
+    step = 8 * IN_PERIOD_PS / count;
+    start_stream(case_name);
+    if (clear_headers.size() == 0 || clear_headers[0] < 2) begin
+      fail($sformatf("case %s has no clear header after its second word", case_name));
+      end_run();
+    end
+    for (int k = 0; k < count; k++) begin
+      do @(word_accepted); while (word_index != clear_headers[0] - 1);
+      t_word = now_ps();
+
+      // Without gaps the clear word is taken two input clock edges later.
+      t_clear = t_word + 2 * IN_PERIOD_PS;
+      t_fall = clear_of_edges(t_word + 500 + k * step);
+      wait_ps(t_fall - now_ps());
+      $display("[%10.3f us] reset %0d of %0d, %0.3f ns from the edge that takes the clear word, clear %0s, %0d of %0d status_error changes seen",
+               us(now_ps()), k + 1, count, real'(t_fall - t_clear) / 1000.0,
+               clear_index > 0 ? "accepted" : "not accepted", error_step, expect_error_steps.size());
+      apply_reset(case_name);
+    end
+    finish_stream();
+  endtask
+
   // main
 
   initial begin
@@ -872,6 +962,12 @@ module ammanford_bpc_tb;
       "framing":      test_framing();
       "reset_mid":    test_reset_mid();
       "reset_phases": test_reset_phases();
+      "reset_clear":  test_reset_clear();
+      "clear_drop", "clear_idle", "clear_between", "clear_again", "clear_segment",
+      "clear_values", "clear_framing": begin
+        start_stream(case_name);
+        finish_stream();
+      end
       "workload", "data_edges", "config", "smooth", "short", "slopes", "heavy",
       "ready_toggle", "valid_gaps": begin
         start_stream(case_name);

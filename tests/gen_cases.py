@@ -62,6 +62,9 @@ class Case:
             self.originals.append((self._pending, self._planes))
             self._pending = []
 
+    def clear(self, reserved=0):
+        self.words += model.clear_words(reserved)
+
     def raw(self, words):
         self.words += words
 
@@ -74,7 +77,7 @@ def write_hex(path, values, digits):
             handle.write('%0*x\n' % (digits, value))
 
 
-def emit(case, expect_error, expect_segments=None):
+def emit(case, expect_error, expect_segments=None, expect_changes=None):
     result = model.run(case.words)
     originals = case.originals if expect_segments is None else case.originals[:expect_segments]
 
@@ -82,6 +85,8 @@ def emit(case, expect_error, expect_segments=None):
     faults = decoder.check_stream(result.bytes, originals)
     if result.error != expect_error:
         faults.append('status_error %d, expected %d' % (result.error, expect_error))
+    if expect_changes is not None and result.error_changes != expect_changes:
+        faults.append('status_error changes %s, expected %s' % (result.error_changes, expect_changes))
     if faults:
         for fault in faults:
             print('  FAIL %s: %s' % (case.name, fault))
@@ -91,9 +96,14 @@ def emit(case, expect_error, expect_segments=None):
     write_hex(base + '.in.hex', case.words, 4)
     write_hex(base + '.out.hex', result.bytes, 2)
     write_hex(base + '.status.hex', [result.error], 1)
+    if expect_changes is not None:
+        write_hex(base + '.error.hex', result.error_changes, 1)
 
     print('%-11s %2d segments %6d words %6d bytes  status %d' % (
         case.name, len(result.segments), len(case.words), len(result.bytes), result.error))
+    if expect_changes is not None:
+        print('            %d clear headers, status_error changes %s' % (
+            result.clears, ' '.join(map(str, result.error_changes)) or 'none'))
     for segment in result.segments:
         kept = ' '.join('%d/%d' % (k.passes, block.J)
                         for block, k in zip(segment.blocks, segment.allocation))
@@ -273,9 +283,140 @@ def heavy():
     emit(case, 0)
 
 
+def clear_drop():
+    rng = random.Random(1009)
+    case = Case('clear_drop')
+    case.config(6, 900)
+    for _ in range(3):
+        case.block(noise(rng, 800))
+
+    # Two dropped configurations, then a clear with every free bit set
+    case.config(0, 700)
+    case.config(9, 11)
+    case.clear(reserved=0xFFF)
+    for _ in range(3):
+        case.block(noise(rng, 800))
+    emit(case, 0, expect_changes=[1, 0])
+
+
+def clear_idle():
+    rng = random.Random(1010)
+    case = Case('clear_idle')
+
+    # First word after reset, then inside a segment
+    case.clear()
+    case.config(11, 1200)
+    case.block(noise(rng, 600))
+    case.clear(reserved=0x5A5)
+    case.block(noise(rng, 600))
+    case.block(noise(rng, 600))
+
+    # Two in a row at the segment boundary
+    case.clear()
+    case.clear(reserved=0xABC)
+    for _ in range(3):
+        case.block(noise(rng, 600))
+    emit(case, 0, expect_changes=[])
+
+
+def clear_between():
+    rng = random.Random(1011)
+    case = Case('clear_between')
+    case.config(0, 800)
+    case.clear()
+    for _ in range(3):
+        case.block(noise(rng, 700))
+
+    # Dropped again after the clear, and left set
+    case.block(noise(rng, 700))
+    case.config(7, 5)
+    case.block(noise(rng, 700))
+    case.block(noise(rng, 700))
+    emit(case, 1, expect_changes=[1, 0, 1])
+
+
+def clear_again():
+    rng = random.Random(1012)
+    case = Case('clear_again')
+    case.config(0, 800)
+    case.clear()
+    case.block(noise(rng, 700))
+    case.config(7, 5)
+    case.block(noise(rng, 700))
+
+    # The second clear, inside the segment
+    case.clear(reserved=0x777)
+    case.block(noise(rng, 700))
+    for _ in range(3):
+        case.block(noise(rng, 700))
+    emit(case, 0, expect_changes=[1, 0, 1, 0])
+
+
+def clear_segment():
+    rng = random.Random(1013)
+    case = Case('clear_segment')
+
+    # Dropped and cleared between the blocks of one segment
+    case.block(noise(rng, 700))
+    case.config(0, 700)
+    case.block(noise(rng, 700))
+    case.clear()
+    case.block(noise(rng, 700))
+
+    # A valid configuration and a clear inside a segment; the configuration
+    # waits for the next segment
+    case.block(noise(rng, 700))
+    case.config(5, 600)
+    case.block(noise(rng, 700))
+    case.clear()
+    case.block(noise(rng, 700))
+    for _ in range(3):
+        case.block(noise(rng, 700))
+    emit(case, 0, expect_changes=[1, 0])
+
+
+def clear_values():
+    rng = random.Random(1014)
+    case = Case('clear_values')
+
+    # With status_error set, type 4 words as a budget and as coefficients
+    case.config(0, 900)
+    case.config(7, 0x4000)
+    case.block([0x4000 | rng.randrange(0x1000) for _ in range(512)])
+    case.block([0x4000] + noise(rng, 900)[1:])
+    case.block(noise(rng, 900))
+    case.config(10, 0x4ABC)
+    blocks = [[0x4000 | rng.randrange(0x1000) if rng.random() < 0.2 else v
+               for v in noise(rng, 300)] for _ in range(3)]
+    case.block(blocks[0])
+    case.block(blocks[1])
+
+    # Only the header clears it
+    case.clear()
+    case.block(blocks[2])
+    emit(case, 0, expect_changes=[1, 0])
+
+
+def clear_framing():
+    rng = random.Random(1015)
+    case = Case('clear_framing')
+    for _ in range(4):
+        case.block(noise(rng, 800))
+
+    # Type 5 header, then clears that are discarded
+    case.raw([0x5C4C])
+    case.raw(model.clear_words())
+    case.raw(model.block_words(noise(rng, 800)))
+    case.raw(model.clear_words(reserved=0x123))
+    case.raw([0x4000] * 8)
+    emit(case, 1, expect_segments=1, expect_changes=[1])
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for generate in (workload, data_edges, config, framing, short, smooth, slopes, heavy):
+    for generate in (workload, data_edges, config, framing, short, smooth, slopes, heavy,
+                     clear_drop, clear_idle, clear_between, clear_again, clear_segment,
+                     clear_values, clear_framing):
         generate()
     return 0
 
