@@ -39,6 +39,7 @@ step unit_lane_lockstep_bad bash tests/unit/lane/run_lockstep.sh bad
 step unit_back_alloc bash tests/unit/back/run_alloc.sh
 step unit_back_out bash tests/unit/back/run_out.sh
 step unit_front bash tests/unit/front/run_front.sh
+step unit_front_bad bash tests/unit/front/run_front.sh bad
 
 # own simulation checks and their bad inputs
 step latency make latency

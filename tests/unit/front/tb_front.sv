@@ -492,6 +492,12 @@ module tb_front;
         width = $urandom_range(15);
         return 16'($urandom_range((1 << width) - 1)) * (($urandom_range(1) == 1) ? -16'sd1 : 16'sd1);
       end
+      5: begin
+        if (index % 255 == 0 || $urandom_range(2) == 0) begin
+          return {4'd4, 12'($urandom)};
+        end
+        return 16'($urandom_range(300));
+      end
       default: begin
         case (index % 8)
           0: return 16'h8000;
@@ -559,10 +565,17 @@ module tb_front;
     logic [3:0] packet_type;
     do begin
       packet_type = 4'($urandom);
-    end while (packet_type == 4'd1 || packet_type == 4'd2);
+    end while (packet_type == 4'd1 || packet_type == 4'd2 || packet_type == 4'd4);
     stream.push_back({packet_type, 12'($urandom)});
     gen_framing = 1'b1;
     gen_error = 1'b1;
+  endtask
+
+  task automatic add_clear();
+    stream.push_back({4'd4, 12'($urandom)});
+    if (!gen_framing) begin
+      gen_error = 1'b0;
+    end
   endtask
 
   task automatic add_noise(int count);
@@ -790,6 +803,61 @@ module tb_front;
     finish_phase("framing", errors_before);
   endtask
 
+  // error clears between packets, with type-4 budgets and coefficients
+  task automatic phase_clear();
+    int errors_before;
+    errors_before = errors;
+    $display("%t ns: phase clear", $realtime);
+    chip_reset();
+    gap_percent = 25;
+    release_min = 50;
+    release_max = 1500;
+    add_clear();
+    add_block(3);
+    add_config(4'd6, 16'h4A5C);
+    add_clear();
+    add_block(5);
+    add_block(1);
+    add_config(4'd0, 16'h4003);
+    add_config(4'd10, 16'h4FFF);
+    add_block(5);
+    add_clear();
+    add_clear();
+    add_block(2);
+    add_config(4'd5, 16'd11);
+    add_block(5);
+    add_clear();
+    add_block(0);
+    add_block(3);
+    run_stream(1000);
+    finish_phase("clear", errors_before);
+  endtask
+
+  // clears after a framing error are discarded with everything else
+  task automatic phase_clear_after_framing();
+    int errors_before;
+    errors_before = errors;
+    $display("%t ns: phase clear_after_framing", $realtime);
+    chip_reset();
+    gap_percent = 15;
+    release_min = 100;
+    release_max = 800;
+    add_block(2);
+    add_config(4'd0, 16'd900);
+    add_clear();
+    add_block(1);
+    add_block(5);
+    add_bad_header();
+    add_clear();
+    add_block(5);
+    for (int index = 0; index < 40; index++) begin
+      add_clear();
+      add_noise(10);
+    end
+    run_stream(1000);
+    finish_phase("clear_after_framing", errors_before);
+  endtask
+
   // stop a run that hangs
   initial begin
     #(40.0e6);
@@ -833,6 +901,8 @@ module tb_front;
     phase_lanes_full();
     phase_reset();
     phase_framing();
+    phase_clear();
+    phase_clear_after_framing();
 
     if (dump_file != 0) begin
       $fclose(dump_file);
