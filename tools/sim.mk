@@ -43,3 +43,26 @@ compare-bad:
 	@test -n "$(SIM)" || { echo "compare: SIM is not set, include tools/tools.mk first"; exit 2; }
 	COMPARE_SIM='$(COMPARE_SIM)' COMPARE_BUILD=$(abspath $(COMPARE_DIR)) COMPARE_LATE_GATE='$(COMPARE_GATE)' \
 	  bash tests/compare/run.sh bad
+
+# Extra bench runs of the sign-off configuration on a routed netlist, in
+# four states without the cells' timing. The command ends in -f, and the
+# script adds the file list and each run's plusargs. Each run keeps about
+# one and a half cores busy, so two go side by side by default.
+GATESIM_DIR := build/gatesim
+GATESIM_TOP := ammanford_bpc_tb
+GATESIM_JOBS ?= 2
+GATESIM_SIM = $(SIM) --top $(GATESIM_TOP) --seed 1 --threads 1 --build-threads 1 -nospecify -DFUNCTIONAL --timescale 1ns/1ps -f
+GATESIM_ENV = GATESIM_SIM='$(GATESIM_SIM)' GATESIM_PNR='$(PNR)' GATESIM_TOP=$(GATESIM_TOP) \
+  GATESIM_JOBS=$(GATESIM_JOBS) GATESIM_BUILD=$(abspath $(GATESIM_DIR)) PNR_DIR=$(PNR_DIR)
+
+.PHONY: gatesim-extra gatesim-extra-bad
+gatesim-extra:
+	@test -n "$(SIM)" && test -n "$(PNR)" || { echo "gatesim: SIM or PNR is not set, include tools/tools.mk first"; exit 2; }
+	$(GATESIM_ENV) GATESIM_LAYOUT=$(if $(GATESIM_LAYOUT),$(abspath $(GATESIM_LAYOUT))) bash tests/gatesim/run.sh good
+
+# GATESIM_BAD_LAYOUT names a routed database without the error clear, on
+# which every run that uses the clear must fail.
+gatesim-extra-bad:
+	@test -n "$(SIM)" && test -n "$(PNR)" || { echo "gatesim: SIM or PNR is not set, include tools/tools.mk first"; exit 2; }
+	@test -n "$(GATESIM_BAD_LAYOUT)" || { echo "gatesim: GATESIM_BAD_LAYOUT is not set, give a routed database without the error clear"; exit 2; }
+	$(GATESIM_ENV) GATESIM_LAYOUT=$(abspath $(GATESIM_BAD_LAYOUT)) bash tests/gatesim/run.sh bad
