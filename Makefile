@@ -18,10 +18,19 @@ export NETLIST SDC PNR_DIR FLOW_OVERRIDE EXTRA_SDC
 
 STAMPS := $(PNR_DIR)/stamps
 
-# last stage of the layout: the routed layout after the repair rounds of
-# the functional, shift and capture modes
-FINAL_STAGE ?= 10_eco_capture
+# last stage of the layout: release 2.1's routed layout, rebuilt from its
+# commit, after the metal-only ECO that adds the error clear. The flow of
+# this checkout ends at 10_eco_capture, after the repair rounds of the
+# functional, shift and capture modes.
+FINAL_STAGE ?= 11_eco_clear
 export FINAL_STAGE
+
+# Release 2.2 is that ECO on release 2.1
+ECO_BASE_COMMIT := a0c793b
+ECO_BASE_RECORD := runs/09_release_2_1.rst
+
+# The clear runs at gate level must fail on the base, which lacks it
+GATESIM_BAD_LAYOUT ?= $(PNR_DIR)/10_eco_capture.odb
 SETTINGS := flow/settings
 
 # Inputs of each stage, compared by content: a stage reruns when one of
@@ -122,7 +131,7 @@ clean-pnr:
 	rm -rf $(PNR_DIR)
 
 # Stages after placement, finishing, own checks and the simulators' rules
-include flow/backend.mk flow/finish.mk flow/handoff.mk tools/sim.mk
+include flow/backend.mk flow/finish.mk flow/handoff.mk flow/eco.mk tools/sim.mk
 
 # Small picture of the final layout for the README, committed
 .PHONY: readme-picture
@@ -132,19 +141,37 @@ readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1 \
 	  || { tail -5 $(PNR_DIR)/logs/picture_readme.log; exit 1; }
 
-# Full sign-off: the layout to its last stage and the GDS, the project's
-# own checks, then the sign-off command on every check. Its failures are
-# the next work.
+# Pictures of the spare clusters (release 2.1's base) and of the ECO's
+# region, committed
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO_REGISTERS := u_core.u_framer.error_flag$$_DFFE_PN0P_ u_core.u_framer.state[1]$$_DFFE_PN0P_ \
+  u_core.u_framer.state[2]$$_DFFE_PN0P_
+
+.PHONY: spare-picture eco-picture
+spare-picture: $(PNR_DIR)/10_eco_capture.def flow/picture_cells.py
+	@mkdir -p doc/images
+	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $< --settings $(SETTINGS) --out doc/images/spares.png --width 720
+
+eco-picture: $(PNR_DIR)/$(ECO_STAGE).odb flow/picture_cells.py
+	@mkdir -p doc/images
+	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $(PNR_DIR)/$(ECO_STAGE).def --settings $(SETTINGS) \
+	  --out doc/images/eco_clear.png --width 720 --taken $(PNR_DIR)/eco/taken_spares.txt \
+	  --nets $(PNR_DIR)/eco/touched_nets.txt --registers '$(ECO_REGISTERS)' --area 400 1170 620 1350
+
+# Full sign-off: the synthesis of this RTL, release 2.1 rebuilt from its
+# commit, the ECO on it and the GDS, the project's own checks, then the
+# sign-off command on every check. Its failures are the next work.
 SIGNOFF_OUT ?= build/signoff/ammanford_bpc
 SIGNOFF_JOBS ?= 7
 .PHONY: signoff
 signoff:
-	$(MAKE) eco
-	$(MAKE) eco-shift
-	$(MAKE) eco-capture
+	$(MAKE) synth
+	$(MAKE) eco-function
 	$(MAKE) final-gds
-	$(MAKE) layout-checks check-layout-bad
+	$(MAKE) eco-masks
+	$(MAKE) layout-checks check-layout-bad SPARE_TAKEN=$(PNR_DIR)/eco/taken_spares.txt
 	$(MAKE) latency latency-bad xprop xprop-bad compare compare-bad scan-shift scan-shift-bad
+	$(MAKE) gatesim-extra gatesim-extra-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 # Release: the sign-off command with the release bars, on the layout that

@@ -6,7 +6,11 @@ requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan added the cases S1 to S3. The power plan of release 2.0,
 which changes the clock structure, had a review round of its own by a reader
 who had only the specification with the plan, and added the cases P1 to P12.
-Row P13 is the capture padding that release 1.1 left. Each fault below was
+Row P13 is the capture padding that release 1.1 left. Release 2.2's error
+clear and its metal-only ECO on the spare cells of release 2.1 had a round
+of their own, by a reader who had only the specification, the interface
+chapter, the RTL change and the ECO plan, and who worked the cases E1 to E6;
+rows E7 to E15 are its findings. Each fault below was
 shown with a failing case, and the plan was fixed before the RTL was
 written, except for the power plan, whose RTL was written beside it. The last
 column names the test, assertion or run that covers the fix.
@@ -221,3 +225,109 @@ changed the flow, one RTL connection and the bus plan.
      - moderate
      - The capture round is a stage of the flow, after the functional and shift rounds, and every hold round pads only the ends that miss the margin. On release 2.0's layout it added 90 cells and left +0.48 ns (slow) and +0.18 ns (fast) on the inputs, and ``out_ready`` keeps +3.92 ns.
      - sign-off slack in ``capture`` and ``func`` (run 11)
+   * - E1
+     - A type-4 word in each sequencer state: as a header, as a budget word, as a coefficient, and while the framer drains, sends node words or holds the loaded word.
+     - none
+     - None needed. Only a taken word in ``STATE_HEADER`` pulls ``keep`` low. A budget or coefficient is taken as data, and in the drain, node and loaded states ``word_ready`` is 0, so the word waits and is later taken as a header.
+     - framer unit testbench phases ``cycle_header``, ``cycle_data``, ``cycle_waits``; bench run ``clear_values``
+   * - E2
+     - A type-4 word during discard, after a framing error of type 0, 3 or 5 to 15.
+     - none
+     - None needed. The state is not ``STATE_HEADER``, so ``keep`` stays 1 and the discard state holds the flag at 1 until ``rst_n``.
+     - framer unit testbench phase ``cycle_discard``; bench run ``clear_framing`` (type 5)
+   * - E3
+     - Reset asserted or released just before, during and just after the cycle in which the clear is taken.
+     - none
+     - None needed. The asynchronous reset of the flag and the state is untouched by the ECO and overrides the new inputs, and no word is taken in the first cycle after reset, since ``in_ready`` stays 0 until both domains leave reset.
+     - bench run ``reset_clear`` (12 resets swept across the clear); framer unit testbench phase ``cycle_reset``
+   * - E4
+     - A dropped configuration and a clear between blocks of one segment, in either order.
+     - none
+     - None needed. One word is taken a cycle, so the flag follows the order of the words, and the clear never touches the block count or the pending and segment configurations.
+     - bench runs ``clear_segment``, ``clear_between``, ``clear_again``
+   * - E5
+     - Scan capture through the rewired logic.
+     - none
+     - None needed for function: only the D inputs of three scan flops changed, and their scan data, scan enable and chain order are as before. The capture responses do change (row E8).
+     - ``make scan-shift`` on the ECO'd netlist; sign-off ``equiv`` with ``scan_en`` at 0
+   * - E6
+     - A hold miss on a rewired path, when no buffer may be added.
+     - none
+     - None needed: the paths into the three changed inputs keep 0.43 ns of hold at the fast corner. A miss would be fixed with spares: the cluster's buffer, its second inverter, or its XOR2 with one input tied, put on the ``keep`` branch, which is off the old setup path.
+     - flow report ``11_eco_clear_changed_paths.rpt``; sign-off ``slack`` (hold, all modes, fast corner)
+   * - E7
+     - If a net that the change reads carried the other polarity (``_05496_`` as bit 13 itself), a type-6 header would clear the flag and a clear would become a framing error, and every routing and timing check would pass.
+     - moderate
+     - The ECO'd netlist is proved equal to the resynthesized 2.2 RTL and to the RTL itself, and the new bench runs are simulated on the routed netlist.
+     - sign-off ``equiv`` and ``rtl``; ``make gatesim-extra`` (5 runs) with ``make gatesim-extra-bad`` on the base
+   * - E8
+     - A capture pattern of release 2.1 that loads state 000, ``word_take`` 1 and type 4 expects state 110 and flag 1; a good release 2.2 die captures 000 and 0. Joining the OAI21's A1 and A2 and the tied inputs also leave a few stuck-at faults untestable.
+     - moderate
+     - The integration chapter tells the test team to regenerate the capture responses for release 2.2. The project has no ATPG of its own.
+     - none in the project (test program)
+   * - E9
+     - The flow's ECO report times only the three changed inputs, while nets such as ``word_take`` and ``word_data[15]`` feed other paths, the coefficient gate's enable among them.
+     - low
+     - The ECO stage also reports the whole chip, and sign-off times every mode at every corner on the ECO'd layout.
+     - sign-off ``slack``, ``electrical`` (release 2.2 run)
+   * - E10
+     - The hold paths reported start at ``word_data[15]``; ``word_data[14]`` enters one gate later in the chain and may be up to 0.03 ns shorter.
+     - low
+     - None: sign-off reports the worst hold path of the chip, which lies elsewhere.
+     - sign-off ``slack``
+   * - E11
+     - The OAI21's A2 was moved off its tie net because its way in lay under a clock wire, which reads as if A2 could then not be reached at all.
+     - low
+     - The ECO plan now says that A2 shares A1's Metal1 wire on the old ``state[1]`` input net, where the tie net had no room. Connectivity is checked by LVS.
+     - sign-off ``lvs``, ``routing``
+   * - E12
+     - The reach is a Manhattan distance, but ECO wires stay below Metal5, which the memories block: a register at the north edge of the allocator's table and a cluster at its south edge are 159 um apart by the check and 795 um apart by any route below Metal5.
+     - moderate
+     - None in release 2.1, whose plan stays as written. No register of the framer's column is affected. A later base should measure the reach as a route around the macros and their halos.
+     - listed as a weakness in the README
+   * - E13
+     - The reach runs to a cluster's centre, while its cells lie up to 40 um from it, so lane 2's worst register can be 391 um from the spare it takes, over the 380 um.
+     - low
+     - None in release 2.1. The 760 um wire budget is met by either spare's own output wire; the 380 um split is a rule of thumb, not a limit of the kit.
+     - ``make check-spares``
+   * - E14
+     - The spare flops can only join a clock net that is then rerouted whole, and the ECO's frozen clock tree forbids a new sink.
+     - low
+     - None in release 2.1. An ECO that needs a register must accept a changed clock tree, listed under the frozen check's exceptions.
+     - listed as a weakness in the README
+   * - E15
+     - The spares' 1.1% share of the cell area seemed too small against a cell area bound of 751,666 um2.
+     - none
+     - None needed: 9,869 um2 of spares and tie cells is 1.14% of the 869,012 um2 of placed cell area of release 2.1, hold buffers included.
+     - ``make check-spares``
+
+Changes to the top-level testbench
+----------------------------------
+
+Release 2.2 let the top-level testbench learn packet type 4. The bench was
+changed by adding to it, with one guard added to an existing check:
+
+#. A function ``case_file_exists`` opens an optional case file.
+#. The feed keeps a queue of clear headers and an index into it.
+#. The checks keep the expected changes of ``status_error``, an index into
+   them and a count of its falls.
+#. ``load_stream`` clears that state for every case.
+#. ``load_stream`` reads ``NAME.error.hex`` where a case has one.
+#. The header scan takes type 4 as a header of one word. Types 0, 3 and 5
+   to 15 still end the scan as a framing error.
+#. ``load_stream`` prints the number of clears and listed changes.
+#. The input driver counts the clear headers taken.
+#. The existing check that ``status_error`` never falls without a reset now
+   applies only to cases without clear headers.
+#. A new check fails a fall of ``status_error`` that no taken clear header
+   precedes.
+#. A new check follows each change of ``status_error`` against the case's
+   list.
+#. ``finish_stream`` checks the number of those changes.
+#. A new test, ``reset_clear``, sweeps a reset across the first clear of a
+   case.
+#. The test names ``reset_clear`` and ``clear_drop`` to ``clear_framing``
+   join the main dispatch.
+
+The twelve runs of ``design.json`` and their cases are unchanged. The five
+new runs stand under ``[[extra_bench]]`` in the sign-off configuration.

@@ -158,6 +158,14 @@ cannot find that gate's ``test_mode`` input stuck at 1, because
 ``test_mode`` is 1 throughout scan, so add one vector with ``test_mode`` and
 ``scan_en`` low that shifts and checks that every ``scan_out`` stays 0.
 
+Release 2.2 changes the logic in front of three framer registers
+(``error_flag``, ``state[2]`` and ``state[1]``). A capture pattern of release
+2.1 that loads the framer in ``STATE_HEADER`` with a type-4 word taken
+expects the old next state and flag, so regenerate the capture responses
+for release 2.2 before you test its dies. Its ECO leaves a few stuck-at
+faults untestable: two inputs of one spare gate share a net, and the unused
+inputs of the taken spares stay tied low.
+
 The tester's budgets are the same in both modes, at the pads and against
 the rising edge of ``clk`` at its pad. ``scan_en`` has its own window, given
 in :doc:`interface`.

@@ -1,0 +1,82 @@
+# Metal-only functional ECO on the spare cells of a base release
+
+# The base is rebuilt from its own commit into this checkout's layout
+# folder, in the way that make compare takes an older RTL, and must give
+# the final DEF whose digest its release record gives.
+ECO_BASE_COMMIT ?=
+ECO_BASE_RECORD ?=
+ECO_BASE_DIR ?= build/base
+ECO_CHANGE ?= eco/error_clear.tcl
+ECO_STAGE ?= 11_eco_clear
+ECO_BASE_STAGE := 10_eco_capture
+
+# The base's own make must see none of this checkout's settings
+eco_base_env := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u NETLIST -u SDC -u PNR_DIR -u FLOW_OVERRIDE \
+  -u EXTRA_SDC -u FINAL_STAGE -u PLACED_STAGE -u ECO_INPUT -u PNR_HOOKS
+
+$(ECO_BASE_DIR)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_BASE_COMMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Rebuild the base from a clean export of its commit
+$(ECO_BASE_DIR)/base.sha256: $(ECO_BASE_DIR)/commit.txt
+	@test -n "$(ECO_BASE_COMMIT)" || { echo "eco: ECO_BASE_COMMIT is not set"; exit 1; }
+	@test -f "$(ECO_BASE_RECORD)" || { echo "eco: no base record $(ECO_BASE_RECORD)"; exit 1; }
+	@echo "eco: rebuild the base from commit $(ECO_BASE_COMMIT) ..."
+	rm -rf $(ECO_BASE_DIR)/src && mkdir -p $(ECO_BASE_DIR)/src
+	git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE_DIR)/src
+	$(eco_base_env) $(MAKE) -C $(ECO_BASE_DIR)/src eco eco-shift eco-capture PNR_DIR=$(abspath $(PNR_DIR))
+	sha256sum $(PNR_DIR)/$(ECO_BASE_STAGE).def > $@.new
+	@mv $@.new $@
+
+# The digest of the rebuilt base must be the one that its record gives
+.PHONY: eco-base
+eco-base: $(ECO_BASE_DIR)/base.sha256
+	@recorded=$$(grep -i 'sha-256' $(ECO_BASE_RECORD) | grep -o -E '\b[0-9a-f]{64}\b' | head -1); \
+	built=$$(sha256sum < $(PNR_DIR)/$(ECO_BASE_STAGE).def | cut -c1-64); \
+	test -n "$$recorded" || { echo "eco: FAIL no SHA-256 in $(ECO_BASE_RECORD)"; exit 1; }; \
+	if [ "$$built" = "$$recorded" ]; then \
+	  echo "eco: PASS the rebuilt base $(PNR_DIR)/$(ECO_BASE_STAGE).def is the one recorded ($$built)"; \
+	else \
+	  echo "eco: FAIL the rebuilt base's DEF is $$built, the record gives $$recorded"; exit 1; \
+	fi
+
+# The ECO: a netlist change on the base's database, the touched nets routed
+# alone, their wiring spliced in, then the checks and timing
+eco_inputs := $(ECO_CHANGE) flow/eco_edit.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl \
+  $(SETTINGS)/eco.tcl
+
+$(PNR_DIR)/$(ECO_STAGE).odb: $(eco_inputs) $(ECO_BASE_DIR)/base.sha256
+	@$(MAKE) --no-print-directory eco-base
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "pnr: ECO $(ECO_CHANGE) on $(ECO_BASE_STAGE) ..."
+	@ECO_CHANGE=$(ECO_CHANGE) ECO_BASE_DB=$(PNR_DIR)/$(ECO_BASE_STAGE).odb $(PNR) flow/eco_edit.tcl \
+	  > $(PNR_DIR)/logs/eco_edit.log 2>&1 || { grep -E '^(flow:|FLOW|\[ERROR|Error)' $(PNR_DIR)/logs/eco_edit.log | tail -20; exit 1; }
+	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_edit.log | sed 's/^/  /'
+	@$(PNR) flow/eco_route.tcl > $(PNR_DIR)/logs/eco_route.log 2>&1 \
+	  || { grep -E '^(flow:|FLOW|\[ERROR|Error)' $(PNR_DIR)/logs/eco_route.log | tail -20; exit 1; }
+	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_route.log | sed 's/^/  /'
+	$(PYTHON) flow/eco_splice.py --patched $(PNR_DIR)/eco/patched.def --routed $(PNR_DIR)/eco/routed.def \
+	  --nets $(PNR_DIR)/eco/touched_nets.txt --out $(PNR_DIR)/eco/spliced.def
+	@$(PNR) flow/eco_finish.tcl > $(PNR_DIR)/logs/eco_finish.log 2>&1 \
+	  || { grep -E '^(flow:|FLOW|\[ERROR|Error)' $(PNR_DIR)/logs/eco_finish.log | tail -20; exit 1; }
+	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_finish.log | sed 's/^/  /'
+
+.PHONY: eco-function
+eco-function: $(PNR_DIR)/$(ECO_STAGE).odb
+
+# Masks that the ECO changed: the base's GDS, finished as the ECO's is,
+# against the final one. The front-end layers, Metal5 and everything
+# above must stay as they are.
+ECO_BASE_GDS := $(ECO_BASE_DIR)/final.gds
+ECO_HELD_LAYERS := Activ GatPoly Cont nSD pSD NWell Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+$(ECO_BASE_GDS): $(ECO_BASE_DIR)/base.sha256
+	$(MAKE) final-gds FINISH_DEF=$(PNR_DIR)/$(ECO_BASE_STAGE).def FINISH_GDS=$@ FINISH_DIR=$(ECO_BASE_DIR)/finish
+
+.PHONY: eco-masks
+eco-masks: $(ECO_BASE_GDS) $(FINISH_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) checks/mask_diff.py $(ECO_BASE_GDS) $(FINISH_GDS) --unchanged $(ECO_HELD_LAYERS) \
+	  --out $(CHECKS_DIR)/masks.rpt

@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Pictures of the spare clusters and of an ECO's region, from a DEF."""
+
+import argparse
+import re
+import sys
+import tempfile
+from pathlib import Path
+
+import klayout.db as db
+import klayout.lay as lay
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import read_lef_masters, read_settings, tcl_words  # noqa: E402
+
+# layer: (name, fill colour, frame colour, dither pattern, width)
+STYLE = {
+    1: ("core", 0x101010, 0x808080, 1, 1),
+    2: ("macros", 0x2050a0, 0x6080c0, 0, 1),
+    3: ("cells", 0x505050, 0x606060, 0, 0),
+    4: ("spares", 0xff3030, 0xff3030, 0, 1),
+    5: ("taken spares", 0xffd000, 0xffd000, 0, 1),
+    6: ("changed registers", 0x00e0ff, 0x00e0ff, 0, 1),
+    7: ("ECO wiring", 0x40ff40, 0x40ff40, 0, 1),
+}
+WIDTH = {"Metal1": 0.16, "Metal2": 0.2, "Metal3": 0.2, "Metal4": 0.2, "Metal5": 0.2}
+
+
+def components(text):
+    found = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            found[name.replace("\\", "")] = (master, int(x), int(y), orient)
+    return found
+
+
+def net_wiring(text, names):
+    """Wire segments of the named nets, as (layer, x0, y0, x1, y1) in DEF units."""
+    wires = []
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for entry in section.split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if not match or match.group(1).replace("\\", "") not in names:
+            continue
+        for layer, points in re.findall(r"(?:ROUTED|NEW) (Metal\d) ((?:\( [-\d*]+ [-\d*]+(?: [-\d]+)? \) ?)+)", entry):
+            coords = re.findall(r"\( ([-\d*]+) ([-\d*]+)", points)
+            last = None
+            for x, y in coords:
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                if last is not None:
+                    wires.append((layer, last[0], last[1], x, y))
+                last = (x, y)
+    return wires
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--settings", required=True, help="folder of the flow's settings")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--taken", help="spare cells that an ECO took, one a line")
+    parser.add_argument("--nets", help="nets whose wiring is drawn, one a line")
+    parser.add_argument("--registers", nargs="*", default=[], help="registers to mark")
+    parser.add_argument("--area", nargs=4, type=float, help="x0 y0 x1 y1 in um, default the die")
+    arguments = parser.parse_args()
+
+    settings = read_settings(sorted(Path(arguments.settings).glob("*.tcl")))
+    masters = read_lef_masters(tcl_words(settings["cell_lefs"]))
+    text = Path(arguments.layout).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    registers = set(" ".join(arguments.registers).split())
+    taken = set()
+    if arguments.taken:
+        taken = {line.strip() for line in Path(arguments.taken).read_text().splitlines() if line.strip()}
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("picture")
+    layers = {number: layout.layer(number, 0) for number in STYLE}
+    top.shapes(layers[1]).insert(db.Box(*die))
+    for name, (master, x, y, orient) in components(text).items():
+        if master not in masters or re.match(r"sg13g2_(fill|Filler|Corner)", master):
+            continue
+        width, height = (round(size * units) for size in masters[master]["size"])
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        box = db.Box(x, y, x + width, y + height)
+        kind = masters[master]["class"]
+        if name in registers:
+            top.shapes(layers[6]).insert(box)
+        elif name.startswith("spare_"):
+            target = 5 if name in taken else 4
+            top.shapes(layers[target]).insert(box if not arguments.area else box)
+            if not arguments.area and target == 4:
+                # a cell is below one pixel at the die's scale
+                top.shapes(layers[target]).insert(box.enlarged(3 * units, 3 * units))
+        elif kind == "BLOCK":
+            top.shapes(layers[2]).insert(box)
+        elif kind == "CORE":
+            top.shapes(layers[3]).insert(box)
+    if arguments.nets:
+        names = {line.strip().replace("\\", "") for line in Path(arguments.nets).read_text().splitlines()
+                 if line.strip()}
+        for layer, x0, y0, x1, y1 in net_wiring(text, names):
+            half = round(WIDTH[layer] * units / 2)
+            top.shapes(layers[7]).insert(db.Box(min(x0, x1) - half, min(y0, y1) - half,
+                                                max(x0, x1) + half, max(y0, y1) + half))
+
+    with tempfile.TemporaryDirectory() as folder:
+        path = str(Path(folder) / "picture.gds")
+        layout.write(path)
+        view = lay.LayoutView()
+        view.load_layout(path, True)
+        view.set_config("background-color", "#000000")
+        view.set_config("grid-visible", "false")
+        view.max_hier()
+        iterator = view.begin_layers()
+        while not iterator.at_end():
+            node = iterator.current()
+            number = node.source_layer
+            if number in STYLE:
+                _, fill, frame, dither, width = STYLE[number]
+                node.fill_color = fill
+                node.frame_color = frame
+                node.dither_pattern = dither
+                node.width = width
+            iterator.next()
+        if arguments.area:
+            x0, y0, x1, y1 = arguments.area
+            box = db.DBox(x0, y0, x1, y1)
+        else:
+            box = db.DBox(die[0] / units, die[1] / units, die[2] / units, die[3] / units)
+        height = round(arguments.width * box.height() / box.width())
+        view.save_image_with_options(arguments.out, arguments.width, height, 0, 0, 0, box, False)
+    print(f"picture: {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

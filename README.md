@@ -185,6 +185,7 @@ if you like; every result is rebuilt from the checkout.
 | `make layout-checks` | TopMetal2 spacing, pad list and bus plan |
 | `make latency xprop scan-shift` | the project's own simulation checks |
 | `make compare`, `make compare-bad` | the current RTL against release 1.1 in lockstep on every bench run, and the same with one clock gate's enable a cycle late, which the comparison must catch ([tests/compare/README.rst](tests/compare/README.rst)) |
+| `make gatesim-extra`, `make gatesim-extra-bad` | the sign-off configuration's extra bench runs (the error clear) on a routed netlist in four states, and the same on a database without the clear, where every run that uses it must fail ([tests/gatesim/README.rst](tests/gatesim/README.rst)) |
 | `bash tests/power/run.sh` | each clock gate's enable share in one bench run of the RTL (`POWER_RUN`, default the workload) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the timing and IR reports in `build/handoff/`, from the sign-off run in `SIGNOFF_RUN` |
 | `make signoff` | everything from a clean checkout to GDS, then the own checks and the sign-off command on `signoff/ammanford_bpc.toml` |
