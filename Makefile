@@ -166,7 +166,7 @@ SIGNOFF_JOBS ?= 7
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
-	$(MAKE) eco-function
+	$(MAKE) eco-function eco-base-bad
 	$(MAKE) final-gds
 	$(MAKE) eco-masks
 	$(MAKE) layout-checks check-layout-bad SPARE_TAKEN=$(PNR_DIR)/eco/taken_spares.txt

@@ -31,15 +31,31 @@ $(ECO_BASE_DIR)/base.sha256: $(ECO_BASE_DIR)/commit.txt
 	@mv $@.new $@
 
 # The digest of the rebuilt base must be the one that its record gives
-.PHONY: eco-base
+.PHONY: eco-base eco-base-check eco-base-bad
 eco-base: $(ECO_BASE_DIR)/base.sha256
-	@recorded=$$(grep -i 'sha-256' $(ECO_BASE_RECORD) | grep -o -E '\b[0-9a-f]{64}\b' | head -1); \
+	@$(MAKE) --no-print-directory eco-base-check
+
+eco-base-check:
+	@recorded=$$(tr '\n' ' ' < $(ECO_BASE_RECORD) | grep -o -E 'SHA-256[^0-9a-f]*[0-9a-f]{64}' | grep -o -E '[0-9a-f]{64}' | head -1); \
 	built=$$(sha256sum < $(PNR_DIR)/$(ECO_BASE_STAGE).def | cut -c1-64); \
 	test -n "$$recorded" || { echo "eco: FAIL no SHA-256 in $(ECO_BASE_RECORD)"; exit 1; }; \
 	if [ "$$built" = "$$recorded" ]; then \
 	  echo "eco: PASS the rebuilt base $(PNR_DIR)/$(ECO_BASE_STAGE).def is the one recorded ($$built)"; \
 	else \
 	  echo "eco: FAIL the rebuilt base's DEF is $$built, the record gives $$recorded"; exit 1; \
+	fi
+
+# Bad input: a record whose digest differs in its last digit must fail
+eco-base-bad: $(ECO_BASE_DIR)/base.sha256
+	@perl -pe 'if (!$$done && s/\b([0-9a-f]{63})([0-9a-f])\b/$$1 . ($$2 eq "0" ? "1" : "0")/e) { $$done = 1 }' \
+	  $(ECO_BASE_RECORD) > $(ECO_BASE_DIR)/bad_record.rst
+	@if $(MAKE) --no-print-directory eco-base-check ECO_BASE_RECORD=$(ECO_BASE_DIR)/bad_record.rst \
+	    > $(ECO_BASE_DIR)/bad_record.log 2>&1; then \
+	  echo "eco: FAIL a record with another digest passed"; exit 1; \
+	elif grep -q "FAIL the rebuilt base's DEF is" $(ECO_BASE_DIR)/bad_record.log; then \
+	  echo "eco: ok, a record with another digest failed as it must"; \
+	else \
+	  cat $(ECO_BASE_DIR)/bad_record.log; echo "eco: FAIL the bad record failed for another reason"; exit 1; \
 	fi
 
 # The ECO: a netlist change on the base's database, the touched nets routed
