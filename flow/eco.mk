@@ -88,11 +88,15 @@ eco-function: $(PNR_DIR)/$(ECO_STAGE).odb
 ECO_BASE_GDS := $(ECO_BASE_DIR)/final.gds
 ECO_HELD_LAYERS := Activ GatPoly Cont nSD pSD NWell Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 
-$(ECO_BASE_GDS): $(ECO_BASE_DIR)/base.sha256
-	$(MAKE) final-gds FINISH_DEF=$(PNR_DIR)/$(ECO_BASE_STAGE).def FINISH_GDS=$@ FINISH_DIR=$(ECO_BASE_DIR)/finish
+# The base's GDS is made by the finishing rules in a make of its own, whose
+# target is that GDS, so this rule has a name of its own.
+$(ECO_BASE_DIR)/gds.sha256: $(ECO_BASE_DIR)/base.sha256
+	$(MAKE) final-gds FINISH_DEF=$(PNR_DIR)/$(ECO_BASE_STAGE).def FINISH_GDS=$(ECO_BASE_GDS) \
+	  FINISH_DIR=$(ECO_BASE_DIR)/finish
+	sha256sum $(ECO_BASE_GDS) > $@
 
 .PHONY: eco-masks
-eco-masks: $(ECO_BASE_GDS) $(FINISH_GDS)
+eco-masks: $(ECO_BASE_DIR)/gds.sha256 $(FINISH_GDS)
 	@mkdir -p $(CHECKS_DIR)
 	$(KLAYOUT_PYTHON) checks/mask_diff.py $(ECO_BASE_GDS) $(FINISH_GDS) --unchanged $(ECO_HELD_LAYERS) \
 	  --out $(CHECKS_DIR)/masks.rpt
