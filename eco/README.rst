@@ -76,6 +76,14 @@ How the ECO is built
 #. ``flow/eco_finish.tcl`` checks the routed layout and times it at both
    corners, with the paths into the three changed register inputs.
 
+``make eco-base-bad`` shows that a record whose digest differs in one digit
+stops the ECO. ``make eco-masks`` finishes the base's GDS as the ECO's is
+finished and compares the two layer by layer (``checks/mask_diff.py``). It
+fails if a cell or its place differs, or if a front-end layer, Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 or TopMetal2 changed. On release 2.2 it
+reports Metal1 to Metal4 and Via1 to Via3 changed, with the fill of Metal2
+to Metal4 redrawn around the new wires, and every other layer the same.
+
 The touched nets are the nets that gain or lose a pin: the six nets that
 ``keep`` reads, the three old register inputs, the nine new nets and the four
 tie nets of the cluster whose pins were taken. A touched net is routed again
