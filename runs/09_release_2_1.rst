@@ -136,7 +136,14 @@ The slack figures were recorded again from that run's layout (``signoff run
 by reading the checks, not by a failure: CI's check-layout cases now read
 the spare cells where they first appear (the global routing stage), since
 CI lays out only that far, and the floating-input case uses a cluster that
-no ECO takes. A clean clone of a0c793b is release 2.1's run.
+no ECO takes. A clean clone of a0c793b is release 2.1's run (run 12):
+
+- ``make signoff`` gave SIGNOFF PASS, 30 checks passed, the record 18 of 18
+  and the goals 6 of 6, in 52 minutes.
+- ``make release`` gave SIGNOFF PASS with the release bars, and its hand-off
+  wrote 29 files with the verdict PASS and a clean work tree.
+- ``signoff run ... --record``, on the checks that give the recorded
+  figures, wrote ``runs/signoff.csv`` from that layout.
 
 Release 2.1's final DEF, ``build/pnr/10_eco_capture.def``, has the SHA-256
 ``41898889d0dfea65b96babbd997533bdf99fa3329df63f4b87a8dd5c0725518f``.

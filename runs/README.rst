@@ -10,9 +10,9 @@ area without fill. A record of each run stands beside this table.
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
 figures that the sign-off command's record check compares, under
 ``ammanford_bpc``. Release 2.1's clean checkout of ad19d8e failed only that
-check, on the setup slack that release 2.0 had set, and its slack figures
-were recorded again from that run's layout, which the next clean checkout
-rebuilt to the same DEF.
+check, on the setup slack that release 2.0 had set; its slack figures were
+recorded again from that run's layout, and the release run of a0c793b
+recorded the rest.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ rebuilt to the same DEF.
      - Power recovery and release 2.0
    * - 12
      - release 2.0's RTL, 37 spare-cell clusters added after the clock tree
-     - GDS, sign-off fail (record), then pass
+     - GDS, sign-off fail (record) from ad19d8e, then pass from a0c793b, release
      - +0.883 (sign-off)
      - 0
      - +0.076 (sign-off)
@@ -157,3 +157,13 @@ rebuilt to the same DEF.
      - 0
      - 869,012
      - Spare cells and release 2.1
+   * - 13
+     - release 2.1's layout rebuilt from a0c793b, error-clear ECO on nine spares
+     - GDS, sign-off pass in three modes, release
+     - @SETUP@ (sign-off)
+     - 0
+     - @HOLDF@ (sign-off)
+     - 0
+     - 0
+     - 869,012
+     - Error clear and release 2.2
