@@ -9,10 +9,10 @@ area without fill. A record of each run stands beside this table.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
 figures that the sign-off command's record check compares, under
-``ammanford_bpc``. Release 2.1's clean checkout of ad19d8e failed only that
-check, on the setup slack that release 2.0 had set; its slack figures were
-recorded again from that run's layout, and the release run of a0c793b
-recorded the rest.
+``ammanford_bpc``: those of release 2.2's release run (run 13). Release
+2.1's clean checkout of ad19d8e failed only that check, on the setup slack
+that release 2.0 had set; its slack figures were recorded again from that
+run's layout, and the release runs of a0c793b and d22d42c recorded the rest.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +160,9 @@ recorded the rest.
    * - 13
      - release 2.1's layout rebuilt from a0c793b, error-clear ECO on nine spares
      - GDS, sign-off pass in three modes, release
-     - @SETUP@ (sign-off)
+     - +0.883 (sign-off)
      - 0
-     - @HOLDF@ (sign-off)
+     - +0.076 (sign-off)
      - 0
      - 0
      - 869,012

@@ -10,8 +10,8 @@ ammanford_bpc,hold_slack_ns,0.076204
 ammanford_bpc,max_delays_ns,68.503
 ammanford_bpc,multicycles,7
 ammanford_bpc,period_ns,8.503
-ammanford_bpc,power_mw,26.1314
+ammanford_bpc,power_mw,26.1336
 ammanford_bpc,setup_slack_ns,0.883416
-ammanford_bpc,synth_cells,37557
+ammanford_bpc,synth_cells,37539
 ammanford_bpc,timed_endpoints,62332
-ammanford_bpc,wire_length_um,3.10815e+06
+ammanford_bpc,wire_length_um,3.10985e+06
