@@ -143,7 +143,6 @@ readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 
 # Pictures of the spare clusters (release 2.1's base) and of the ECO's
 # region, committed
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_REGISTERS := u_core.u_framer.error_flag$$_DFFE_PN0P_ u_core.u_framer.state[1]$$_DFFE_PN0P_ \
   u_core.u_framer.state[2]$$_DFFE_PN0P_
 

@@ -152,11 +152,13 @@ def main():
     # each cluster among the registers of its own units
     registers = {name: centre(component, masters) for name, component in components.items()
                  if REGISTER.match(component["master"]) and not name.startswith("spare_")}
+    group_registers = {group: [point for name, point in registers.items()
+                               if any(name.startswith(f"u_core.{unit}.") for unit in units)]
+                       for group, (units, _) in groups.items()}
     faults = []
     for (group, index), middle in sorted(complete.items()):
         units = groups[group][0]
-        own = [point for name, point in registers.items()
-               if any(name.startswith(f"u_core.{unit}.") for unit in units)]
+        own = group_registers[group]
         if not own:
             faults.append(f"{group}: no registers of {units}")
             continue
@@ -187,8 +189,7 @@ def main():
     if complete:
         print(f"     {'group':10s} {'clusters':>8s} {'registers':>9s} {'worst um':>8s}")
         for group, (units, count) in groups.items():
-            own = [point for name, point in registers.items()
-                   if any(name.startswith(f"u_core.{unit}.") for unit in units)]
+            own = group_registers[group]
             worst_own = max((min(manhattan(point, middle) for middle in complete.values()) for point in own),
                             default=0.0)
             print(f"     {group:10s} {count:8d} {len(own):9d} {worst_own:8.0f}")

@@ -12,7 +12,7 @@ ECO_BASE_STAGE := 10_eco_capture
 
 # The base's own make must see none of this checkout's settings
 eco_base_env := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u NETLIST -u SDC -u PNR_DIR -u FLOW_OVERRIDE \
-  -u EXTRA_SDC -u FINAL_STAGE -u PLACED_STAGE -u ECO_INPUT -u PNR_HOOKS
+  -u EXTRA_SDC -u FINAL_STAGE -u PLACED_STAGE -u ECO_INPUT -u PNR_HOOKS -u ECO_CHANGE -u ECO_BASE_DB
 
 $(ECO_BASE_DIR)/commit.txt: FORCE
 	@mkdir -p $(@D)
@@ -63,21 +63,18 @@ eco-base-bad: $(ECO_BASE_DIR)/base.sha256
 eco_inputs := $(ECO_CHANGE) flow/eco_edit.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl \
   $(SETTINGS)/eco.tcl
 
+# The edit session reads these two
+ECO_BASE_DB := $(PNR_DIR)/$(ECO_BASE_STAGE).odb
+export ECO_CHANGE ECO_BASE_DB
+
 $(PNR_DIR)/$(ECO_STAGE).odb: $(eco_inputs) $(ECO_BASE_DIR)/base.sha256
 	@$(MAKE) --no-print-directory eco-base
-	@mkdir -p $(PNR_DIR)/logs
 	@echo "pnr: ECO $(ECO_CHANGE) on $(ECO_BASE_STAGE) ..."
-	@ECO_CHANGE=$(ECO_CHANGE) ECO_BASE_DB=$(PNR_DIR)/$(ECO_BASE_STAGE).odb $(PNR) flow/eco_edit.tcl \
-	  > $(PNR_DIR)/logs/eco_edit.log 2>&1 || { grep -E '^(flow:|FLOW|\[ERROR|Error)' $(PNR_DIR)/logs/eco_edit.log | tail -20; exit 1; }
-	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_edit.log | sed 's/^/  /'
-	@$(PNR) flow/eco_route.tcl > $(PNR_DIR)/logs/eco_route.log 2>&1 \
-	  || { grep -E '^(flow:|FLOW|\[ERROR|Error)' $(PNR_DIR)/logs/eco_route.log | tail -20; exit 1; }
-	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_route.log | sed 's/^/  /'
+	$(call run_stage,eco_edit)
+	$(call run_stage,eco_route)
 	$(PYTHON) flow/eco_splice.py --patched $(PNR_DIR)/eco/patched.def --routed $(PNR_DIR)/eco/routed.def \
 	  --nets $(PNR_DIR)/eco/touched_nets.txt --out $(PNR_DIR)/eco/spliced.def
-	@$(PNR) flow/eco_finish.tcl > $(PNR_DIR)/logs/eco_finish.log 2>&1 \
-	  || { grep -E '^(flow:|FLOW|\[ERROR|Error)' $(PNR_DIR)/logs/eco_finish.log | tail -20; exit 1; }
-	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_finish.log | sed 's/^/  /'
+	$(call run_stage,eco_finish)
 
 .PHONY: eco-function
 eco-function: $(PNR_DIR)/$(ECO_STAGE).odb
