@@ -1,5 +1,4 @@
-# Sign-off settings of ammanford-bpc
-design = "design.json"
+# Sign-off settings of ammanford-bpc, common to both speed grades
 
 [files]
 synth = "build/synth/ammanford_bpc.v"
@@ -40,10 +39,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"

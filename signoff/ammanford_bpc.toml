@@ -1,12 +1,16 @@
-# Sign-off of release 2.2: the error clear, a metal-only ECO on release 2.1
+# Sign-off of release 3.0 at 117.6 MHz
 include = ["signoff/ammanford_bpc.limits.toml", "signoff/ammanford_bpc.common.toml"]
+design = "design.json"
 
-# Final layout: release 2.1 rebuilt from its commit, after the ECO. files.synth
-# is the synthesis of this checkout's RTL, with the error clear.
-# -D layout_def=FILE judges another stage.
+# The layout and netlist are those that signoff/ammanford_bpc_140.toml
+# judges at 140 MHz. -D layout_def=FILE judges another stage.
 [vars]
-layout_def = "build/pnr/11_eco_clear.def"
+layout_def = "build/pnr/10_eco_capture.def"
 layout_gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
 
 # Power target from release 2.0, in the workload at the typical corner
 [[goal]]
@@ -36,33 +40,3 @@ plusargs = [
   "+test=clear_values +seed=16 +next=clear_framing",
   "+test=reset_clear +case=clear_drop +seed=17",
 ]
-
-# The ECO changes wiring on Metal1 to Metal4 alone. Its start is release
-# 2.1's final DEF, rebuilt from release 2.1's commit by make eco-base,
-# which checks its digest against release 2.1's record.
-[frozen]
-start = "build/pnr/10_eco_capture.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "metal-only ECO on the spare cells of release 2.1"
-
-# No cell may be added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Recorded, with no bound
-[[goal]]
-figure = "nets_rerouted"
