@@ -3,7 +3,8 @@
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ammanford_bpc.v
 SYNTH_UNITS := $(SYNTH_DIR)/reports/units.txt
-SYNTH_SDC := constraints/func.sdc
+# the faster grade's constraints, which the slower grade's contain
+SYNTH_SDC := constraints/func_140.sdc
 
 # RTL as design.json lists it, the package first
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
