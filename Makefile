@@ -6,7 +6,8 @@ SHELL := bash
 .DEFAULT_GOAL := place
 
 NETLIST ?= $(SYNTH_NETLIST)
-SDC ?= constraints/func.sdc
+# The layout is built for the 140 MHz grade and signed off at both.
+SDC ?= constraints/func_140.sdc
 PNR_DIR ?= build/pnr
 PYTHON ?= python3
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit

@@ -103,7 +103,7 @@ pad-list:
 # a placed DEF, whose wires are estimated.
 BUS_DEF ?= $(FINISH_DEF)
 BUS_STAGE ?= routed
-BUS_SDC ?= constraints/func.sdc
+BUS_SDC ?= constraints/func_140.sdc
 BUS_EXTRA_SDC ?= $(wildcard $(dir $(BUS_DEF))scan.sdc)
 BUS_REPORT := $(CHECKS_DIR)/bus_timing.rpt
 BUS_PLAN ?= doc/bus_plan.rst

@@ -13,8 +13,8 @@ set place_keep_repair_overflow 0
 # The SDC brings the 0.25 ns setup uncertainty and the 5% derates, and the
 # clocks stay ideal until the tree is built.
 
-# Placed setup slack goal, 5% of the clk period
-set wns_goal -0.43
+# Placed setup slack goal, 5% of the 140 MHz grade's clk period
+set wns_goal -0.36
 
 # Fanout limit that scan_en's buffer tree must keep (the Liberty default)
 set max_fanout 8
