@@ -21,13 +21,22 @@ HANDOFF_FINISH_INPUTS ?= $(FINISH_DIR)/inputs.sha256
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP := ammanford_bpc
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift capture
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
-# Sign-off run of this layout, whose IR analysis and flat port timing the
-# hand-off takes
+# Speed grades, each named by its functional mode. The 117.6 MHz grade's
+# views keep the plain names, and the 140 MHz grade's carry _140.
+HANDOFF_GRADES := func func_140
+HANDOFF_MODES := $(HANDOFF_GRADES) shift capture
+handoff_part = $(patsubst func%,%,$(1))
+
+# Sign-off runs of this layout, one for each grade. The IR analysis comes
+# from the 117.6 MHz run, and each grade's models are compared with the
+# flat port timing of its own run.
 SIGNOFF_RUN ?= build/signoff/ammanford_bpc
+SIGNOFF_RUN_140 ?= build/signoff/ammanford_bpc_140
+handoff_signoff_func = $(SIGNOFF_RUN)
+handoff_signoff_func_140 = $(SIGNOFF_RUN_140)
 
 # The kit's extraction rules are nominal only. Sign-off times the slow
 # corner at 1.12 times their capacitance and the fast corner at 0.88, and
@@ -41,13 +50,25 @@ handoff_cap_scale_fast := 0.88
 HANDOFF_READER ?= openroad -no_splash -exit -threads $(THREADS)
 HANDOFF_TIMER ?= sta -no_splash -exit -threads $(THREADS)
 
+# Names of each grade's models, port slacks and comparison
+handoff_models = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)$(call handoff_part,$(1))_$(corner).lib)
+handoff_model_ports = $(foreach corner,$(HANDOFF_CORNERS),model_ports$(call handoff_part,$(1))_$(corner).csv)
+handoff_port_report = port_models$(call handoff_part,$(1)).rpt
+
+# A stem such as _140_slow or func_140_slow ends in its corner. The mode
+# or grade part is what stands before the last underscore.
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_head = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
+
 handoff_timing_reports := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing_$(mode)_$(corner).rpt))
-handoff_reports := timing_summary.rpt $(handoff_timing_reports) exceptions.rpt ir_drop.rpt ir_drop.png port_models.rpt
+handoff_port_reports := $(foreach grade,$(HANDOFF_GRADES),$(call handoff_port_report,$(grade)))
+handoff_reports := timing_summary.rpt $(handoff_timing_reports) exceptions.rpt ir_drop.rpt ir_drop.png \
+  $(handoff_port_reports)
 
 handoff_views := $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).lib) \
+  $(foreach grade,$(HANDOFF_GRADES),$(call handoff_models,$(grade))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef) \
-  func.sdc shift.sdc capture.sdc func_model.sdc pads.rst bus_plan.rst $(handoff_reports)
+  $(HANDOFF_MODES:=.sdc) $(HANDOFF_GRADES:=_model.sdc) pads.rst bus_plan.rst $(handoff_reports)
 
 handoff_check = HANDOFF_REFERENCE=$(HANDOFF_WORK)/reference.tcl $(HANDOFF_READER) flow/handoff/check.tcl
 
@@ -111,9 +132,10 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP).gds: $(HANDOFF_WORK)/inputs.sha256
 	@$(call handoff_same,$@.new,$(HANDOFF_GDS))
 	@mv $@.new $@
 
-# Functional constraints for the timing models. The board's driving cell
-# is left out, because write_timing_model would count it into every arc.
-$(HANDOFF_DIR)/func_model.sdc: constraints/func.sdc
+# Functional constraints of each grade for its timing models. The board's
+# driving cell is left out, because write_timing_model would count it into
+# every arc.
+$(HANDOFF_GRADES:%=$(HANDOFF_DIR)/%_model.sdc): $(HANDOFF_DIR)/%_model.sdc: constraints/%.sdc
 	@mkdir -p $(@D) && $(handoff_unlist)
 	@{ echo "# $< without set_driving_cell, for the timing models"; \
 	  awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $<; } > $@.new
@@ -147,23 +169,35 @@ $(HANDOFF_WORK)/$(HANDOFF_TOP)_%_extracted.spef: $(HANDOFF_WORK)/nominal.spef fl
 	  --scale $(or $(handoff_cap_scale_$*),$(error no capacitance scale for corner $*)) --out $@.new)
 	@mv $@.new $@
 
-# Timing model of one corner, each corner in a session of its own
-$(HANDOFF_WORK)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_WORK)/chip.odb $(HANDOFF_WORK)/$(HANDOFF_TOP)_%_extracted.spef \
-    $(HANDOFF_DIR)/func_model.sdc flow/handoff/timing.tcl
-	@echo "handoff: $* corner ..."
-	$(call handoff_run,timing_$*,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$*_extracted.spef \
+# Timing model of one grade at one corner, each in a session of its own.
+# The stem is _slow for the 117.6 MHz grade and _140_slow for the 140 MHz
+# grade.
+handoff_work_models := $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF_WORK)/,$(call handoff_models,$(grade))))
+handoff_grade_of = func$(call handoff_head,$(1))
+
+$(handoff_work_models): $(HANDOFF_WORK)/$(HANDOFF_TOP)%.lib: $(HANDOFF_WORK)/chip.odb flow/handoff/timing.tcl \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner)_extracted.spef)
+	@echo "handoff: $(call handoff_grade_of,$*) model at $(call handoff_corner,$*) ..."
+	$(call handoff_run,timing$*,HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_LIBRARY=$(HANDOFF_TOP)$* \
+	  HANDOFF_SPEF=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(call handoff_corner,$*)_extracted.spef \
 	  PNR_DIR=$(HANDOFF_WORK) HANDOFF_OUTPUT=$(HANDOFF_WORK) \
-	  SDC=$(HANDOFF_DIR)/func_model.sdc EXTRA_SDC= $(PNR) flow/handoff/timing.tcl)
+	  SDC=$(HANDOFF_DIR)/$(call handoff_grade_of,$*)_model.sdc EXTRA_SDC= $(PNR) flow/handoff/timing.tcl)
 
-# Keep each corner's session output for the cases below
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner).lib \
-  $(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner)_extracted.spef $(HANDOFF_WORK)/model_ports_$(corner).csv)
+# Each grade's models take its own constraints
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(addprefix $(HANDOFF_WORK)/,$(call handoff_models,$(grade))): \
+  $(HANDOFF_DIR)/$(grade)_model.sdc))
 
-$(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_WORK)/$(HANDOFF_TOP)_%.lib $(HANDOFF_WORK)/reference.tcl \
+# Keep each session's output for the cases below
+.SECONDARY: $(handoff_work_models) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner)_extracted.spef) \
+  $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF_WORK)/,$(call handoff_model_ports,$(grade))))
+
+$(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF_DIR)/,$(call handoff_models,$(grade)))): \
+    $(HANDOFF_DIR)/$(HANDOFF_TOP)%.lib: $(HANDOFF_WORK)/$(HANDOFF_TOP)%.lib $(HANDOFF_WORK)/reference.tcl \
     flow/handoff/check.tcl
 	@$(handoff_unlist)
-	$(call handoff_run,check_liberty_$*,HANDOFF_VIEW=liberty HANDOFF_FILE=$< HANDOFF_CORNER=$* \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/func_model.sdc $(handoff_check))
+	$(call handoff_run,check_liberty$*,HANDOFF_VIEW=liberty HANDOFF_FILE=$< HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(call handoff_grade_of,$*)_model.sdc $(handoff_check))
 	@cp $< $@
 
 # The bond pads' pins in the extracted SPEF become internal nodes of their
@@ -178,25 +212,28 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_WORK)/$(HANDOFF_TOP)_%_extracted
 	@mv $(HANDOFF_WORK)/$(HANDOFF_TOP)_$*.spef $@
 
 # Timing of one mode at one corner with the corner's parasitics, each in
-# a session of its own, and the summary over them all
+# a session of its own, and the summary over them all. The corner is the
+# stem's last word, because a mode may hold an underscore (func_140).
+handoff_report_key = $(call handoff_head,$(1)):$(call handoff_corner,$(1))
+
 $(addprefix $(HANDOFF_DIR)/,$(handoff_timing_reports)): $(HANDOFF_DIR)/timing_%.rpt: $(HANDOFF_WORK)/chip.odb \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(corner)_extracted.spef) \
     $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) flow/handoff/reports.tcl flow/report_clock.tcl \
     flow/handoff/timing_summary.py
 	@mkdir -p $(@D) && $(handoff_unlist)
-	@echo "handoff: $(subst _, timing at ,$*) ..."
-	$(call handoff_run,report_$*,HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
-	  HANDOFF_SPEF=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(word 2,$(subst _, ,$*))_extracted.spef \
+	@echo "handoff: $(call handoff_head,$*) timing at $(call handoff_corner,$*) ..."
+	$(call handoff_run,report_$*,HANDOFF_MODE=$(call handoff_head,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_SPEF=$(HANDOFF_WORK)/$(HANDOFF_TOP)_$(call handoff_corner,$*)_extracted.spef \
 	  HANDOFF_REPORT=$(HANDOFF_WORK)/timing_$*.rpt PNR_DIR=$(HANDOFF_WORK) \
-	  SDC=constraints/$(word 1,$(subst _, ,$*)).sdc EXTRA_SDC= $(PNR) flow/handoff/reports.tcl)
+	  SDC=constraints/$(call handoff_head,$*).sdc EXTRA_SDC= $(PNR) flow/handoff/reports.tcl)
 	$(call handoff_run,check_report_$*,$(PYTHON) flow/handoff/timing_summary.py \
-	  --report $(subst _,:,$*)=$(HANDOFF_WORK)/timing_$*.rpt)
+	  --report $(call handoff_report_key,$*)=$(HANDOFF_WORK)/timing_$*.rpt)
 	@mv $(HANDOFF_WORK)/timing_$*.rpt $@
 
 $(HANDOFF_DIR)/timing_summary.rpt: $(addprefix $(HANDOFF_DIR)/,$(handoff_timing_reports)) flow/handoff/timing_summary.py
 	@$(handoff_unlist)
 	$(call handoff_run,timing_summary,$(PYTHON) flow/handoff/timing_summary.py --out $@ \
-	  --report $(foreach report,$(handoff_timing_reports),$(subst _,:,$(patsubst timing_%.rpt,%,$(report)))=$(HANDOFF_DIR)/$(report)))
+	  --report $(foreach report,$(handoff_timing_reports),$(call handoff_report_key,$(patsubst timing_%.rpt,%,$(report)))=$(HANDOFF_DIR)/$(report)))
 
 $(HANDOFF_DIR)/exceptions.rpt: $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) flow/handoff/exceptions.py
 	@mkdir -p $(@D) && $(handoff_unlist)
@@ -213,25 +250,45 @@ $(HANDOFF_DIR)/ir_drop.rpt $(HANDOFF_DIR)/ir_drop.png &: $(SIGNOFF_RUN)/report.j
 	$(call handoff_run,ir_report,$(handoff_ir) --run $(SIGNOFF_RUN) \
 	  --report $(HANDOFF_DIR)/ir_drop.rpt --picture $(HANDOFF_DIR)/ir_drop.png)
 
-# Each model timed on the board against the sign-off run's flat port timing
-$(HANDOFF_WORK)/board.v $(HANDOFF_WORK)/board.sdc &: $(HANDOFF_DIR)/$(HANDOFF_TOP).v constraints/func.sdc \
-    flow/handoff/model_board.py
-	$(call handoff_run,model_board,$(PYTHON) flow/handoff/model_board.py --netlist $< --sdc constraints/func.sdc \
-	  --top $(HANDOFF_TOP) --board-top $(HANDOFF_TOP)_board \
-	  --out-netlist $(HANDOFF_WORK)/board.v --out-sdc $(HANDOFF_WORK)/board.sdc)
+# Each model timed on the board with its grade's functional constraints,
+# against the flat port timing of that grade's sign-off run
+handoff_board_sdcs := $(HANDOFF_GRADES:%=$(HANDOFF_WORK)/board_%.sdc)
 
-$(HANDOFF_WORK)/model_ports_%.csv: $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib $(HANDOFF_WORK)/board.v $(HANDOFF_WORK)/board.sdc \
+$(HANDOFF_WORK)/board.v $(handoff_board_sdcs) &: $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
+    $(HANDOFF_GRADES:%=constraints/%.sdc) flow/handoff/model_board.py
+	$(call handoff_run,model_board,$(PYTHON) flow/handoff/model_board.py --netlist $< \
+	  --sdc $(foreach grade,$(HANDOFF_GRADES),constraints/$(grade).sdc=$(HANDOFF_WORK)/board_$(grade).sdc) \
+	  --top $(HANDOFF_TOP) --board-top $(HANDOFF_TOP)_board --out-netlist $(HANDOFF_WORK)/board.v)
+
+$(HANDOFF_WORK)/model_ports%.csv: $(HANDOFF_DIR)/$(HANDOFF_TOP)%.lib $(HANDOFF_WORK)/board.v $(handoff_board_sdcs) \
     flow/handoff/model_ports.tcl
-	$(call handoff_run,model_ports_$*,HANDOFF_CORNER=$* HANDOFF_MODEL=$< HANDOFF_BOARD=$(HANDOFF_WORK)/board.v \
-	  HANDOFF_BOARD_TOP=$(HANDOFF_TOP)_board HANDOFF_SDC=$(HANDOFF_WORK)/board.sdc HANDOFF_OUTPUT=$@.new \
+	$(call handoff_run,model_ports$*,HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODEL=$< \
+	  HANDOFF_BOARD=$(HANDOFF_WORK)/board.v HANDOFF_BOARD_TOP=$(HANDOFF_TOP)_board \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/board_$(call handoff_grade_of,$*).sdc HANDOFF_OUTPUT=$@.new \
 	  $(HANDOFF_TIMER) flow/handoff/model_ports.tcl)
 	@mv $@.new $@
 
-$(HANDOFF_DIR)/port_models.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_ports_$(corner).csv) \
-    $(SIGNOFF_RUN)/report.json flow/handoff/model_compare.py
+# The stem is port_models for the 117.6 MHz grade and port_models_140
+# for the 140 MHz grade.
+handoff_port_grade = func$(patsubst port_models%,%,$(1))
+
+$(addprefix $(HANDOFF_DIR)/,$(handoff_port_reports)): $(HANDOFF_DIR)/%.rpt: flow/handoff/model_compare.py
 	@$(handoff_unlist)
-	$(call handoff_run,port_models,$(PYTHON) flow/handoff/model_compare.py --signoff-run $(SIGNOFF_RUN) --out $@ \
-	  --model $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/model_ports_$(corner).csv))
+	$(call handoff_run,$*,$(PYTHON) flow/handoff/model_compare.py --out $@ \
+	  --grade $(call handoff_port_grade,$*) --sdc constraints/$(call handoff_port_grade,$*).sdc \
+	  --signoff-run $(handoff_signoff_$(call handoff_port_grade,$*)) \
+	  --model $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/model_ports$(patsubst port_models%,%,$*)_$(corner).csv))
+
+# Each grade's comparison takes its own port slacks and sign-off run
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(HANDOFF_DIR)/$(call handoff_port_report,$(grade)): \
+  $(addprefix $(HANDOFF_WORK)/,$(call handoff_model_ports,$(grade))) $(handoff_signoff_$(grade))/report.json))
+
+# No rule builds a sign-off run. Each must be named and present.
+$(sort $(SIGNOFF_RUN)/report.json $(SIGNOFF_RUN_140)/report.json):
+	@echo "handoff: $@ not found"
+	@echo "handoff: SIGNOFF_RUN must name the 117.6 MHz sign-off run of this layout, now '$(SIGNOFF_RUN)'"
+	@echo "handoff: SIGNOFF_RUN_140 must name the 140 MHz sign-off run of this layout, now '$(SIGNOFF_RUN_140)'"
+	@exit 1
 
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D) && $(handoff_unlist)
@@ -241,11 +298,12 @@ $(HANDOFF_DIR)/%.rst: doc/%.rst
 	@mkdir -p $(@D) && $(handoff_unlist)
 	cp $< $@
 
-# Manifest of every view and report, with the commit and the runs that
-# they come from. It is written afresh on each call, because the commit
-# may have moved.
+# Manifest of every view and report, with the commit and the sign-off runs
+# of both grades. It is written afresh on each call, because the commit may
+# have moved.
 handoff_manifest = $(PYTHON) flow/handoff/manifest.py --views $(handoff_views) \
-  --sources $(HANDOFF_WORK)/inputs.sha256 --layout $(HANDOFF_ODB) --def $(HANDOFF_DEF) --signoff-run $(SIGNOFF_RUN)
+  --sources $(HANDOFF_WORK)/inputs.sha256 --layout $(HANDOFF_ODB) --def $(HANDOFF_DEF) \
+  --signoff-run $(foreach grade,$(HANDOFF_GRADES),$(grade)=$(handoff_signoff_$(grade)))
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/,$(handoff_views)) flow/handoff/manifest.py FORCE
 	$(call handoff_run,manifest,$(handoff_manifest) --dir $(HANDOFF_DIR) --out $@)
@@ -292,6 +350,7 @@ endef
 
 handoff_ir_case := $(HANDOFF_CASES)/ir_empty/run
 handoff_view_case := $(HANDOFF_CASES)/manifest_empty
+handoff_sdc_case := $(HANDOFF_CASES)/port_models_sdc/run
 
 .PHONY: test-handoff
 test-handoff: $(HANDOFF_DIR)/MANIFEST.txt
@@ -313,6 +372,12 @@ test-handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	$(call handoff_case,slow model at 25 C,liberty_corner,$(HANDOFF_DIR)/$(HANDOFF_TOP)_slow.lib,\
 	  sed -i 's/nom_temperature : 125.0;/nom_temperature : 25.0;/',\
 	  HANDOFF_VIEW=liberty HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_DIR)/func_model.sdc,nom_temperature of the model)
+	$(call handoff_case,140 MHz slow model named as the 117.6 MHz one,liberty_grade,\
+	  $(HANDOFF_DIR)/$(HANDOFF_TOP)_140_slow.lib,sed -i 's/^library ($(HANDOFF_TOP)_140_slow)/library ($(HANDOFF_TOP)_slow)/',\
+	  HANDOFF_VIEW=liberty HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_DIR)/func_140_model.sdc,no cell $(HANDOFF_TOP) in library $(HANDOFF_TOP)_140_slow)
+	$(call handoff_case,140 MHz slow model checked as the fast one,liberty_grade_corner,\
+	  $(HANDOFF_DIR)/$(HANDOFF_TOP)_140_slow.lib,true,\
+	  HANDOFF_VIEW=liberty HANDOFF_CORNER=fast HANDOFF_SDC=$(HANDOFF_DIR)/func_140_model.sdc,is no fast model of)
 	$(call handoff_case,SPEF without its first net,spef_net,$(HANDOFF_DIR)/$(HANDOFF_TOP)_fast.spef,\
 	  sed -i '0$(comma)/^\*END/{/^\*D_NET/$(comma)/^\*END/d}',\
 	  HANDOFF_VIEW=spef HANDOFF_CORNER=fast HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_TOP).v,loads and no parasitics)
@@ -333,6 +398,25 @@ test-handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	  $(handoff_ir) --run $(handoff_ir_case) --report $(handoff_ir_case)/ir_drop.rpt \
 	    --picture $(handoff_ir_case)/ir_drop.png,\
 	  VSS.voltage.csv is missing or empty)
+	$(call handoff_script_case,140 MHz models against the 117.6 MHz sign-off run,port_models_grade,\
+	  true,\
+	  $(PYTHON) flow/handoff/model_compare.py --grade func_140 --sdc constraints/func_140.sdc \
+	    --signoff-run $(SIGNOFF_RUN) --out $(HANDOFF_CASES)/port_models_grade/port_models_140.rpt \
+	    --model $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/model_ports_140_$(corner).csv),\
+	  did not read constraints/func_140.sdc)
+	$(call handoff_script_case,140 MHz models against a run of other constraints,port_models_sdc,\
+	  mkdir -p $(handoff_sdc_case) && ln -s $(abspath $(SIGNOFF_RUN_140))/timing $(handoff_sdc_case)/ && \
+	  sed "s/$$(sha256sum < constraints/func_140.sdc | cut -c1-64)/$$(sha256sum < constraints/func.sdc | cut -c1-64)/" \
+	    $(SIGNOFF_RUN_140)/report.json > $(handoff_sdc_case)/report.json,\
+	  $(PYTHON) flow/handoff/model_compare.py --grade func_140 --sdc constraints/func_140.sdc \
+	    --signoff-run $(handoff_sdc_case) --out $(HANDOFF_CASES)/port_models_sdc/port_models_140.rpt \
+	    --model $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/model_ports_140_$(corner).csv),\
+	  read another version of constraints/func_140.sdc)
+	$(call handoff_script_case,140 MHz comparison without its sign-off run,port_models_run,\
+	  true,\
+	  $(MAKE) --no-print-directory -f flow/handoff.mk SIGNOFF_RUN_140=$(HANDOFF_CASES)/port_models_run/none \
+	    $(HANDOFF_DIR)/port_models_140.rpt,\
+	  $(HANDOFF_CASES)/port_models_run/none/report.json not found)
 	$(call handoff_script_case,hand-off with an empty exceptions report,manifest_empty,\
 	  for view in $(handoff_views); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(handoff_view_case)/; done && \
 	  rm $(handoff_view_case)/exceptions.rpt && touch $(handoff_view_case)/exceptions.rpt,\

@@ -398,7 +398,12 @@ proc check_liberty {} {
   if {![read_clean [list read_liberty $::view_file]]} {
     finish
   }
-  set library ${::top}_$corner
+  # The library takes the file's name, such as ammanford_bpc_140_slow
+  set library [file rootname [file tail $::view_file]]
+  if {![string match ${::top}*_$corner $library]} {
+    fault "[file tail $::view_file] is no $corner model of $::top"
+    finish
+  }
   if {[llength [get_lib_cells -quiet $library/$::top]] != 1} {
     fault "no cell $::top in library $library"
     finish

@@ -36,7 +36,8 @@ def main():
     parser.add_argument("--sources", required=True, help="digests of the layout files, as sha256sum writes them")
     parser.add_argument("--layout", required=True, help="the layout database")
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF saved with the database")
-    parser.add_argument("--signoff-run", required=True)
+    parser.add_argument("--signoff-run", nargs="+", required=True, metavar="GRADE=DIR",
+                        help="sign-off run of each grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -61,32 +62,39 @@ def main():
         if path not in sources:
             fail(f"{args.sources} lists no digest of {path}")
 
-    # The sign-off run must have judged this very layout
-    report = os.path.join(args.signoff_run, "report.json")
-    if not os.path.isfile(report) or os.path.getsize(report) == 0:
-        fail(f"{report} is missing or empty")
-    with open(report) as channel:
-        run = json.load(channel)
-    for key in ("verdict", "release", "inputs"):
-        if key not in run:
-            fail(f"{report} has no {key}")
-    judged = [path for path, value in run["inputs"].items() if value == sources[args.def_file]]
-    if not judged:
-        fail(f"the sign-off run {args.signoff_run} judged no DEF with the digest of {args.def_file}")
+    # Each grade's sign-off run must have judged this very layout
+    runs = []
+    for entry in args.signoff_run:
+        grade, _, folder = entry.partition("=")
+        if not folder:
+            fail(f"no sign-off run named for grade {grade}")
+        report = os.path.join(folder, "report.json")
+        if not os.path.isfile(report) or os.path.getsize(report) == 0:
+            fail(f"{report} is missing or empty")
+        with open(report) as channel:
+            run = json.load(channel)
+        for key in ("verdict", "release", "inputs"):
+            if key not in run:
+                fail(f"{report} has no {key}")
+        judged = [path for path, value in run["inputs"].items() if value == sources[args.def_file]]
+        if not judged:
+            fail(f"the sign-off run {folder} judged no DEF with the digest of {args.def_file}")
+        runs.append((grade, folder, run, judged[0]))
 
     commit = git("rev-parse", "HEAD").strip()
     changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line.strip()]
     state = f"work tree has {len(changed)} uncommitted changes" if changed else "work tree clean"
 
-    lines = [f"# hand-off of {run.get('top', '?')}",
+    lines = [f"# hand-off of {runs[0][2].get('top', '?')}",
              f"# commit {commit}, {state}",
              f"# layout {args.layout} sha256 {sources[args.layout]}",
              f"# layout DEF {args.def_file} sha256 {sources[args.def_file]}"]
     for path, value in sources.items():
         if path not in (args.layout, args.def_file):
             lines.append(f"# source {path} sha256 {value}")
-    lines.append(f"# sign-off run {args.signoff_run}: verdict {run['verdict']},"
-                 f" release {'yes' if run['release'] else 'no'}, judged {judged[0]}")
+    for grade, folder, run, judged in runs:
+        lines.append(f"# sign-off run of {grade} {folder}: verdict {run['verdict']},"
+                     f" release {'yes' if run['release'] else 'no'}, judged {judged}")
     lines.append(f"{'file':32} {'bytes':>12}  sha256")
     for view in args.views:
         path = os.path.join(args.dir, view)
@@ -94,7 +102,8 @@ def main():
     with open(args.out + ".new", "w") as out:
         out.write("\n".join(lines) + "\n")
     os.replace(args.out + ".new", args.out)
-    print(f"manifest: {len(args.views)} files in {args.dir}, sign-off verdict {run['verdict']}, {state}")
+    verdicts = ", ".join(f"{grade} {run['verdict']}" for grade, _, run, _ in runs)
+    print(f"manifest: {len(args.views)} files in {args.dir}, sign-off verdicts {verdicts}, {state}")
 
 
 if __name__ == "__main__":

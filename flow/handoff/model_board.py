@@ -2,6 +2,7 @@
 """Board netlist and constraints for timing the chip's model"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -14,11 +15,11 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the hand-off netlist")
-    parser.add_argument("--sdc", required=True, help="the functional constraints")
+    parser.add_argument("--sdc", nargs="+", required=True, metavar="SDC=OUT",
+                        help="functional constraints of each grade and the board constraints to write")
     parser.add_argument("--top", required=True)
     parser.add_argument("--board-top", required=True)
     parser.add_argument("--out-netlist", required=True)
-    parser.add_argument("--out-sdc", required=True)
     args = parser.parse_args()
 
     # Take the port list and declarations of the top module
@@ -41,26 +42,31 @@ def main():
         out.write(f"  {args.top} chip (\n    {connections});\n")
         out.write("endmodule\n")
 
+    print(f"model: board {args.board_top} with {len(ports)} ports")
+
     # Keep the constraints on clocks and ports. Exceptions between the
     # chip's own cells or pins name objects that the model does not have.
-    kept = []
-    dropped = 0
-    command = ""
-    with open(args.sdc) as sdc:
-        for line in sdc:
-            command += line
-            if line.rstrip().endswith("\\"):
-                continue
-            if re.search(r"\[get_(cells|pins|nets)\b", command):
-                dropped += 1
-            else:
-                kept.append(command)
-            command = ""
-    with open(args.out_sdc, "w") as out:
-        out.write(f"# {args.sdc} on the model, without the exceptions on inner cells\n")
-        out.writelines(kept)
-    print(f"model: board {args.board_top} with {len(ports)} ports,"
-          f" {dropped} constraints on inner cells left out")
+    for entry in args.sdc:
+        path, _, out_path = entry.partition("=")
+        if not out_path:
+            fail(f"no output named for {path}")
+        kept = []
+        dropped = 0
+        command = ""
+        with open(path) as sdc:
+            for line in sdc:
+                command += line
+                if line.rstrip().endswith("\\"):
+                    continue
+                if re.search(r"\[get_(cells|pins|nets)\b", command):
+                    dropped += 1
+                else:
+                    kept.append(command)
+                command = ""
+        with open(out_path, "w") as out:
+            out.write(f"# {path} on the model, without the exceptions on inner cells\n")
+            out.writelines(kept)
+        print(f"model: {os.path.basename(out_path)} from {path}, {dropped} constraints on inner cells left out")
 
 
 if __name__ == "__main__":

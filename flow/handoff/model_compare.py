@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Port slack of the timing models against the sign-off run's flat timing"""
+"""Port slack of one grade's timing models against its sign-off run's flat timing"""
 
 import argparse
 import csv
 import glob
+import hashlib
+import json
 import os
 import sys
 
@@ -43,12 +45,27 @@ def signoff_slacks(path, ports):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--grade", required=True, help="the grade's functional mode in the hand-off")
+    parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
     parser.add_argument("--signoff-run", required=True)
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("--mode", default="func", help="the functional mode in the sign-off run")
     parser.add_argument("--model", nargs="+", required=True, metavar="CORNER=CSV",
                         help="port slacks of each corner's model")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # The run must have timed this grade with these very constraints
+    report = os.path.join(args.signoff_run, "report.json")
+    if not os.path.isfile(report) or os.path.getsize(report) == 0:
+        fail(f"{report} is missing or empty")
+    with open(report) as channel:
+        inputs = json.load(channel).get("inputs", {})
+    with open(args.sdc, "rb") as channel:
+        sdc_digest = hashlib.sha256(channel.read()).hexdigest()
+    if args.sdc not in inputs:
+        fail(f"the sign-off run {args.signoff_run} did not read {args.sdc}, so it is no run of grade {args.grade}")
+    if inputs[args.sdc] != sdc_digest:
+        fail(f"the sign-off run {args.signoff_run} read another version of {args.sdc}")
 
     lines = []
     largest = (0.0, "")
@@ -84,10 +101,11 @@ def main():
 
     lines.append(f"largest difference over all corners: {largest[0]:.3f} ns ({largest[1]})")
     with open(args.out, "w") as out:
-        out.write("port slack of the timing models against flat timing of the sign-off run\n")
+        out.write(f"port slack of the {args.grade} timing models against flat timing of the sign-off run\n")
+        out.write(f"sign-off run {args.signoff_run}, constraints {args.sdc}\n")
         out.write("a positive difference means that the model is optimistic\n\n")
         out.write("\n".join(lines) + "\n")
-    print(f"model: largest difference {largest[0]:+.3f} ns ({largest[1]})")
+    print(f"model: {args.grade}: largest difference {largest[0]:+.3f} ns ({largest[1]})")
 
 
 if __name__ == "__main__":

@@ -35,6 +35,10 @@ set port_groups(capture) {
   "outputs" to {in_ready out_clk out_data[*] out_valid status_busy status_error scan_out[*]} "clk at its pin"
   "reset" from {rst_n} "no clock"
 }
+
+# The 140 MHz grade's ports face the board as the 117.6 MHz grade's do
+set port_groups(func_140) $port_groups(func)
+
 if {![info exists port_groups($mode)]} {
   flow_fail "no port groups for mode $mode"
 }

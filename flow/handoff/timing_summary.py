@@ -63,9 +63,9 @@ def main():
     args = parser.parse_args()
 
     timing = ["setup and hold by path group",
-              "", f"{'mode':6} {'corner':6} {'group':14} {'check':5} {'WNS ns':>9} {'TNS ns':>9} {'failing':>8} {'endpoints':>10}"]
+              "", f"{'mode':8} {'corner':6} {'group':14} {'check':5} {'WNS ns':>9} {'TNS ns':>9} {'failing':>8} {'endpoints':>10}"]
     clock_lines = ["", "clocks at the registers", "",
-                   f"{'mode':6} {'corner':6} {'clock':8} {'sinks':>6} {'min ns':>8} {'max ns':>8} {'skew ns':>8}"
+                   f"{'mode':8} {'corner':6} {'clock':8} {'sinks':>6} {'min ns':>8} {'max ns':>8} {'skew ns':>8}"
                    f" {'SRAM ahead ns':>14} {'faults':>7}"]
     failing = 0
     for entry in args.report:
@@ -73,12 +73,12 @@ def main():
         mode, _, corner = key.partition(":")
         rows, clocks, advances, faults = read_report(path)
         for group, check, worst, total, count, endpoints in rows:
-            timing.append(f"{mode:6} {corner:6} {group:14} {check:5} {worst:>9} {float(total):9.3f}"
+            timing.append(f"{mode:8} {corner:6} {group:14} {check:5} {worst:>9} {float(total):9.3f}"
                           f" {int(count):8d} {int(endpoints):10d}")
             failing += int(count)
         ahead = f"{min(advances):.3f}..{max(advances):.3f}" if advances else "-"
         for clock, sinks, low, mean, high, skew in clocks:
-            clock_lines.append(f"{mode:6} {corner:6} {clock:8} {int(sinks):6d} {float(low):8.3f} {float(high):8.3f}"
+            clock_lines.append(f"{mode:8} {corner:6} {clock:8} {int(sinks):6d} {float(low):8.3f} {float(high):8.3f}"
                                f" {float(skew):8.3f} {ahead:>14} {faults:7d}")
         worst_setup = min((float(row[2]) for row in rows if row[1] == "setup" and row[2] != "-"), default=None)
         worst_hold = min((float(row[2]) for row in rows if row[1] == "hold" and row[2] != "-"), default=None)
