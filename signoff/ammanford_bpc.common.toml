@@ -40,14 +40,6 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
 # SRAMs of the kit
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -8,9 +8,18 @@ design = "design.json"
 layout_def = "build/pnr/10_eco_capture.def"
 layout_gds = "build/pnr/final.gds"
 
+# functional mode first, as the main mode, then the test modes
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
 
 # Power target from release 2.0, in the workload at the typical corner
 [[goal]]

@@ -8,9 +8,18 @@ design = "design_140.json"
 layout_def = "build/pnr/10_eco_capture.def"
 layout_gds = "build/pnr/final.gds"
 
+# functional mode first, as the main mode, then the test modes
 [[mode]]
 name = "func"
 sdc = ["constraints/func_140.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
 
 # Power target of the 117.6 MHz part, in the workload at 140 MHz at the
 # typical corner

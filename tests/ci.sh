@@ -32,6 +32,9 @@ step model python3 model/test_model.py
 # locked limits, design description and testbench (and mutants)
 step signoff_function signoff run signoff/ammanford_bpc.toml --only "${CI_SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_function
 
+# the bench again at the 140 MHz grade's period
+step signoff_function_140 signoff run signoff/ammanford_bpc_140.toml --only "${CI_SIGNOFF_ONLY_140:-lock,design,bench}" --out build/ci/signoff_function_140
+
 # unit testbenches
 step unit_lane bash tests/unit/lane/run_lane.sh
 step unit_lane_lockstep bash tests/unit/lane/run_lockstep.sh unit
@@ -58,8 +61,9 @@ step layout_checks_bad make check-layout-bad SPARE_DEF=build/pnr/7_grt.def
 # equivalence of the synthesized netlist with the RTL
 step equivalence make equiv
 
-# constraints and taps on the placed layout
+# constraints and taps on the placed layout, at both grades
 step signoff_early make signoff-early
+step signoff_early_140 make signoff-early SIGNOFF_CONFIG=signoff/ammanford_bpc_140.toml
 
 echo "ci: failed:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
