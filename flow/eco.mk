@@ -97,3 +97,24 @@ eco-masks: $(ECO_BASE_DIR)/gds.sha256 $(FINISH_GDS)
 	@mkdir -p $(CHECKS_DIR)
 	$(KLAYOUT_PYTHON) checks/mask_diff.py $(ECO_BASE_GDS) $(FINISH_GDS) --unchanged $(ECO_HELD_LAYERS) \
 	  --out $(CHECKS_DIR)/masks.rpt
+
+# Release 2.1's RTL alone, synthesized from a clean export of its commit by
+# that commit's own rule. It lacks the error clear, so the gate-level clear
+# runs use it as their bad input without a layout of the base.
+NO_CLEAR_COMMIT ?= a0c793b
+NO_CLEAR_DIR ?= build/no_clear
+NO_CLEAR_NETLIST := $(NO_CLEAR_DIR)/src/build/synth/ammanford_bpc.v
+
+$(NO_CLEAR_DIR)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(NO_CLEAR_COMMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NO_CLEAR_NETLIST): $(NO_CLEAR_DIR)/commit.txt
+	@echo "synth: RTL of commit $(NO_CLEAR_COMMIT), without the error clear ..."
+	rm -rf $(NO_CLEAR_DIR)/src && mkdir -p $(NO_CLEAR_DIR)/src
+	git archive $(NO_CLEAR_COMMIT) | tar -x -C $(NO_CLEAR_DIR)/src
+	$(eco_base_env) $(MAKE) -C $(NO_CLEAR_DIR)/src synth THREADS=$(THREADS)
+
+.PHONY: no-clear-netlist
+no-clear-netlist: $(NO_CLEAR_NETLIST)

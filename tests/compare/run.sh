@@ -5,7 +5,8 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${COMPARE_BUILD:-$root/build/compare}
-release=${COMPARE_RELEASE:-8d3fb26}
+release=${COMPARE_RELEASE:-d22d42c}
+config=${COMPARE_CONFIG:-$root/signoff/ammanford_bpc.toml}
 late_gate=${COMPARE_LATE_GATE:-u_core.u_framer.u_accumulate_gate}
 bad_run=${COMPARE_BAD_RUN:-+test=workload}
 time_limit=${COMPARE_TIME_LIMIT:-900}
@@ -40,6 +41,39 @@ import json, sys
 bench = json.load(open(sys.argv[1]))["bench"]
 value = bench[sys.argv[2]]
 print("\n".join(value) if isinstance(value, list) else value)
+PY
+}
+
+# Print the plusargs of the extra bench runs in the sign-off configuration
+# and the files that it includes, a line a run. The wrapper is built with
+# the bench of the design description only, so every entry must name that
+# bench.
+extra_plusargs() {
+  python3 - "$root" "$config" <<'PY'
+import json, os, sys, tomllib
+
+root, top_config = sys.argv[1], sys.argv[2]
+bench = json.load(open(os.path.join(root, "design.json")))["bench"]
+entries = []
+
+def read(path, seen):
+    path = os.path.normpath(path if os.path.isabs(path) else os.path.join(root, path))
+    if path in seen:
+        return
+    seen.add(path)
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    for name in data.get("include", []):
+        read(name, seen)
+    entries.extend(data.get("extra_bench", []))
+
+read(top_config, set())
+for number, entry in enumerate(entries, 1):
+    if entry.get("top") != bench["top"] or entry.get("files") != bench["files"]:
+        sys.exit(f"compare: extra bench entry {number} runs {entry.get('top')} on {entry.get('files')}, "
+                 f"and the wrapper is built with the bench of design.json")
+    for plusargs in entry.get("plusargs", []):
+        print(plusargs)
 PY
 }
 
@@ -177,6 +211,18 @@ case $mode in
       echo "compare: 0 passed, 1 failed"
       exit 1
     fi
+
+    # add the extra runs of the sign-off configuration
+    if ! extra=$(extra_plusargs) || [ -z "$extra" ]; then
+      echo "compare: no extra bench runs read from $config"
+      echo "compare: 0 passed, 1 failed"
+      exit 1
+    fi
+    mapfile -t extra_runs <<< "$extra"
+    echo "compare: ${#runs[@]} bench runs of design.json and ${#extra_runs[@]} extra runs of $config," \
+      "against commit $release"
+    runs+=("${extra_runs[@]}")
+
     if ! build_variant good; then
       echo "compare: 0 passed, ${#runs[@]} failed"
       exit 1

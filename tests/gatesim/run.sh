@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${GATESIM_BUILD:-$root/build/gatesim}
 pnr_dir=${PNR_DIR:-build/pnr}
-config=${GATESIM_CONFIG:-$root/signoff/ammanford_bpc.toml}
+read -r -a configs <<< "${GATESIM_CONFIG:-signoff/ammanford_bpc.toml}"
 time_limit=${GATESIM_TIME_LIMIT:-600}
 jobs=${GATESIM_JOBS:-2}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -41,44 +41,74 @@ kit_models=(
   "$pads/sg13g2_io.v"
 )
 
-# List the extra bench runs of the sign-off configuration and the files
-# that it includes, one line a run: entry number, top, files, plusargs
+# List the extra bench runs of each sign-off configuration and the files
+# that it includes, one line a run: entry, top, files, plusargs and the clk
+# period in ns. A run without its own +period_ns gets the first clock's
+# period from the configuration's design description, as the sign-off
+# command adds it.
 extra_runs() {
-  python3 - "$root" "$config" <<'PY'
-import os, sys, tomllib
+  python3 - "$root" "${configs[@]}" <<'PY'
+import json, os, re, sys, tomllib
 
-root, top_config = sys.argv[1], sys.argv[2]
-entries = []
+root = sys.argv[1]
 
-def read(path, seen):
-    path = os.path.normpath(path if os.path.isabs(path) else os.path.join(root, path))
+def full(path):
+    return os.path.normpath(path if os.path.isabs(path) else os.path.join(root, path))
+
+def read(path, seen, entries):
+    path = full(path)
     if path in seen:
-        return
+        return {}
     seen.add(path)
     with open(path, "rb") as handle:
         data = tomllib.load(handle)
     for name in data.get("include", []):
-        read(name, seen)
+        read(name, seen, entries)
     entries.extend(data.get("extra_bench", []))
+    return data
 
-read(top_config, set())
-for number, entry in enumerate(entries, 1):
-    for plusargs in entry.get("plusargs", []):
-        print("\t".join([str(number), entry.get("top", ""), " ".join(entry.get("files", [])), plusargs]))
+for config_number, config in enumerate(sys.argv[2:], 1):
+    entries = []
+    data = read(config, set(), entries)
+    if "design" not in data:
+        sys.exit(f"gatesim: {config} names no design description")
+    with open(full(data["design"])) as handle:
+        period = float(json.load(handle)["clocks"][0]["period_ns"])
+    if not entries:
+        sys.exit(f"gatesim: no extra bench runs in {config}")
+    for number, entry in enumerate(entries, 1):
+        for plusargs in entry.get("plusargs", []):
+            given = re.search(r"\+period_ns=(\S+)", plusargs)
+            if given:
+                run_period = float(given.group(1))
+            else:
+                run_period = period
+                plusargs = f"{plusargs} +period_ns={period:g}"
+            print("\t".join([f"{config_number}_{number}", entry.get("top", ""), " ".join(entry.get("files", [])),
+                             plusargs, f"{run_period:.3f}"]))
 PY
 }
 
-# Read the first clock's period from the design description, which the
-# sign-off command adds to every run
-first_period() {
-  python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
-    "$root/design.json"
+# Copy a netlist given in place of the routed database, as it is
+copy_netlist() {
+  local netlist=$GATESIM_NETLIST
+
+  if [ ! -s "$netlist" ]; then
+    echo "gatesim: netlist $netlist not found"
+    return 1
+  fi
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$netlist" "$dir/netlist.v.new" && mv "$dir/netlist.v.new" "$dir/netlist.v" || return 1
+  echo "gatesim: netlist $netlist, saved $(date -r "$netlist" '+%Y-%m-%d %H:%M'), sha256 $(sha256sum "$dir/netlist.v" | cut -c1-16)"
+  echo "gatesim: $(grep -c -E '^ +[A-Za-z_][A-Za-z0-9_]* +(\\\S+|[A-Za-z_]\S*) *\($' "$dir/netlist.v") instances to simulate, none left out"
 }
 
 # Copy the routed database, which others may rebuild meanwhile, and write
 # its netlist
 export_netlist() {
   local layout=${GATESIM_LAYOUT:-}
+  local def
 
   if [ -z "$layout" ] && [ -n "${FINAL_STAGE:-}" ]; then
     layout=$root/$pnr_dir/$FINAL_STAGE.odb
@@ -92,6 +122,10 @@ export_netlist() {
   mkdir -p "$dir"
   cp "$layout" "$dir/chip.odb.new" && mv "$dir/chip.odb.new" "$dir/chip.odb" || return 1
   echo "gatesim: layout $layout, saved $(date -r "$layout" '+%Y-%m-%d %H:%M'), sha256 $(sha256sum "$dir/chip.odb" | cut -c1-16)"
+  def=${layout%.odb}.def
+  if [ -f "$def" ]; then
+    echo "gatesim: its DEF $def, saved $(date -r "$def" '+%Y-%m-%d %H:%M'), sha256 $(sha256sum "$def" | cut -c1-16)"
+  fi
   rm -f "$dir/chip.v" "$dir/netlist.v"
   if ! (cd "$dir" && SCAN_LAYOUT="$dir/chip.odb" SCAN_NETLIST="$dir/chip.v" \
         timeout "$time_limit" "${router[@]}" "$root/tests/scan/write_netlist.tcl") > "$dir/write_netlist.log" 2>&1 \
@@ -148,15 +182,18 @@ run_one() {
   (cd "$root" && timeout "$time_limit" "${simulator[@]}" "$list" "$@") > "$log" 2>&1
   status=$?
   echo "gatesim-run: exit $status after $((SECONDS - start)) s" >> "$log"
+  echo "gatesim: $(basename "$log" .log) ended after $((SECONDS - start)) s"
 }
 
 # Judge one run from its log and print one line. Sets verdict to passed,
 # caught (the bench failed on its own check) or failed, and needs_clear
-# when the bench reports a clear header in a case that it loaded.
+# when the bench reports a clear header in a case that it loaded. The bench
+# must report the expected clk period, to the picosecond that it resolves.
 judge() {
   local name=$1
   local log=$2
-  local status seconds cycles last clears reason
+  local expected=$3
+  local status seconds cycles last clears clock reason
 
   verdict=failed
   if [ ! -r "$log" ]; then
@@ -168,6 +205,7 @@ judge() {
   cycles=$(sed -n 's/^FIGURE cycles \([0-9]*\)$/\1/p' "$log" | tail -1)
   last=$(grep -v '^gatesim-run: ' "$log" | tail -1 | tr -d '\r')
   clears=$(grep -c -E '^\[ *[0-9.]+ us\] case [^ ]+: [1-9][0-9]* clear header' "$log")
+  clock=$(sed -n 's/^\[ *[0-9.]* us\] test [^ ]*, seed [0-9-]*, clk \([0-9.]*\) ns,.*/\1/p' "$log" | head -1)
 
   if [ -z "$status" ]; then
     reason="FAILED (no exit status)"
@@ -175,6 +213,9 @@ judge() {
     reason="FAILED (time limit of $time_limit s)"
   elif ! grep -q -E '^\[ *[0-9.]+ us\] test ' "$log"; then
     reason="FAILED (the bench did not start, exit $status, see $log)"
+  elif [ -z "$clock" ] || ! awk -v run="$clock" -v wanted="$expected" \
+      'BEGIN { exit !(run - wanted < 0.001 && wanted - run < 0.001) }'; then
+    reason="FAILED (clk period ${clock:-unknown} ns, expected $expected ns)"
   elif grep -q '^BENCH FAIL' "$log"; then
     reason="FAILED ($(grep -m 1 '^BENCH FAIL' "$log" | cut -c1-160))"
     verdict=caught
@@ -189,7 +230,7 @@ judge() {
 
   needs_clear=0
   [ "$clears" -gt 0 ] && needs_clear=1
-  echo "gatesim: $name: ${seconds:-?} s,${cycles:+ $cycles clk cycles,} $reason"
+  echo "gatesim: $name: ${seconds:-?} s,${cycles:+ $cycles clk cycles,} clk ${clock:-?} ns, $reason"
 }
 
 mode=${1:-good}
@@ -206,19 +247,19 @@ passed=0
 failed=0
 start_all=$SECONDS
 
-if ! mapfile -t runs < <(extra_runs) || [ ${#runs[@]} -eq 0 ]; then
-  echo "gatesim: no extra bench runs in $config"
+# read the runs of every configuration
+if ! listing=$(extra_runs) || [ -z "$listing" ]; then
+  echo "gatesim: the extra bench runs of ${configs[*]} could not be read"
   echo "gatesim: 0 passed, 1 failed"
   exit 1
 fi
-if ! period=$(first_period) || [ -z "$period" ]; then
-  echo "gatesim: no clock period in design.json"
-  echo "gatesim: 0 passed, ${#runs[@]} failed"
-  exit 1
-fi
-echo "gatesim: ${#runs[@]} extra bench runs in $config, +period_ns=$period, $jobs side by side"
+mapfile -t runs <<< "$listing"
+echo "gatesim: ${#runs[@]} extra bench runs in ${configs[*]}, $jobs side by side"
 
-if ! export_netlist; then
+# write the netlist to simulate
+netlist_step=export_netlist
+[ -n "${GATESIM_NETLIST:-}" ] && netlist_step=copy_netlist
+if ! "$netlist_step"; then
   echo "gatesim: 0 passed, ${#runs[@]} failed"
   exit 1
 fi
@@ -226,7 +267,7 @@ fi
 # Write a file list for each bench entry
 listed=ok
 for line in "${runs[@]}"; do
-  IFS=$'\t' read -r entry top files plusargs <<< "$line"
+  IFS=$'\t' read -r entry top files plusargs period <<< "$line"
   if [ "$top" != "$GATESIM_TOP" ]; then
     echo "gatesim: bench entry $entry has the top $top, and the simulator command names $GATESIM_TOP"
     listed=""
@@ -242,13 +283,13 @@ fi
 # Start the runs, at most GATESIM_JOBS at a time
 for index in "${!runs[@]}"; do
   number=$((index + 1))
-  IFS=$'\t' read -r entry top files plusargs <<< "${runs[$index]}"
+  IFS=$'\t' read -r entry top files plusargs period <<< "${runs[$index]}"
   read -r -a arguments <<< "$plusargs"
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
   echo "gatesim: starting run $number of ${#runs[@]}: $plusargs"
-  run_one "$dir/entry_$entry.f" "$dir/run_$number.log" "${arguments[@]}" "+period_ns=$period" &
+  run_one "$dir/entry_$entry.f" "$dir/run_$number.log" "${arguments[@]}" &
 done
 wait
 
@@ -256,8 +297,8 @@ wait
 # fail on the bench's own check, and the others must still pass.
 for index in "${!runs[@]}"; do
   number=$((index + 1))
-  IFS=$'\t' read -r entry top files plusargs <<< "${runs[$index]}"
-  judge "run $number ($plusargs)" "$dir/run_$number.log"
+  IFS=$'\t' read -r entry top files plusargs period <<< "${runs[$index]}"
+  judge "run $number ($plusargs)" "$dir/run_$number.log" "$period"
   if [ "$mode" = good ]; then
     [ "$verdict" = passed ] && passed=$((passed + 1)) || failed=$((failed + 1))
   elif [ "$needs_clear" = 1 ] && [ "$verdict" = caught ]; then
