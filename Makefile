@@ -19,19 +19,11 @@ export NETLIST SDC PNR_DIR FLOW_OVERRIDE EXTRA_SDC
 
 STAMPS := $(PNR_DIR)/stamps
 
-# last stage of the layout: release 2.1's routed layout, rebuilt from its
-# commit, after the metal-only ECO that adds the error clear. The flow of
-# this checkout ends at 10_eco_capture, after the repair rounds of the
-# functional, shift and capture modes.
-FINAL_STAGE ?= 11_eco_clear
+# last stage of the layout, after the repair rounds of the functional,
+# shift and capture modes
+FINAL_STAGE ?= 10_eco_capture
 export FINAL_STAGE
 
-# Release 2.2 is that ECO on release 2.1
-ECO_BASE_COMMIT := a0c793b
-ECO_BASE_RECORD := runs/09_release_2_1.rst
-
-# The clear runs at gate level must fail on the base, which lacks it
-GATESIM_BAD_LAYOUT ?= $(PNR_DIR)/10_eco_capture.odb
 SETTINGS := flow/settings
 
 # Inputs of each stage, compared by content: a stage reruns when one of
@@ -142,45 +134,47 @@ readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1 \
 	  || { tail -5 $(PNR_DIR)/logs/picture_readme.log; exit 1; }
 
-# Pictures of the spare clusters (release 2.1's base) and of the ECO's
-# region, committed
-ECO_REGISTERS := u_core.u_framer.error_flag$$_DFFE_PN0P_ u_core.u_framer.state[1]$$_DFFE_PN0P_ \
-  u_core.u_framer.state[2]$$_DFFE_PN0P_
-
-.PHONY: spare-picture eco-picture
-spare-picture: $(PNR_DIR)/10_eco_capture.def flow/picture_cells.py
+# Picture of the spare clusters, committed
+.PHONY: spare-picture
+spare-picture: $(PNR_DIR)/$(FINAL_STAGE).def flow/picture_cells.py
 	@mkdir -p doc/images
 	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $< --settings $(SETTINGS) --out doc/images/spares.png --width 720
 
-eco-picture: $(PNR_DIR)/$(ECO_STAGE).odb flow/picture_cells.py
-	@mkdir -p doc/images
-	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $(PNR_DIR)/$(ECO_STAGE).def --settings $(SETTINGS) \
-	  --out doc/images/eco_clear.png --width 720 --taken $(PNR_DIR)/eco/taken_spares.txt \
-	  --nets $(PNR_DIR)/eco/touched_nets.txt --registers '$(ECO_REGISTERS)' --area 400 1170 620 1350
-
-# Full sign-off: the synthesis of this RTL, release 2.1 rebuilt from its
-# commit, the ECO on it and the GDS, the project's own checks, then the
-# sign-off command on every check. Its failures are the next work.
+# Full sign-off: synthesis, the layout and its GDS, the project's own
+# checks, then the sign-off command on every check at both speed grades,
+# side by side on the one layout. Its failures are the next work.
 SIGNOFF_OUT ?= build/signoff/ammanford_bpc
+SIGNOFF_OUT_140 ?= build/signoff/ammanford_bpc_140
+SIGNOFF_CONFIG_140 ?= signoff/ammanford_bpc_140.toml
 SIGNOFF_JOBS ?= 7
-.PHONY: signoff
+.PHONY: signoff signoff-both
 signoff:
 	$(MAKE) synth
-	$(MAKE) eco-function eco-base-bad
+	$(MAKE) layout
 	$(MAKE) final-gds
-	$(MAKE) eco-masks
-	$(MAKE) layout-checks check-layout-bad SPARE_TAKEN=$(PNR_DIR)/eco/taken_spares.txt
+	$(MAKE) layout-checks check-layout-bad
 	$(MAKE) latency latency-bad xprop xprop-bad compare compare-bad scan-shift scan-shift-bad
 	$(MAKE) gatesim-extra gatesim-extra-bad
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	$(MAKE) signoff-both
 
-# Release: the sign-off command with the release bars, on the layout that
-# make signoff built, then the hand-off from that run
+# Both configurations at once; each must pass
+signoff-both:
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_OUT_140)); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_CONFIG_140) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_140) > $(SIGNOFF_OUT_140).log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	for log in $(SIGNOFF_OUT).log $(SIGNOFF_OUT_140).log; do \
+	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)|^ +(fail|note)' $$log; \
+	done; exit $$status
+
+# Release: the sign-off command with the release bars at both grades, on
+# the layout that make signoff built, then the hand-off from those runs
 RELEASE_OUT ?= build/signoff/release
+RELEASE_OUT_140 ?= build/signoff/release_140
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
-	$(MAKE) handoff SIGNOFF_RUN=$(RELEASE_OUT)
+	$(MAKE) signoff-both SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE_OUT) SIGNOFF_OUT_140=$(RELEASE_OUT_140)
+	$(MAKE) handoff SIGNOFF_RUN=$(RELEASE_OUT) SIGNOFF_RUN_140=$(RELEASE_OUT_140)
 
 # Checks of every landing (.ci/run)
 .PHONY: ci

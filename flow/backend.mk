@@ -25,31 +25,34 @@ $(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(STAMPS)/grt.sha256
 $(PNR_DIR)/7_route.odb: $(PNR_DIR)/7_grt.odb $(STAMPS)/drt.sha256
 	$(call run_stage,drt)
 
-# The ECO is run by hand, once the last violations are known.
-.PHONY: eco
-eco: $(PNR_DIR)/$(ECO_INPUT).odb $(STAMPS)/eco.sha256
+# Repair rounds on the routed layout: functional mode first, then a hold
+# round under the shift-mode constraints, which pads the scan inputs into
+# the chains' first flops that functional mode bounds as asynchronous and
+# leaves without a hold check, then a hold round under the capture-mode
+# constraints, which pads the functional inputs that the tester drives from
+# the clk edge on.
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/$(ECO_INPUT).odb $(STAMPS)/eco.sha256
 	$(call run_stage,eco)
 
-# A second ECO round under the shift-mode constraints pads the hold of the
-# scan inputs into the chains' first flops, which functional mode bounds
-# as asynchronous and so leaves without a hold check.
-.PHONY: eco-shift
-eco-shift: $(PNR_DIR)/8_eco.odb
-	ECO_INPUT=8_eco ECO_OUTPUT=9_eco_shift ECO_SDC=constraints/shift.sdc ECO_REPAIR=hold \
+$(PNR_DIR)/9_eco_shift.odb: $(PNR_DIR)/8_eco.odb $(STAMPS)/eco.sha256 constraints/shift.sdc
+	@echo "pnr: eco_shift ..."
+	@ECO_INPUT=8_eco ECO_OUTPUT=9_eco_shift ECO_SDC=constraints/shift.sdc ECO_REPAIR=hold \
 	  $(PNR) flow/eco.tcl > $(PNR_DIR)/logs/eco_shift.log 2>&1 \
 	  || { grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_shift.log | tail -20; exit 1; }
 	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_shift.log | sed 's/^/  /'
 
-# A third round, under the capture-mode constraints, pads the hold of the
-# functional inputs into their first flops, which the tester drives from
-# the clk edge on. Functional mode times them against in_clk with 2 ns of
-# board hold, and shift mode leaves them unsampled.
-.PHONY: eco-capture
-eco-capture: $(PNR_DIR)/9_eco_shift.odb
-	ECO_INPUT=9_eco_shift ECO_OUTPUT=10_eco_capture ECO_SDC=constraints/capture.sdc ECO_REPAIR=hold \
+$(PNR_DIR)/10_eco_capture.odb: $(PNR_DIR)/9_eco_shift.odb $(STAMPS)/eco.sha256 constraints/capture.sdc
+	@echo "pnr: eco_capture ..."
+	@ECO_INPUT=9_eco_shift ECO_OUTPUT=10_eco_capture ECO_SDC=constraints/capture.sdc ECO_REPAIR=hold \
 	  $(PNR) flow/eco.tcl > $(PNR_DIR)/logs/eco_capture.log 2>&1 \
 	  || { grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_capture.log | tail -20; exit 1; }
 	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/eco_capture.log | sed 's/^/  /'
+
+.PHONY: eco eco-shift eco-capture layout
+eco: $(PNR_DIR)/8_eco.odb
+eco-shift: $(PNR_DIR)/9_eco_shift.odb
+eco-capture: $(PNR_DIR)/10_eco_capture.odb
+layout: $(PNR_DIR)/$(FINAL_STAGE).odb
 
 .PHONY: cts grt route
 cts: $(PNR_DIR)/6_cts.odb
@@ -141,8 +144,8 @@ test-backend: $(PNR_DIR)/7_route.odb
 	  CLOCK_REPORT_STAGE=6_cts CLOCK_REPORT_CORNERS=fast,tree pin .* over its limit)
 	$(call backend_case,clock report at the typical corner with a 10 ps clock pin limit,pin_slew,6_cts,report_clock,\
 	  'set clock_pin_slew_limit 0.010',CLOCK_REPORT_STAGE=6_cts CLOCK_REPORT_CORNERS=typ,clock pin .* over 0.010)
-	$(call backend_case,SRAM clock aimed 1.5 ns ahead,sram_ahead,6_cts,report_clock,\
-	  'set sram_clock_advance 1.5',CLOCK_REPORT_STAGE=6_cts CLOCK_REPORT_CORNERS=slow,runs ahead of its registers by)
+	$(call backend_case,SRAM clocks aimed 0.5 ns further ahead,sram_ahead,6_cts,report_clock,\
+	  'dict for {master offset} $$sram_clock_advance {dict set sram_clock_advance $$master [expr {$$offset + 0.5}]}',CLOCK_REPORT_STAGE=6_cts CLOCK_REPORT_CORNERS=slow,runs ahead of its registers by)
 	$(call backend_case,clock skew limit of 10 ps,skew,6_cts,report_clock,\
 	  'set clock_skew_limit 0.010',CLOCK_REPORT_STAGE=6_cts CLOCK_REPORT_CORNERS=slow,skew .* over 0.010)
 	$(call backend_case,port registers held within 1 ps of their mean,port_registers,6_cts,report_clock,\

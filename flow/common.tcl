@@ -79,6 +79,8 @@ proc read_constraints {} {
 
 proc set_layers {} {
   source $::rc_script
+  set_layer_rc -layer Metal1 -resistance $::metal1_rc_estimate(resistance) \
+    -capacitance $::metal1_rc_estimate(capacitance)
   set_routing_layers -signal $::signal_layer_min-$::signal_layer_max
 }
 

@@ -51,7 +51,8 @@ proc buffer_tree_nets {root} {
         set found [lrange $found 0 end-1]
         break
       }
-      if {![$iterm isInputSignal] || [lsearch -exact $::cts_buffers [$master getName]] < 0} {
+      if {![$iterm isInputSignal] || [lsearch -exact $::cts_buffers [$master getName]] < 0
+          || [string match sram_* [[$iterm getInst] getName]]} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
@@ -73,15 +74,29 @@ proc iterm_xy {iterm} {
   return [list [um $x] [um $y]]
 }
 
+# Move the feed buffer of an SRAM's clock onto a tap net, beside the net's
+# driver, so that the long wire to the macro hangs on the feed and not on
+# the tree. Early taps lie high in the tree, and the wire to a macro there
+# had slowed whole branches: the clk skew at the registers rose from 0.25
+# to 0.44 ns with a 1.0 ns offset.
+proc feed_from {feed net} {
+  set input [$feed findITerm A]
+  $input disconnect
+  $input connect $net
+  lassign [iterm_xy [net_driver $net]] x y
+  $feed setLocation [dbu $x] [dbu $y]
+}
+
 # Pick the tap net that brings an SRAM's clock buffer closest to the aim.
-# The first pick takes the buffer's delay as seen on its present tap; each
+# The first pick takes the chain's delay as seen on its present tap; each
 # later pick uses the delay seen on the last.
-proc tune_sram {inst buffer root} {
+proc tune_sram {inst buffer feed root} {
   set pin [sta_pin [lindex [sram_clock_iterms $inst] 0]]
   set around [mean_arrival [sram_neighbours $inst] slow]
-  set aim [expr {$around - $::sram_clock_advance}]
-  set input [$buffer findITerm A]
-  lassign [iterm_xy $input] x y
+  set advance [sram_advance $inst]
+  set aim [expr {$around - $advance}]
+  set input [$feed findITerm A]
+  lassign [iterm_xy [$buffer findITerm A]] x y
 
   set net [$input getNet]
   set reached [lindex [clock_arrival $pin slow] 1]
@@ -92,7 +107,7 @@ proc tune_sram {inst buffer root} {
   # Search the taps within reach first. Where the tree is shallow near a
   # macro, no tap within reach is early enough, so search twice as far.
   foreach reach [list $::sram_tap_reach [expr {2.0 * $::sram_tap_reach}]] {
-    if {abs([lindex $best 1] - $::sram_clock_advance) <= $::sram_advance_tolerance / 3} {
+    if {abs([lindex $best 1] - $advance) <= $::sram_advance_tolerance / 3} {
       break
     }
 
@@ -121,7 +136,7 @@ proc tune_sram {inst buffer root} {
     }
 
     for {set round 0} {$round < 6} {incr round} {
-      if {abs([lindex $best 1] - $::sram_clock_advance) <= $::sram_advance_tolerance / 3} {
+      if {abs([lindex $best 1] - $advance) <= $::sram_advance_tolerance / 3} {
         break
       }
       set pick {}
@@ -137,31 +152,29 @@ proc tune_sram {inst buffer root} {
       }
       lassign $pick net arrival
       lappend tried [$net getId]
-      $input disconnect
-      $input connect $net
+      feed_from $feed $net
       estimate_parasitics -placement
       set reached [lindex [clock_arrival $pin slow] 1]
       set delay [expr {$reached - $arrival}]
-      if {abs($around - $reached - $::sram_clock_advance) < abs([lindex $best 1] - $::sram_clock_advance)} {
+      if {abs($around - $reached - $advance) < abs([lindex $best 1] - $advance)} {
         set best [list $net [expr {$around - $reached}]]
       }
     }
-    if {abs([lindex $best 1] - $::sram_clock_advance) <= $::sram_advance_tolerance} {
+    if {abs([lindex $best 1] - $advance) <= $::sram_advance_tolerance} {
       break
     }
   }
 
   # keep the best pick
   if {[$input getNet] ne [lindex $best 0]} {
-    $input disconnect
-    $input connect [lindex $best 0]
+    feed_from $feed [lindex $best 0]
     estimate_parasitics -placement
   }
   flow_note [format "%s: tap %s, %.3f ns ahead of its registers at %.3f ns" \
     [plain_name [$inst getName]] [[lindex $best 0] getName] [lindex $best 1] $around]
 
   # Name the taps that were within reach when the aim is missed
-  if {abs([lindex $best 1] - $::sram_clock_advance) > $::sram_advance_tolerance} {
+  if {abs([lindex $best 1] - $advance) > $::sram_advance_tolerance} {
     set earliest [lindex [lsort -real -index 1 $taps] 0]
     flow_note [format "%s: %d taps within %.0f um, %d tried, earliest %s at %.3f ns against an aim of %.3f ns less %.3f ns of buffer" \
       [plain_name [$inst getName]] [llength $taps] $reach [llength $tried] [[lindex $earliest 0] getName] \
@@ -170,9 +183,9 @@ proc tune_sram {inst buffer root} {
 }
 
 # Hang the SRAM clock pins through a buffer of their own, placed beside
-# the macro clear of its halo, on the tree net nearest that place with room
-# for one more load; tune_sram then moves the buffer's input to the right
-# depth.
+# the macro clear of its halo, and a feed buffer on the tree net nearest
+# that place with room for one more load; tune_sram then moves the feed to
+# the right depth.
 set clearance [expr {[info exists plan_halo_used] ? $plan_halo_used : $macro_halo}]
 set sram_buffers {}
 dict for {name entries} $sram_pins {
@@ -215,7 +228,12 @@ dict for {name entries} $sram_pins {
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location [list $x $y] \
     -buffer_name $buffer_name -net_name $buffer_name
   set buffer [[net_driver [[lindex $pins 0] getNet]] getInst]
-  dict set sram_buffers $name [list $inst $buffer $root]
+  lassign [iterm_xy [net_driver [lindex $nearest 0]]] feed_x feed_y
+  set feed_name "sram_feed_[regsub -all {[^A-Za-z0-9]+} [plain_name $name] _]"
+  insert_buffer -buffer_cell $sram_feed_buffer -load_pins [list [sta_pin [$buffer findITerm A]]] \
+    -location [list $feed_x $feed_y] -buffer_name $feed_name -net_name $feed_name
+  set feed [[net_driver [[$buffer findITerm A] getNet]] getInst]
+  dict set sram_buffers $name [list $inst $buffer $feed $root]
 }
 estimate_parasitics -placement
 dict for {name entry} $sram_buffers {

@@ -28,7 +28,7 @@ judge_routed 7_route $counts
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $result_dir/7_route.spef
-read_spef $result_dir/7_route.spef
+read_scaled_spef $result_dir/7_route.spef $timing_corners
 report_stage_timing 7_route
 set faults [report_clocks 7_route $timing_corners]
 record_stage 7_route [expr {[clock seconds] - $start}] - [dict get $counts drc]

@@ -24,7 +24,7 @@ load_timed_stage $eco_input $timing_corners
 if {![file exists $result_dir/$eco_input.spef]} {
   flow_fail "no parasitics $eco_input.spef beside the routed stage"
 }
-read_spef $result_dir/$eco_input.spef
+read_scaled_spef $result_dir/$eco_input.spef $timing_corners
 set block [ord::get_db_block]
 flow_note [format "before the ECO: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
   [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
@@ -65,7 +65,7 @@ if {"design" in $repairs} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $routed_setup_margin
 }
 set before [llength [$block getInsts]]
 if {"hold" in $repairs} {
@@ -116,6 +116,17 @@ foreach inst [$block getInsts] {
 }
 flow_note "ECO: $changed cells new or resized, $hold_cells of them for hold, $touched nets to route again"
 global_route -end_incremental
+
+# Past a few hundred changed nets, route every net again on its guide: the
+# routed stage's full route converges where an incremental one did not.
+if {$touched > $eco_reroute_all_above} {
+  foreach net [routed_nets $block] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  flow_note "ECO: over $eco_reroute_all_above nets changed, so every net is routed again"
+}
 detailed_route -output_drc $report_dir/${backend_stage}_drc.rpt \
   -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
   -droute_end_iter $route_end_iteration -verbose 1
@@ -130,7 +141,7 @@ judge_routed $backend_stage $counts
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $result_dir/$backend_stage.spef
-read_spef $result_dir/$backend_stage.spef
+read_scaled_spef $result_dir/$backend_stage.spef $timing_corners
 report_stage_timing $backend_stage
 set faults [report_clocks $backend_stage $timing_corners]
 record_stage $backend_stage [expr {[clock seconds] - $start}] - [dict get $counts drc]

@@ -290,10 +290,13 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     [grid_y_up [expr {$band_bottom + $halo}]] $orient_stream
 }
 
-# The allocator's table is centred on the middle band, in the east column.
-set middle [expr {$core_y1 - ($lane_count / 2 + 0.5) * $band_height}]
+# The allocator's table stands in the east column level with the middle
+# band's upper row, its pins facing down. Centred on the band, it had
+# closed the east end of that band's channel, where the router then took
+# nets 900 um round the table on Metal1.
+set middle_top [expr {$core_y1 - ($lane_count / 2) * $band_height}]
 set table_x [grid_x [expr {$core_x1 - $east_width + ($east_width - $table_width) / 2}]]
-put_macro $macro(table) $table_x [grid_y_down [expr {$middle - $table_height / 2}]] $orient_table
+put_macro $macro(table) $table_x [grid_y_down [expr {$middle_top - $halo - $table_height}]] $orient_table
 
 # Tests move macros here to see the checks fail.
 if {[llength [info procs floorplan_macro_hook]]} {

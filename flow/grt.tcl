@@ -102,7 +102,7 @@ flow_note [format "on the global routes: setup WNS %.3f ns (slow), hold WNS %.3f
 
 # Repair on the global routes, rerouting only the nets that change
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_data_wire_um
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

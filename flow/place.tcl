@@ -121,6 +121,42 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 flow_note [format "stations: %d registers moved halfway along their routes (at most %.0f um), %d kept" \
   $moved $station_shift $kept]
 
+# Put each register that an SRAM output feeds straight into its D pin in
+# front of that pin, just clear of the halo. The read leaves the macro
+# within about 0.5 ns of the next edge at the slow corner, so these
+# registers take no logic and as little wire as the halo allows.
+set read_moved 0
+set read_shift 0.0
+foreach macro [instances_of_type BLOCK] {
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [pin_point $iterm] pin_x pin_y
+    if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+      set front_y [expr {[$box yMin] - [dbu $read_register_gap] - [dbu $clearance]}]
+    } else {
+      set front_y [expr {[$box yMax] + [dbu $read_register_gap] + [dbu $clearance]}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set x [expr {$pin_x - [$cell dx] / 2}]
+      set y [expr {$front_y - [$cell dy] / 2}]
+      lassign [$inst getLocation] old_x old_y
+      set read_shift [expr {max($read_shift, [um [expr {abs($x - $old_x) + abs($y - $old_y)}]])}]
+      $inst setLocation $x $y
+      incr read_moved
+    }
+  }
+}
+flow_note [format "SRAM reads: %d registers put in front of their pins (moved at most %.0f um)" \
+  $read_moved $read_shift]
+
 # Put each clock gate at the middle of the registers that it clocks, so
 # that its subtree stays compact and whole leaf buffers stop with it. The
 # placer leaves a gate between its registers and its enable logic, and the
@@ -162,7 +198,7 @@ flow_note [format "clock gates: %d moved to the middle of their registers (at mo
   $gates_moved $gate_shift]
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_data_wire_um
 
 # Split any scan_en net that repair left over the fanout limit: a buffer
 # that repair adds for capacitance can keep a dozen loads. Loads are taken

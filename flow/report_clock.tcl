@@ -8,6 +8,7 @@
 # Read the views of each corner, named from the slow ones
 proc read_corner_libraries {corners} {
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     if {![dict exists $::corner_view_names $corner]} {
       flow_fail "no views are named for corner $corner"
@@ -184,6 +185,20 @@ proc mean_arrival {pins corner} {
   return [expr {$count > 0 ? $sum / $count : ""}]
 }
 
+# Scheduled offset of an SRAM's clock, by instance where one is listed,
+# else by its master
+proc sram_advance {inst} {
+  set name [plain_name [$inst getName]]
+  if {[dict exists $::sram_clock_advance_instances $name]} {
+    return [dict get $::sram_clock_advance_instances $name]
+  }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::sram_clock_advance $master]} {
+    flow_fail "no clock offset is scheduled for SRAM master $master"
+  }
+  return [dict get $::sram_clock_advance $master]
+}
+
 proc sram_clock_iterms {inst} {
   set found {}
   foreach name $::sram_clock_pins {
@@ -290,8 +305,9 @@ proc report_clocks {tag corners} {
       }
     }
 
-    # SRAM clocks ahead of the registers around each macro
-    puts $report "\n[format "%-46s %9s %9s %9s" "SRAM clock pin" "pin ns" "regs ns" "ahead ns"]"
+    # SRAM clocks ahead of the registers around each macro, against their
+    # schedule. They stand apart from the skew of the registers above.
+    puts $report "\n[format "%-46s %9s %9s %9s %9s" "SRAM clock pin" "pin ns" "regs ns" "ahead ns" "aim ns"]"
     foreach inst [instances_of_type BLOCK] {
       set neighbours [sram_neighbours $inst]
       set around [mean_arrival $neighbours $corner]
@@ -305,11 +321,12 @@ proc report_clocks {tag corners} {
           continue
         }
         set ahead [expr {$around - [lindex $arrival 1]}]
-        puts $report [format "%-46s %9.3f %9.3f %9.3f" \
-          "[plain_name [$inst getName]]/[[$iterm getMTerm] getName]" [lindex $arrival 1] $around $ahead]
-        if {$corner eq "slow" && abs($ahead - $::sram_clock_advance) > $::sram_advance_tolerance} {
+        set advance [sram_advance $inst]
+        puts $report [format "%-46s %9.3f %9.3f %9.3f %9.2f" \
+          "[plain_name [$inst getName]]/[[$iterm getMTerm] getName]" [lindex $arrival 1] $around $ahead $advance]
+        if {$corner eq "slow" && abs($ahead - $advance) > $::sram_advance_tolerance} {
           lappend faults [format "%s/%s runs ahead of its registers by %.3f ns at %s, aim %.2f" \
-            [plain_name [$inst getName]] [[$iterm getMTerm] getName] $ahead $corner $::sram_clock_advance]
+            [plain_name [$inst getName]] [[$iterm getMTerm] getName] $ahead $corner $advance]
         }
       }
     }
@@ -495,11 +512,28 @@ proc report_stage_timing {tag} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $file
 }
 
+# Read a routed stage's SPEF at each loaded corner, its capacitance scaled
+# for that corner
+proc read_scaled_spef {file corners} {
+  foreach corner $corners {
+    set scale [dict get $::extraction_scale $corner]
+    set scaled $::report_dir/[file rootname [file tail $file]]_$corner.spef
+    if {[catch {exec python3 $::flow_dir/handoff/spef_scale.py --spef $file --scale $scale \
+          --out $scaled} message]} {
+      flow_fail "scaling $file for $corner: $message"
+    }
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+  flow_note "parasitics of [file tail $file] scaled by corner: [join [lmap corner $corners {
+    list $corner [dict get $::extraction_scale $corner]}] {, }]"
+}
+
 # Parasitics from what the stage holds: its own SPEF or a new extraction
 # once routed, else the global routes or the placement
 proc stage_parasitics {name} {
   if {[file exists $::result_dir/$name.spef]} {
-    read_spef $::result_dir/$name.spef
+    read_scaled_spef $::result_dir/$name.spef $::loaded_corners
     return "stage's SPEF"
   }
   foreach net [[ord::get_db_block] getNets] {

@@ -158,6 +158,21 @@ foreach class {"memory read" "memory input" "long wire" "logic depth" "clock tre
 }
 puts $report "total $total"
 
+# Endpoints of each class by unit
+foreach class [dict keys $classes] {
+  set units {}
+  foreach row [dict get $classes $class] {
+    set name [get_full_name [get_property [lindex $row 1] endpoint]]
+    regexp {^u_core\.([^.]+)} $name -> unit
+    if {![info exists unit]} {
+      set unit top
+    }
+    dict incr units $unit
+    unset unit
+  }
+  puts $report "$class by unit: [join [lmap {unit count} $units {list $unit $count}] {, }]"
+}
+
 # Worst path of each class, in full
 foreach class [dict keys $classes] {
   set row [lindex [lsort -real -index 0 [dict get $classes $class]] 0]

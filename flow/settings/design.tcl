@@ -22,6 +22,15 @@ set liberty_files [list \
   $sram_dir/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
 
 set rc_script $platform_dir/setRC.tcl
+
+# The platform's estimates give Metal1 no capacitance, so a global route
+# that runs along Metal1 looks free to repair. Around the allocator's table
+# the global router ran one net 920 um along Metal1, which the estimate read
+# as 0.046 pF and the extraction as 0.155 pF, with a slew of 3.5 ns. Metal1
+# is estimated at its resistance and about Metal2's capacitance instead,
+# 0.14 fF/um as that net's extraction gives it.
+set metal1_rc_estimate(resistance) 8.54576e-03
+set metal1_rc_estimate(capacitance) 1.4e-04
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -50,3 +59,14 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_* sg13g2_
 # capacitance with a margin above that, in percent.
 set slew_margin 20
 set cap_margin 20
+
+# Longest data wire that repair leaves without a repeater. Release 2.1's
+# worst path ran through an a22oi_1 driving about 850 um at 1.56 ns of
+# slew.
+set max_data_wire_um 500
+
+# The routed stages time each corner on the flow's extraction scaled as
+# sign-off scales it: capacitance at 1.12 times nominal at the slow corner
+# and 0.88 at the fast one. Unscaled, the flow read release 2.2's worst
+# path 0.21 ns better than sign-off did.
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}

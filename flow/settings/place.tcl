@@ -28,3 +28,7 @@ set units {u_in u_framer u_dispatch g_lane[0] g_lane[1] g_lane[2] u_alloc u_inte
 
 # Bus stations of each lane, placed halfway along their routes
 set station_names {u_disp_station u_req_station u_ret_station}
+
+# Registers that an SRAM output feeds stand this far outside the halo, in
+# front of their pins
+set read_register_gap 2.0

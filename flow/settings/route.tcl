@@ -27,3 +27,15 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set route_end_iteration 64
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Setup margin of the repair rounds on the routed layout. Their timing is
+# on the extraction scaled as sign-off scales it, which read release 2.2's
+# worst path 0.07 ns below sign-off, so a small margin is enough, and each
+# repaired net costs a detailed route.
+set routed_setup_margin 0.05
+
+# An ECO round that changes more nets than this routes every net again.
+# The functional round of the first 140 MHz layout changed 1,137 nets, and
+# their incremental route left 58 violations at the west end of the
+# allocator's table, where the full route of the routed stage had left none.
+set eco_reroute_all_above 300
