@@ -34,7 +34,7 @@ stamp_scan_swap := flow/scan_swap.tcl $(SETTINGS)/scan.tcl
 stamp_pdn := flow/pdn.tcl $(SETTINGS)/pdn.tcl
 stamp_place_global := flow/place_global.tcl $(SETTINGS)/place.tcl
 stamp_scan_stitch := flow/scan_stitch.tcl $(SETTINGS)/scan.tcl
-stamp_place := flow/place.tcl $(SETTINGS)/place.tcl
+stamp_place := flow/place.tcl flow/spares.tcl $(SETTINGS)/place.tcl $(SETTINGS)/spares.tcl
 
 .PHONY: FORCE
 $(STAMPS)/%.sha256: FORCE

@@ -4,17 +4,22 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import defaultdict, deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from check_floorplan import Checker, read_lef_masters, read_settings, tcl_words  # noqa: E402
+from check_floorplan import Checker, box, read_lef_masters, read_settings, tcl_words  # noqa: E402
 
 REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 PHYSICAL = re.compile(r"^(sg13g2_(fill_\d+|decap_\d+|Filler\d+|Corner|IOPad\w+)|bondpad_\w+)$")
 SPARE = re.compile(r"^spare_([a-z0-9]+)_(\d+)_(\w+)_(\d+)$")
 TIE = re.compile(r"^spare_([a-z0-9]+)_(\d+)_tie_(\d+)$")
-OUTPUT_PINS = {"Y", "X", "Q", "L_LO", "L_HI"}
+OUTPUT_PINS = {"Y", "X", "Q", "GCLK", "L_LO", "L_HI", "p2c"}
+
+# Cells that a clock passes through on its way from the pad: input and
+# output pin
+CLOCK_PASS = [(re.compile(r"^sg13g2_buf_\d+$"), "A", "X")]
+GATE_OUTPUT = "GCLK"
 
 
 def unescape(name):
@@ -22,7 +27,7 @@ def unescape(name):
 
 
 def read_layout(path):
-    """Components with their places, and each net's pins, from a DEF."""
+    """Components with their places, each net's pins, and the units, from a DEF."""
     text = Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     components = {}
@@ -38,7 +43,7 @@ def read_layout(path):
         if not placed:
             raise ValueError(f"{path}: component {name} is not placed")
         components[unescape(name)] = {"master": master, "x": int(placed.group(2)) / units,
-                                      "y": int(placed.group(3)) / units}
+                                      "y": int(placed.group(3)) / units, "orient": placed.group(4)}
     pins = {}
     nets = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
@@ -54,7 +59,7 @@ def read_layout(path):
         nets[net] = terminals
         for terminal in terminals:
             pins[terminal] = net
-    return components, nets, pins
+    return components, nets, pins, units
 
 
 def centre(component, masters):
@@ -66,12 +71,112 @@ def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+class RouteGrid:
+    """Square cells over the core, blocked where a cell's centre lies on a
+    macro or its halo, as flow/spares.tcl lays them out. Routes step
+    between free neighbours."""
+
+    def __init__(self, core, pitch, keepouts, units):
+        self.units = units
+        self.pitch = round(pitch * units)
+        self.x0, self.y0 = round(core[0] * units), round(core[1] * units)
+        width, height = round(core[2] * units) - self.x0, round(core[3] * units) - self.y0
+        self.columns = -(-width // self.pitch)
+        self.rows = -(-height // self.pitch)
+        self.blocked = bytearray(self.columns * self.rows)
+        for keepout in keepouts:
+            x0, y0, x1, y1 = (round(value * units) for value in keepout)
+            for column in range(max(0, (x0 - self.x0) // self.pitch),
+                                min(self.columns, (x1 - self.x0) // self.pitch + 1)):
+                x = self.x0 + (column * 2 + 1) * self.pitch // 2
+                if not x0 < x < x1:
+                    continue
+                for row in range(max(0, (y0 - self.y0) // self.pitch),
+                                 min(self.rows, (y1 - self.y0) // self.pitch + 1)):
+                    y = self.y0 + (row * 2 + 1) * self.pitch // 2
+                    if y0 < y < y1:
+                        self.blocked[row * self.columns + column] = 1
+
+    def cell(self, point):
+        """The cell of a point, or the nearest free one where that is blocked."""
+        x, y = (round(value * self.units) for value in point)
+        column = min(self.columns - 1, max(0, (x - self.x0) // self.pitch))
+        row = min(self.rows - 1, max(0, (y - self.y0) // self.pitch))
+        for reach in range(self.columns + self.rows + 1):
+            for dx in range(-reach, reach + 1):
+                dy = reach - abs(dx)
+                for step in sorted({dy, -dy}):
+                    c, r = column + dx, row + step
+                    if 0 <= c < self.columns and 0 <= r < self.rows and not self.blocked[r * self.columns + c]:
+                        return r * self.columns + c
+        raise ValueError(f"no free route cell near ({point[0]:.1f}, {point[1]:.1f})")
+
+    def steps(self, sources):
+        """Steps from the nearest source cell to every cell, -1 where no route reaches."""
+        steps = [-1] * len(self.blocked)
+        queue = deque()
+        for cell in sources:
+            steps[cell] = 0
+            queue.append(cell)
+        columns, total, blocked = self.columns, len(self.blocked), self.blocked
+        while queue:
+            cell = queue.popleft()
+            following = steps[cell] + 1
+            column = cell % columns
+            for neighbour in (cell - columns, cell + columns,
+                              cell - 1 if column > 0 else -1, cell + 1 if column < columns - 1 else -1):
+                if 0 <= neighbour < total and steps[neighbour] < 0 and not blocked[neighbour]:
+                    steps[neighbour] = following
+                    queue.append(neighbour)
+        return steps
+
+
+def clock_source(net, nets, pins, components):
+    """Follow a net back through clock buffers to the pin that drives it."""
+    seen = set()
+    while net in nets and net not in seen:
+        seen.add(net)
+        drivers = [(inst, pin) for inst, pin in nets[net] if pin in OUTPUT_PINS]
+        if len(drivers) != 1:
+            return None
+        inst, pin = drivers[0]
+        master = components.get(inst, {}).get("master", "")
+        passing = [entry for entry in CLOCK_PASS if entry[0].match(master) and entry[2] == pin]
+        if not passing:
+            return inst, pin
+        net = pins.get((inst, passing[0][1]))
+    return None
+
+
+def clock_loads(net, nets, pins, components):
+    """Pins that a net reaches through clock buffers."""
+    found = []
+    pending = [net] if net else []
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net not in nets:
+            continue
+        seen.add(net)
+        for inst, pin in nets[net]:
+            if pin in OUTPUT_PINS:
+                continue
+            master = components.get(inst, {}).get("master", "")
+            passing = [entry for entry in CLOCK_PASS if entry[0].match(master) and entry[1] == pin]
+            if passing:
+                pending.append(pins.get((inst, passing[0][2])))
+            else:
+                found.append((inst, pin))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="folder of the flow's settings")
     parser.add_argument("--taken", help="spare cells that an ECO took, one name a line")
     parser.add_argument("--liberty", help="Liberty file for the spares' leakage")
+    parser.add_argument("--plan", help="figures the floorplan stage recorded, for the halo it used")
     arguments = parser.parse_args()
 
     settings = read_settings(sorted(Path(arguments.settings).glob("*.tcl")))
@@ -87,13 +192,26 @@ def main():
     share_min = float(settings["spare_share_min_pct"])
     tie_cell = settings["spare_tie_cell"]
     tie_fanout = int(settings["spare_tie_fanout"])
+    clock_pin = settings["spare_clock_pin"]
+    clock_pad = settings["clock_pad"]
+    gate_kinds = {kind for kind, master in kinds.items() if master in tcl_words(settings["clock_gate_masters"])}
+    flop_kinds = {kind for kind, master in kinds.items() if REGISTER.match(master)}
+    if len(gate_kinds) != 1 or not flop_kinds:
+        raise ValueError(f"the cluster mix needs one clock gate and its flops, has gates {sorted(gate_kinds)} "
+                         f"and flops {sorted(flop_kinds)}")
+    gate_kind = gate_kinds.pop()
+    halo = float(settings["macro_halo"])
+    if arguments.plan:
+        halo = float(read_settings([arguments.plan])["plan_halo_used"])
+    grid_pitch = float(settings["spare_reach_grid_um"])
+    core = [float(value) for value in tcl_words(settings["core_box"])]
     taken = set()
     if arguments.taken:
         taken = {line.split()[0] for line in Path(arguments.taken).read_text().splitlines()
                  if line.strip() and not line.startswith("#")}
 
     print(f"spares: reading {arguments.layout}")
-    components, nets, pins = read_layout(arguments.layout)
+    components, nets, pins, def_units = read_layout(arguments.layout)
     check = Checker()
 
     # clusters by name
@@ -171,27 +289,40 @@ def main():
                           f"widened by {radius:.0f} um")
     check.report("clusters by unit", faults)
 
-    # reach over every register of the core
+    # reach by route below Metal5, around the macros and their halos, from
+    # every register of the core to the nearest cell of a complete cluster
+    keepouts = [tuple(value + shift for value, shift in zip(box(component, masters), (-halo, -halo, halo, halo)))
+                for component in components.values()
+                if masters.get(component["master"], {}).get("class") == "BLOCK"]
+    grid = RouteGrid(core, grid_pitch, keepouts, def_units)
+    print(f"spares: route grid of {grid.columns} x {grid.rows} cells of {grid_pitch:g} um, "
+          f"{len(keepouts)} macros with halos of {halo:g} um")
     faults = []
     worst = 0.0
     worst_name = ""
+    route = {}
     if not complete:
         faults.append("no complete cluster")
     else:
+        steps = grid.steps({grid.cell(centre(components[name], masters))
+                            for key in complete for name in clusters[key]})
         for name, point in registers.items():
-            distance = min(manhattan(point, middle) for middle in complete.values())
-            if distance > worst:
-                worst, worst_name = distance, name
-            if distance > reach:
-                faults.append(f"{name} lies {distance:.0f} um from the nearest complete cluster")
-    check.report("reach", faults, f"{len(registers)} registers, worst {worst:.0f} um ({worst_name}), "
+            count = steps[grid.cell(point)]
+            route[name] = count * grid_pitch if count >= 0 else float("inf")
+            if route[name] > worst:
+                worst, worst_name = route[name], name
+            if route[name] > reach:
+                faults.append(f"{name} at ({point[0]:.0f}, {point[1]:.0f}) is {route[name]:.0f} um by route "
+                              f"from the nearest complete cluster")
+    where = f" at ({registers[worst_name][0]:.0f}, {registers[worst_name][1]:.0f})" if worst_name else ""
+    check.report("reach", faults, f"{len(registers)} registers, worst {worst:.0f} um by route ({worst_name}{where}), "
                  f"limit {reach:.0f} um")
     if complete:
         print(f"     {'group':10s} {'clusters':>8s} {'registers':>9s} {'worst um':>8s}")
-        for group, (units, count) in groups.items():
-            own = group_registers[group]
-            worst_own = max((min(manhattan(point, middle) for middle in complete.values()) for point in own),
-                            default=0.0)
+        for group, (units_of_group, count) in groups.items():
+            own = [name for name in registers
+                   if any(name.startswith(f"u_core.{unit}.") for unit in units_of_group)]
+            worst_own = max((route[name] for name in own), default=0.0)
             print(f"     {group:10s} {count:8d} {len(own):9d} {worst_own:8.0f}")
 
     # inputs on tie cells, outputs open, tie fanout
@@ -203,13 +334,17 @@ def main():
         if inst in spare_set:
             cell_pins[inst][pin] = net
     expected_inputs = {"inv": 1, "nand2": 2, "nor2": 2, "and2": 2, "or2": 2, "a21oi": 3, "o21ai": 3,
-                       "xor2": 2, "xnor2": 2, "mux2": 3, "buf": 1, "dfrbpq": 3}
+                       "xor2": 2, "xnor2": 2, "mux2": 3, "buf": 1, "dfrbpq": 2, "slgcp": 2}
     tie_loads = defaultdict(int)
     for name in spare_cells:
         if name in taken:
             continue
+        kind = SPARE.match(name).group(3)
+        clocked = kind == gate_kind or kind in flop_kinds
         inputs = 0
         for pin, net in sorted(cell_pins[name].items()):
+            if clocked and pin in (clock_pin, GATE_OUTPUT):
+                continue
             if pin in OUTPUT_PINS:
                 others = [terminal for terminal in nets[net] if terminal != (name, pin)]
                 if others:
@@ -225,7 +360,6 @@ def main():
                 faults.append(f"{name}/{pin} shares {net} with {loads[0][0]}/{loads[0][1]}")
             else:
                 tie_loads[drivers[0][0]] += 1
-        kind = SPARE.match(name).group(3)
         if inputs != expected_inputs.get(kind, -1):
             faults.append(f"{name} has {inputs} tied inputs, {expected_inputs.get(kind, '?')} expected")
     for tie, loads in tie_loads.items():
@@ -233,6 +367,35 @@ def main():
             faults.append(f"{tie} drives {loads} inputs, over {tie_fanout}")
     check.report("tie-offs", faults, f"{sum(tie_loads.values())} inputs on {len(tie_loads)} tie cells, "
                  f"{len(taken)} spares taken")
+
+    # each cluster's gate on the core clock, and its flops alone behind it
+    faults = []
+    gated = 0
+    for (group, index), cells in sorted(clusters.items()):
+        gate = f"spare_{group}_{index}_{gate_kind}_0"
+        if gate not in spare_set:
+            continue
+        if gate not in taken:
+            net = cell_pins[gate].get(clock_pin)
+            source = clock_source(net, nets, pins, components) if net else None
+            if source != (clock_pad, "p2c"):
+                faults.append(f"{gate}/{clock_pin} is on {net or 'no net'}, which the core clock from "
+                              f"{clock_pad} does not reach")
+        flops = [name for name in cells if SPARE.match(name).group(3) in flop_kinds]
+        for name in flops:
+            if name in taken:
+                continue
+            net = cell_pins[name].get(clock_pin)
+            source = clock_source(net, nets, pins, components) if net else None
+            if source != (gate, GATE_OUTPUT):
+                driver = f", driven by {source[0]}/{source[1]}" if source else ""
+                faults.append(f"{name}/{clock_pin} is on {net or 'no net'}{driver}, not behind {gate}/{GATE_OUTPUT}")
+            else:
+                gated += 1
+        for inst, pin in clock_loads(cell_pins[gate].get(GATE_OUTPUT), nets, pins, components):
+            if inst not in flops or pin != clock_pin:
+                faults.append(f"{gate}/{GATE_OUTPUT} clocks {inst}/{pin}, which is no spare flop of its cluster")
+    check.report("spare clocks", faults, f"{gated} spare flops behind the clock gates of their clusters")
 
     # share of the placed cells, area and leakage
     placed = [component for component in components.values()

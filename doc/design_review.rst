@@ -283,8 +283,8 @@ changed the flow, one RTL connection and the bus plan.
    * - E12
      - The reach is a Manhattan distance, but ECO wires stay below Metal5, which the memories block: a register at the north edge of the allocator's table and a cluster at its south edge are 159 um apart by the check and 795 um apart by any route below Metal5.
      - moderate
-     - None in release 2.1, whose plan stays as written. No register of the framer's column is affected. A later base should measure the reach as a route around the macros and their halos.
-     - listed as a weakness in the README
+     - None in release 2.1, whose plan stays as written. From release 3.0 the reach is the length of a route around the macros and their halos, on a 4 um grid, to the nearest cell of a cluster, and the placement stage chooses the cluster centres by the same measure. Lane 0 takes nine clusters, because with eight its farthest register lay 388 um away by route.
+     - ``make check-spares`` (worst register 336 um by route on the release 3.0 trial layout); the placement stage fails on a register over 380 um
    * - E13
      - The reach runs to a cluster's centre, while its cells lie up to 40 um from it, so lane 2's worst register can be 391 um from the spare it takes, over the 380 um.
      - low
@@ -293,8 +293,8 @@ changed the flow, one RTL connection and the bus plan.
    * - E14
      - The spare flops can only join a clock net that is then rerouted whole, and the ECO's frozen clock tree forbids a new sink.
      - low
-     - None in release 2.1. An ECO that needs a register must accept a changed clock tree, listed under the frozen check's exceptions.
-     - listed as a weakness in the README
+     - None in release 2.1. From release 3.0 each cluster holds a spare clock gate, whose clock pin joins the core clock before the tree is built and whose enables are tied low, and both spare flops take their clock from it. An ECO that needs a register drives the gate's enable high and leaves the tree as it is.
+     - ``make check-spares`` (spare clocks) and its bad case of a flop clocked from a tie cell in ``make check-layout-bad``; ``make scan-shift``, which leaves the tied spare gates out of the capture check
    * - E15
      - The spares' 1.1% share of the cell area seemed too small against a cell area bound of 751,666 um2.
      - none

@@ -382,7 +382,7 @@ state bit.
 Cluster
 ~~~~~~~
 
-Each cluster holds 16 spare cells and 5 tie cells:
+Each cluster holds 17 spare cells and 5 tie cells:
 
 ==============  ===================  =====  ==========================================
 kind            cell                 count  typical use
@@ -399,13 +399,16 @@ XNOR2           ``sg13g2_xnor2_1``   1      equality of one bit
 MUX2            ``sg13g2_mux2_1``    1      select, bypass, load or hold
 buffer          ``sg13g2_buf_2``     1      drive a long ECO wire, add hold delay
 flop            ``sg13g2_dfrbpq_1``  2      add a pipeline or state bit, with reset
+clock gate      ``sg13g2_slgcp_1``   1      clock the two flops
 tie             ``sg13g2_tielo``     5      hold the spares' inputs low
 ==============  ===================  =====  ==========================================
 
 The flops are plain flops with an asynchronous reset, not scan flops, so
 that no chain or scan check meets a flop that is not stitched. A register
 that an ECO adds with one of them is therefore outside the scan chains,
-and the capture check lists it.
+and the capture check lists it. The clock gate is the design's own gate
+cell, and it is a sink of the clock tree like every other gate, so a spare
+flop can be used without a new clock sink.
 
 Reach
 ~~~~~
@@ -423,66 +426,90 @@ An ECO that puts a gate into a register's input adds two wires of about
 the distance from the register to the cluster: the old driver's net is
 extended to the spare, and the spare's output runs back. Each must stay
 within half of the 760 um, so that the old driver keeps the other half for
-its own wire. Every standard-cell register of the core therefore lies within
-380 um of the centre of a cluster, measured as the Manhattan distance from
-the register's centre to the mean of the cluster's cells.
+its own wire. Every standard-cell register of the core therefore lies
+within 380 um of the nearest cell of a cluster.
+
+The distance is the length of a route that an ECO can take. ECO wires stay
+below Metal5, and the memories block Metal1 to Metal4, so the route goes
+around every macro and its halo. It is measured as the shortest
+rectilinear path on a grid of 4 um squares over the core, where a square
+whose centre lies on a macro or its halo is blocked, from the square of the
+register's centre to the square of a spare cell's centre.
 
 Placement
 ~~~~~~~~~
 
-The clusters are added after the clock tree is built, so that the tree
-stays as it was. Each unit's registers are split among its clusters so
-that the farthest register is as close as it can be: the first centre is
-the register nearest the unit's median, each further centre is the
-register farthest from all centres, and each centre then moves to the
-middle of its registers (in the Manhattan metric) for ten rounds. A centre
-that falls on a macro or its halo takes the place of its nearest register.
-The legalizer then settles the cluster's cells, which stay within 40 um of
-its centre.
+The clusters are added in the placement stage, after its global placement
+and before repair and detailed placement, so that the legalizer places
+them once, together with the logic, and nothing moves for them after the
+clock tree is built. Each unit's registers are split among its clusters so
+that the farthest register is as close by route as it can be: the first
+centre is the register nearest the unit's median, each further centre is
+the register farthest by route from all centres, and each centre then
+moves, for up to ten rounds, to the register among its own that is the
+closest by route to the farthest of them. A register that global placement
+left on a halo or a placement blockage is taken at the nearest place where
+a cell can stand. Because centres lie on registers, where the logic can be
+dense, each centre then moves up to 24 um to the 40 x 24 um window with the
+least cell area. The cells are laid in rows of about 24 um around it, clear
+of any halo, and the legalizer settles them within 40 um of the cluster's
+mean.
 
 ============================================  ========  =========  ==========
 unit                                          clusters  registers  worst (um)
 ============================================  ========  =========  ==========
-framer and input side                         4         786        190
-dispatcher                                    2         60         172
-lane 0, around its macros                     7         1,890      335
-lane 1, around its macros                     6         1,890      277
-lane 2, around its macros                     8         1,890      351
-allocator                                     5         871        320
-interleaver and output stage                  5         526        224
-every register of the core                    37        7,920      351
+framer and input side                         4         786        200
+dispatcher                                    2         60         120
+lane 0, around its macros                     9         1,890      336
+lane 1, around its macros                     6         1,890      292
+lane 2, around its macros                     8         1,890      256
+allocator                                     5         871        208
+interleaver and output stage                  5         526        272
+every register of the core                    39        7,920      336
 ============================================  ========  =========  ==========
 
-The worst distances are those of the release 2.1 layout. Seven registers
-(the reset synchronizers and the clock mux's) belong to no unit, and the
-last row counts them too. Lane 2 takes the
-most clusters because its logic stretches farthest east, past its stream
-memory.
+The worst route lengths are those of the release 3.0 trial layout after
+global routing. Seven registers (the reset synchronizers and the clock
+mux's) belong to no unit, and the last row counts them too. Lane 0 takes
+the most clusters because its channel is closed by the core's north edge
+and its memories, so its registers are farther apart by route than by
+distance. With eight clusters its farthest register lay 388 um away.
 
 Share and cost
 ~~~~~~~~~~~~~~
 
-The 37 clusters hold 592 spare cells, 1.21% of the 48,993 placed cells of
-release 2.1, against a floor of 1%. They take 8,526 um2 and their 185 tie
-cells 1,343 um2, together 1.1% of the cell area. Their leakage is 113 nW at
-the typical corner and 468 nW at the slow one. They draw no dynamic power,
-since every input is held low.
+The 39 clusters hold 663 spare cells, 1.36% of the 48,771 placed cells of
+the release 3.0 trial layout after global routing, against a floor of 1%.
+They take 10,190 um2 and their 195 tie cells 1,415 um2, together 1.34% of
+the cell area. Their leakage is 136 nW at the typical corner and 571 nW at
+the slow one. Every spare input but the gates' clock pins is held low and
+no gate ever opens, so only the gates draw dynamic power. At the typical
+corner and 140 MHz the timer gives them 0.17 mW together at its default
+switching activity, 0.14 mW of it inside the cells.
 
-Tie-offs
-~~~~~~~~
+Tie-offs and clock
+~~~~~~~~~~~~~~~~~~
 
-Every input of a spare, the flops' clock and reset included, is tied low
-through a tie cell of the same cluster, and no tie cell takes more than
-eight inputs. The outputs are left open. A flop's clock pin is therefore
-off the clock tree and its reset is held active, so it draws no clock power
-and its output stays 0. The gates and the tie cells are marked so that
-repair neither sizes nor removes them. The flops are left free, because the
-tree builder stops on a flop that it may not touch, and repair does not
-remove a flop.
+The clock pin of each cluster's gate joins the core clock net before the
+tree is built, and both flops of the cluster take their clock from the
+gate's output. Every other input of a spare, the gate's enable and test
+enable and the flops' data and reset included, is tied low through a tie
+cell of the same cluster, and no tie cell takes more than eight inputs.
+The outputs other than the gate's are left open. The gate therefore never
+opens, the flops see no clock edge, and their reset holds their outputs
+at 0. The timer sees no clock past a gate whose enables are tied, so the
+flow's setup check and clock report count these flops apart and leave them
+out of the skew.
+
+The gates and the tie cells are marked so that repair neither sizes nor
+removes them. The flops and the clock gates are left free, because the
+tree builder stops on a sink that it may not touch, and repair does not
+remove a flop or a clock gate.
 
 ``make check-spares`` measures a layout against this plan: the count and
-mix of every cluster, its place among its unit's registers, the reach over
-every register, the tie-offs and the share.
+mix of every cluster, its place among its unit's registers, the reach by
+route over every register, the tie-offs, each gate's clock from the clock
+pad and each flop's clock from its own cluster's gate, and the share.
 
 Taking a spare
 ~~~~~~~~~~~~~~
@@ -495,6 +522,13 @@ An ECO takes a spare in three steps:
    pins that the fix moves to it, which are cut from their old nets.
 #. Route only the nets that gained or lost a pin, on Metal1 to Metal4, with
    every other net's wiring held as it is.
+
+To use a spare flop, you also cut the enable of its cluster's gate from the
+tie net and drive it high, from a spare inverter whose input stays tied or
+from a functional enable. The test enable stays tied. The clock tree is
+not changed, since the gate has been a sink of it since the layout was
+built, and the flop's clock arrives through the gate as at any gated
+register.
 
 The change then touches the masks of Metal1 to Metal4 and the vias
 between them at most. Metal5, which the buses and the grid share,

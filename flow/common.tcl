@@ -96,7 +96,8 @@ proc check_constraints {tag} {
   # generated clock leaves the chip there (out_clk), or when a maximum
   # delay from an asynchronous input bounds every path to them.
   # Any other finding of the timer fails, as an unclocked register does.
-  # The clock pins of spare flops are tied low on purpose and pass too.
+  # Spare flops pass too: the timer sees no clock behind a spare clock
+  # gate whose enables are tied low.
   set open_endpoints {}
   set other {}
   set listing ""
@@ -134,12 +135,13 @@ proc check_constraints {tag} {
     flow_fail "check_setup found unconstrained or unclocked endpoints: [concat $open_endpoints $other] (see $file)"
   }
   if {$tied_spares > 0} {
-    flow_note "$tied_spares spare flop clock pins tied low"
+    flow_note "$tied_spares spare flops behind closed spare clock gates"
   }
   flow_note "check_setup clean"
 }
 
-# A spare cell's input on one of the spare tie nets
+# A spare cell's input on one of the spare tie nets, or a spare flop's
+# clock pin behind a spare clock gate whose other inputs are all on them
 proc pin_is_tied_spare {name} {
   if {![regexp {^(spare_[^/]+)/([^/]+)$} $name -> inst_name pin_name]} {
     return 0
@@ -153,6 +155,30 @@ proc pin_is_tied_spare {name} {
     return 0
   }
   set net [$iterm getNet]
+  if {[is_spare_tie_net $net]} {
+    return 1
+  }
+  if {$pin_name ne $::spare_clock_pin || ![[$inst getMaster] isSequential]} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    set gate [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match spare_* [$gate getName]]
+        || [lsearch -exact $::clock_gate_masters [[$gate getMaster] getName]] < 0} {
+      continue
+    }
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] ne $::spare_clock_pin
+          && ([$input getNet] eq "NULL" || ![is_spare_tie_net [$input getNet]])} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
+proc is_spare_tie_net {net} {
   if {![string match spare_*_low_* [$net getName]]} {
     return 0
   }

@@ -131,15 +131,17 @@ bus-plan: $(BUS_REPORT)
 	$(PYTHON) checks/bus_plan.py --report $(BUS_REPORT) --def $(BUS_DEF) --out $(BUS_PLAN)
 
 # Spare cells against their plan. An ECO's list of the spares that it
-# took exempts them from the tie-off check.
+# took exempts them from the tie-off and clock checks. The floorplan's
+# figures give the macro halo that the reach routes around.
 SPARE_DEF ?= $(FINISH_DEF)
 SPARE_TAKEN ?=
+SPARE_PLAN ?= $(PNR_DIR)/reports/floorplan_plan.tcl
 SPARE_LIBERTY := $(FINISH_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: check-spares
 check-spares:
-	$(PYTHON) checks/spare_cells.py --def $(SPARE_DEF) --settings flow/settings --liberty $(SPARE_LIBERTY) \
-	  $(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN))
+	$(PYTHON) checks/spare_cells.py --def $(SPARE_DEF) --settings flow/settings --plan $(SPARE_PLAN) \
+	  --liberty $(SPARE_LIBERTY) $(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN))
 
 .PHONY: layout-checks
 layout-checks: check-tm2 pad-list bus-plan check-spares
@@ -147,6 +149,6 @@ layout-checks: check-tm2 pad-list bus-plan check-spares
 # Bad inputs: every one must make its check fail.
 .PHONY: check-layout-bad
 check-layout-bad:
-	PAD_DEF=$(PAD_DEF) SPARE_DEF=$(SPARE_DEF) SPARE_TAKEN=$(SPARE_TAKEN) CASES_DIR=$(CHECKS_DIR)/cases PLATFORM=$(FINISH_PLATFORM) KIT=$(FINISH_KIT) \
+	PAD_DEF=$(PAD_DEF) SPARE_DEF=$(SPARE_DEF) SPARE_TAKEN=$(SPARE_TAKEN) SPARE_PLAN=$(SPARE_PLAN) CASES_DIR=$(CHECKS_DIR)/cases PLATFORM=$(FINISH_PLATFORM) KIT=$(FINISH_KIT) \
 	  KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) SEAL_RING="$(FINISH_SEAL_RING)" BUS_TIMING="$(PNR) checks/bus_timing.tcl" \
 	  $(KLAYOUT_PYTHON) tests/layout/run_cases.py

@@ -8,11 +8,6 @@ set start [clock seconds]
 load_timed_stage 6_cts $timing_corners
 set block [ord::get_db_block]
 
-# Spare cells for metal-only ECOs, added once the clock tree stands so
-# that the tree is built on the placement alone
-source $flow_dir/spares.tcl
-detailed_placement
-
 proc tied {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {

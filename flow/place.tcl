@@ -197,6 +197,9 @@ foreach inst [instances_of_type CORE*] {
 flow_note [format "clock gates: %d moved to the middle of their registers (at most %.0f um)" \
   $gates_moved $gate_shift]
 
+# Spare clusters, legalized with the logic below
+source $flow_dir/spares.tcl
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_data_wire_um
 

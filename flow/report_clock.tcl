@@ -259,7 +259,12 @@ proc report_clocks {tag corners} {
     }
   }
   set by_clock {}
+  set held_spares 0
   foreach iterm [dict get $sinks register] {
+    if {[pin_is_tied_spare "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      incr held_spares
+      continue
+    }
     set pin [sta_pin $iterm]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
@@ -416,6 +421,7 @@ proc report_clocks {tag corners} {
     puts $report "\n$skew_text"
   }
 
+  puts $report "\n== spare flops behind closed spare clock gates, without a clock: $held_spares"
   puts $report "\n== faults: [llength $faults]"
   foreach fault $faults {
     puts $report $fault

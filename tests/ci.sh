@@ -53,7 +53,8 @@ step compare make compare
 step compare_bad make compare-bad
 
 # synthesis, layout through placement, floorplan check and its bad inputs;
-# the spare cells, which the global routing stage adds, are checked there
+# the spare cells are checked after global routing, with the clock tree
+# that clocks their gates
 step layout make pnr-ci
 step layout_grt make grt
 step layout_checks_bad make check-layout-bad SPARE_DEF=build/pnr/7_grt.def

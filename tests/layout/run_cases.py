@@ -267,11 +267,12 @@ def finish_cases():
     ]
 
 
-# Spare cells: a cluster deleted, and one spare input left floating
+# Spare cells: a cluster deleted, one spare input left floating, and a
+# spare flop clocked from a tie cell instead of its cluster's clock gate
 
 def spare_cases():
     text = SPARE_DEF.read_text()
-    check = ["python3", "checks/spare_cells.py", "--settings", "flow/settings"]
+    check = ["python3", "checks/spare_cells.py", "--settings", "flow/settings", "--plan", setting("SPARE_PLAN")]
     if os.environ.get("SPARE_TAKEN"):
         check += ["--taken", os.environ["SPARE_TAKEN"]]
     check.append("--def")
@@ -288,11 +289,23 @@ def spare_cases():
         sys.exit(f"cases: FAIL {pin} not found in {SPARE_DEF}")
     floating.write_text(text.replace(" " + pin, "", 1))
 
+    # move the clock pin of one flop from the gated clock to the tie net
+    # of its cluster, as the spare flops were wired before the gates
+    ungated = WORK / "spares_flop_off_its_gate.def"
+    clock = " ( spare_front_1_dfrbpq_0 CLK )"
+    tie_net = "\n    - spare_front_1_low_0 "
+    if clock not in text or tie_net not in text:
+        sys.exit(f"cases: FAIL the clock or tie net of spare_front_1_dfrbpq_0 not found in {SPARE_DEF}")
+    ungated.write_text(text.replace(clock, "", 1).replace(tie_net, tie_net + clock[1:] + " ", 1))
+
     return [
         ("the final DEF as it is", check + [str(SPARE_DEF)], False, "PASS reach"),
         ("cluster 2 of lane 1 deleted", check + [str(deleted)], True, "planned 6"),
         ("input A of a spare NAND2 floating", check + [str(floating)], True,
          "spare_back_0_nand2_0 has 1 tied inputs"),
+        ("a spare flop clocked from a tie cell, off its gate", check + [str(ungated)], True,
+         "spare_front_1_dfrbpq_0/CLK is on spare_front_1_low_0, driven by spare_front_1_tie_0/L_LO, "
+         "not behind spare_front_1_slgcp_0/GCLK"),
     ]
 
 

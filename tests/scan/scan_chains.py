@@ -22,6 +22,11 @@ OUT_GATES = {SCAN_OUT_GATE.format(chain): chain for chain in range(CHAIN_COUNT)}
 OUT_GATE_PINS = ("A", "X")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
+
+# A spare clock gate of the layout, whose enable and test enable stay on
+# tie-low cells until an ECO takes it
+SPARE_GATE = re.compile(r"^spare_[a-z0-9]+_\d+_slgcp_\d+$")
+TIE_LOW = "sg13g2_tielo"
 TEST_MODE_PAD = "u_pad_test_mode"
 OUTPUT_PINS = {"Q", "X", "Y", "GCLK", "p2c", "L_LO", "L_HI"}
 
@@ -974,10 +979,21 @@ def plan_capture(text, instances, chains):
     placed = {flop.name for entry in chains for flop in entry["flops"]}
     logic = Logic(text, instances, read_kit_liberty(instances), placed)
     loads = build_loads(instances)
+    drivers = build_drivers(instances)
     gates = []
+    spare_gates = []
     for instance in sorted(instances.values(), key=lambda instance: instance.name):
         if not CLOCK_GATE.match(instance.cell):
             continue
+
+        # Leave out a spare gate whose enables are both tied low: it can
+        # never open, so no pattern can show it open. A spare gate that an
+        # ECO has wired up is checked as any other.
+        if SPARE_GATE.match(instance.name):
+            sources = [source(instance.pins.get(pin, ""), drivers) for pin in ("GATE", "SCE")]
+            if all(found is not None and found[0].cell == TIE_LOW and not found[2] for found in sources):
+                spare_gates.append(instance.name)
+                continue
         missing = [pin for pin in ("GATE", "GCLK") if pin not in instance.pins]
         if missing:
             raise CaptureError(f"clock gate {instance.name} has no {missing[0]} pin")
@@ -990,6 +1006,9 @@ def plan_capture(text, instances, chains):
         gates.append(Gate(instance, registers, others, logic))
     if not gates:
         raise CaptureError("the netlist has no clock gate")
+    if spare_gates:
+        print(f"scan: capture leaves out {len(spare_gates)} spare clock gates, whose enable and test enable "
+              f"are tied low so that they never open (first {spare_gates[0]})")
 
     for gate in gates:
         for bit in (0, 1):
