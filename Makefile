@@ -134,11 +134,13 @@ readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1 \
 	  || { tail -5 $(PNR_DIR)/logs/picture_readme.log; exit 1; }
 
-# Picture of the spare clusters, committed
+# Picture of the spare clusters and the SRAM clock buffers, with each
+# SRAM's clock offset at the slow corner, committed
 .PHONY: spare-picture
 spare-picture: $(PNR_DIR)/$(FINAL_STAGE).def flow/picture_cells.py
 	@mkdir -p doc/images
-	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $< --settings $(SETTINGS) --out doc/images/spares.png --width 720
+	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $< --settings $(SETTINGS) --out doc/images/spares.png --width 900 \
+	  --offsets $(PNR_DIR)/reports/$(FINAL_STAGE)_clock.rpt
 
 # Full sign-off: synthesis, the layout and its GDS, the project's own
 # checks, then the sign-off command on every check at both speed grades,

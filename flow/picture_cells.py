@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pictures of the spare clusters and of an ECO's region, from a DEF."""
+"""Pictures of the spare clusters, the SRAM clock offsets and an ECO's region, from a DEF."""
 
 import argparse
 import re
@@ -22,6 +22,8 @@ STYLE = {
     5: ("taken spares", 0xffd000, 0xffd000, 0, 1),
     6: ("changed registers", 0x00e0ff, 0x00e0ff, 0, 1),
     7: ("ECO wiring", 0x40ff40, 0x40ff40, 0, 1),
+    8: ("SRAM clock buffers", 0x00ff80, 0x00ff80, 0, 1),
+    9: ("SRAM clock offsets", 0xffffff, 0xffffff, 0, 1),
 }
 WIDTH = {"Metal1": 0.16, "Metal2": 0.2, "Metal3": 0.2, "Metal4": 0.2, "Metal5": 0.2}
 
@@ -57,6 +59,29 @@ def net_wiring(text, names):
     return wires
 
 
+def sram_offsets(path):
+    """Offset of each SRAM's clock at the slow corner, from the flow's clock report."""
+    offsets = {}
+    corner = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"== corner (\S+)", line)
+        if match:
+            corner = match.group(1)
+            continue
+        match = re.match(r"(\S+)/[AB]_CLK\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$", line)
+        if match and corner == "slow":
+            offsets[match.group(1)] = (float(match.group(4)), float(match.group(5)))
+    if not offsets:
+        sys.exit(f"picture: no SRAM clock offsets at the slow corner in {path}")
+    return offsets
+
+
+def box_width(arguments, die, units):
+    if arguments.area:
+        return arguments.area[2] - arguments.area[0]
+    return (die[2] - die[0]) / units
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
@@ -67,7 +92,9 @@ def main():
     parser.add_argument("--nets", help="nets whose wiring is drawn, one a line")
     parser.add_argument("--registers", nargs="*", default=[], help="registers to mark")
     parser.add_argument("--area", nargs=4, type=float, help="x0 y0 x1 y1 in um, default the die")
+    parser.add_argument("--offsets", help="the flow's clock report, whose SRAM clock offsets are written on the macros")
     arguments = parser.parse_args()
+    offsets = sram_offsets(arguments.offsets) if arguments.offsets else {}
 
     settings = read_settings(sorted(Path(arguments.settings).glob("*.tcl")))
     masters = read_lef_masters(tcl_words(settings["cell_lefs"]))
@@ -101,8 +128,16 @@ def main():
             if not arguments.area and target == 4:
                 # a cell is below one pixel at the die's scale
                 top.shapes(layers[target]).insert(box.enlarged(3 * units, 3 * units))
+        elif offsets and name.startswith(("sram_clock_", "sram_feed_")):
+            top.shapes(layers[8]).insert(box.enlarged(4 * units, 4 * units))
         elif kind == "BLOCK":
             top.shapes(layers[2]).insert(box)
+            if name in offsets:
+                ahead, aim = offsets[name]
+                label = db.Text(f"{ahead:.2f} ns, aim {aim:.2f}", db.Trans(box.center()))
+                label.halign = db.HAlign.HAlignCenter
+                label.valign = db.VAlign.VAlignCenter
+                top.shapes(layers[9]).insert(label)
         elif kind == "CORE":
             top.shapes(layers[3]).insert(box)
     if arguments.nets:
@@ -120,6 +155,8 @@ def main():
         view.load_layout(path, True)
         view.set_config("background-color", "#000000")
         view.set_config("grid-visible", "false")
+        view.set_config("default-text-size", str(32.0 * (box_width(arguments, die, units) / 3000.0)))
+        view.set_config("text-font", "1")
         view.max_hier()
         iterator = view.begin_layers()
         while not iterator.at_end():

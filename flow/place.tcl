@@ -261,6 +261,18 @@ foreach net [scan_enable_nets $enable_root] {
 }
 flow_note "scan_en tree: $split_buffers buffers added to split nets over the fanout limit"
 detailed_placement
+
+# Hold the spare clusters where they now stand. Their flops and clock
+# gates carry no dont_touch, and legalization after the tree had pushed
+# a spare flop 75 um from its cluster.
+set spares_held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares_held
+  }
+}
+flow_note "spares: $spares_held cells held in place"
 if {[catch {check_placement -verbose -report_file_name $report_dir/6_place_check.rpt} message]} {
   flow_fail "check_placement: $message"
 }

@@ -19,8 +19,11 @@ set corner_view_names {
 }
 
 # Tree cells. The Liberty fanout limit of 8 holds on clock nets too, so
-# leaf clusters take 8 sinks at most.
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# leaf clusters take 8 sinks at most. Inside the tree no buf_2: the routed
+# extraction read the nets of buf_2 tree nodes up to 1.5 times their
+# placement estimate, against 1.0 to 1.1 times on the larger buffers, and
+# chains of them made a tree of 0.20 ns read 0.42 ns once routed.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 # The tree is built to 0.15 ns of skew. Built to 0.25 ns, a routed tree of
