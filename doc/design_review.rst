@@ -10,7 +10,10 @@ Row P13 is the capture padding that release 1.1 left. Release 2.2's error
 clear and its metal-only ECO on the spare cells of release 2.1 had a round
 of their own, by a reader who had only the specification, the interface
 chapter, the RTL change and the ECO plan, and who worked the cases E1 to E6;
-rows E7 to E15 are its findings. Each fault below was
+rows E7 to E15 are its findings. The timing plan of release 3.0's 140 MHz
+grade had a round by a reader who had only the specification with that
+plan and the two limits files. Rows G1 to G9 are its findings, and G10 to
+G15 the six cases it was asked to work, with its figures. Each fault below was
 shown with a failing case, and the plan was fixed before the RTL was
 written, except for the power plan, whose RTL was written beside it. The last
 column names the test, assertion or run that covers the fix.
@@ -299,6 +302,81 @@ changed the flow, one RTL connection and the bus plan.
      - The spares' 1.1% share of the cell area seemed too small against a cell area bound of 751,666 um2.
      - none
      - None needed: 9,869 um2 of spares and tie cells is 1.14% of the 869,012 um2 of placed cell area of release 2.1, hold buffers included.
+     - ``make check-spares``
+   * - G1
+     - The plan let a path that cannot close stay open at 140 MHz, while it called both grades signed off. The allocator compare missed by 0.339 ns in release 2.2's layout, which alone would hold the grade to 133.6 MHz.
+     - high
+     - The plan now says that a path listed open leaves the 140 MHz grade unsigned, and that release 3.0 needs both configurations to pass. Such a path still gets no extra cycle.
+     - ``make signoff`` runs both configurations; the README states each grade's verdict
+   * - G2
+     - The fixes change the netlist and the GDS, so none of release 2.2's sign-off (timing, power, IR drop, spare reach) carries over to the 117.6 MHz grade.
+     - medium
+     - Release 3.0 is a new base. Both grades are signed off on the new GDS, with the spare check on the new layout.
+     - ``make signoff``, ``make check-spares``
+   * - G3
+     - A spare flop taken by an ECO onto a leaf clock net pushes that leaf past the 0.150 ns clock-pin slew limit (0.156 ns for the pin alone, 0.288 ns with 380 um of wire). Taken onto an SRAM's early clock, it misses hold into its neighbour by 0.83 ns at the fast corner.
+     - medium
+     - Each cluster's flops hang on a spare clock gate that the tree clocks (row E14), so a taken flop adds no sink. "Taking a spare" forbids the SRAM clock nets.
+     - ``make check-spares`` fails a spare flop off its gate
+   * - G4
+     - The 380 um reach is a slew rule. An ECO at full reach adds 1.2 to 2.1 ns to a path, so none of the 525 endpoints within 0.3 ns at 140 MHz could take one.
+     - medium
+     - None in the layout. The reach stays a wire rule, and an ECO is timed at both grades before it is released. An ECO on a path with less slack than its delay can close only at 117.6 MHz.
+     - listed as a weakness in the README
+   * - G5
+     - An SRAM input allows 0.595 ns of slew at the slow corner. The weakest spare, the ``o21ai_1``, meets it over only about 171 um.
+     - medium
+     - "Taking a spare" drives an SRAM pin only through the cluster's ``and2``, ``or2``, ``mux2`` or ``buf_2``, which reach at least 460 um.
+     - sign-off's electrical check on any ECO
+   * - G6
+     - Lane 0's coefficient memory gets 0.65 ns, which misses its master's 1.0 ns offset by more than the 0.15 ns that the clock report allows.
+     - low
+     - The schedule lists that instance at 0.65 ns, and the report holds it to that. Its read keeps at least 0.11 ns by the reader's estimate.
+     - the flow's clock report at every backend stage
+   * - G7
+     - At a byte budget of 3,008 to 3,022 bytes the output port carries 1,536 samples in up to 15,053 cycles, 14.2855 Ms/s at 140 MHz, under the 14.3 Ms/s goal.
+     - low
+     - None in the design: 14.3 Ms/s is the lanes' rate, three blocks of 512 samples in 15,000 cycles. The specification states that the port sustains it for budgets up to 3,007 bytes.
+     - the workload run at 140 MHz
+   * - G8
+     - The output pads' Liberty limits (2.6 pF at the slow corner, 1.2 ns of slew) lie below the 10 pF board load.
+     - low
+     - Unchanged since release 1.0: the pads' outside pins are listed under ``[[timing.macro_pin]]`` with the reason, and held to their tables' range.
+     - sign-off's electrical check
+   * - G9
+     - Neither limits file holds the 40.0 mW power limit, though power rises with the clock.
+     - low
+     - The 140 MHz configuration has its own ``power_mw`` goal of at most 40.0 mW, in the workload at 140 MHz.
+     - sign-off's goals check
+   * - G10
+     - Hold at the fast corner into and out of the early-clocked macros.
+     - none
+     - Out of a macro +0.71 to +1.09 ns after the offset tolerance and 0.40 ns of skew. Into a macro +0.71 ns at 1.0 ns of offset and +0.19 ns at 0.5 ns.
+     - sign-off's hold in every mode
+   * - G11
+     - Scan shift and capture with the macro offsets.
+     - none
+     - A read has about 33 ns to spare at 40 ns. Hold paths are those of functional mode, and shift paths run between flops.
+     - sign-off's shift and capture modes
+   * - G12
+     - ``out_clk`` and the 19 ns board budget at 35.715 ns.
+     - none
+     - The data window is 21.43 ns. Board setup keeps +1.70 ns at the slow corner (+1.30 ns after 0.40 ns of skew), and hold +11.47 ns.
+     - sign-off's port budgets
+   * - G13
+     - The input synchronizers at 140 MHz.
+     - none
+     - 5.79 ns of resolution time. The Liberty gives no time constant: with an assumed 38 to 97 ps the MTBF per bit is at least 1e20 s.
+     - sign-off's crossings check
+   * - G14
+     - Power and IR drop at 140 MHz.
+     - none
+     - Scaled from release 2.0, about 31.1 mW. The documents give no IR figure at 117.6 MHz, so the reader could not judge it.
+     - sign-off's power and IR checks at 140 MHz
+   * - G15
+     - A spare flop as a data cell under the new clocking.
+     - none
+     - It drives 380 um and a macro pin with 0.494 ns of slew, and reaches 464 um to a macro pin.
      - ``make check-spares``
 
 Changes to the top-level testbench

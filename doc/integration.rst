@@ -79,13 +79,18 @@ east edge, as on the previous generation.
 Clocks
 ------
 
-=============  ==========  ==========================================================
-clock          frequency   source
-=============  ==========  ==========================================================
-``clk``        117.6 MHz   board oscillator, on the south edge
-``in_clk``     25 MHz      forwarded by the transform FPGA with ``in_data`` and ``in_valid``
-``out_clk``    23.52 MHz   ``clk`` divided by 5 on the chip, forwarded with ``out_data`` and ``out_valid``
-=============  ==========  ==========================================================
+=============  =====================  ==========================================================
+clock          frequency              source
+=============  =====================  ==========================================================
+``clk``        117.6 MHz or 140 MHz   board oscillator, on the south edge, by speed grade
+``in_clk``     25 MHz                 forwarded by the transform FPGA with ``in_data`` and ``in_valid``
+``out_clk``    23.52 MHz or 28 MHz    ``clk`` divided by 5 on the chip, forwarded with ``out_data`` and ``out_valid``
+=============  =====================  ==========================================================
+
+The part comes in two speed grades on one die. The 140 MHz part takes a
+higher-rate imager on the same board and package. Everything else in these
+notes holds for both grades, and the hand-off carries the timing models
+and reports of each (``ammanford_bpc_140_*.lib``, ``timing_func_140_*.rpt``).
 
 ``clk`` and ``in_clk`` are asynchronous to each other, and the chip crosses
 between them in its input FIFO. The constraints give ``clk`` 0.25 ns of setup
@@ -190,6 +195,39 @@ once.
 The flow pads the hold of the paths from ``in_data``, ``in_valid`` and
 ``out_ready`` to their first registers, which the tester drives from the
 clock edge on, in a repair round of its own under the capture constraints.
+
+Sorting the speed grades
+------------------------
+
+Scan runs at 25 MHz and has no at-speed capture, so it finds stuck-at
+faults but says nothing about speed, and the SRAMs' BIST pins are tied
+off. The grade is therefore set by a functional test at speed:
+
+#. Run the scan patterns of `Test modes`_ at 25 MHz. A die that fails is
+   scrap.
+#. At the slow supply (1.08 V) and the hot test temperature, reset the part
+   and run the workload of the top-level testbench (``+test=workload``) with
+   ``clk`` at 7.143 ns and ``in_clk`` at 25 MHz. Drive the coefficient stream
+   and compare every byte that ``out_valid`` qualifies, captured on
+   ``out_clk``, with the expected stream. Then do the same with the
+   error-clear runs. A die that passes is a 140 MHz part.
+#. Repeat the workload at 8.503 ns on the dies that failed step 2. A die
+   that passes is a 117.6 MHz part.
+
+The expected byte stream depends only on the coefficients and the
+configuration, so it does not change with the clock. Only the spacing of
+the bytes does, and that depends on when ``out_ready`` is given.
+
+This leaves unscreened:
+
+* Paths that the workload does not exercise at speed. The slowest paths of
+  the layout are the SRAM reads, the allocator's slope compare and the lane
+  records into the allocator, and the workload runs all three, but no
+  figure of path coverage exists.
+* Transition faults, since there is no at-speed scan capture. This is open.
+* Hold and crossings at the fast corner, which only the sign-off analysis
+  covers.
+* The SRAM arrays beyond the words that the workload touches.
 
 Supplies
 --------

@@ -65,8 +65,10 @@ Clocks and modes
 clock        source                                    period      mode
 ===========  ========================================  ==========  ========
 ``clk``      pad ``clk``                               8.503 ns    func
+``clk``      pad ``clk``, 140 MHz grade                7.143 ns    func
 ``in_clk``   pad ``in_clk``, asynchronous to ``clk``   40.0 ns     func
 ``out_clk``  port ``out_clk``, ``clk`` divided by 5    42.515 ns   func
+``out_clk``  the same, 140 MHz grade                   35.715 ns   func
 ``clk``      pad ``clk``, from the tester              40.0 ns     shift
 ===========  ========================================  ==========  ========
 
@@ -119,9 +121,9 @@ uncertainty and derate. Every wrapper therefore captures ``DOUT`` in a
 register with no logic in between, and the floorplan puts those registers at
 the pins. The macros' inputs need up to 1.04 ns of hold at the slow corner and
 0.40 ns at the fast corner, while their setup has several ns to spare, so each
-macro's clock pin is fed about 0.5 ns ahead of the registers around it. This
-covers most of the hold without hundreds of delay buffers and adds the same
-margin to the read path. The BIST inputs are tied off, and ``A_DLY`` and
+macro's clock pin is fed ahead of the registers around it, by the offsets
+that `Speed grades`_ derives. This covers most of the hold without hundreds
+of delay buffers and adds the same margin to the read path. The BIST inputs are tied off, and ``A_DLY`` and
 ``B_DLY`` are tied to 1.
 
 The list memory's two ports have no collision handling, so the lane never
@@ -184,7 +186,8 @@ channel between the rows and the west part of the lower row.
 The west column, about 250 um wide, holds the input capture, the FIFO, the
 framer and the dispatcher, and the dispatch buses run north and south in it.
 The east column, about 650 um wide, holds the interleaver, the output stage
-and the allocator, whose table is centred on the middle band, and the three
+and the allocator, whose table stands level with the middle band's upper
+row, so that the middle band's channel opens into the column, and the three
 stream-read buses run north and south in it. Wide buses therefore stay in
 logic channels, and Metal5 over the memories is left to the grid straps and a
 few control nets. Macros have a 20 um halo, and soft blockages keep the
@@ -535,6 +538,122 @@ between them at most. Metal5, which the buses and the grid share,
 TopMetal1, TopMetal2 and their vias stay as they are, as do the
 transistors and the placement. Fill on the changed layers is redrawn
 around the new wires.
+
+Speed grades
+------------
+
+One die is sold in two grades, signed off on the same GDS and netlist:
+
+=====  ==========  ==========  ===============  ==================
+grade  ``clk``     period      ``out_clk``      workload
+=====  ==========  ==========  ===============  ==================
+117.6  117.6 MHz   8.503 ns    42.515 ns        at least 12.0 Ms/s
+140    140 MHz     7.143 ns    35.715 ns        at least 14.3 Ms/s
+=====  ==========  ==========  ===============  ==================
+
+``constraints/func.sdc`` and ``constraints/func_140.sdc`` differ only in the
+clock period and the one-period bounds of the crossings and asynchronous
+inputs. Synthesis and every layout stage work on the 140 MHz constraints,
+which contain those of the slower grade. Shift and capture are the same
+in both grades. The function and the cycle of every output are those of
+release 2.2, so the 140 MHz part codes a block in the same 15,000 cycles
+or fewer, and the output port carries a segment in the same number of
+``clk`` cycles. The 14.3 Ms/s of the faster grade is the lanes' rate, three
+blocks of 512 samples in 15,000 cycles at 140 MHz. The port carries it for
+byte budgets up to 3,007 bytes. Larger budgets, up to the 3,022 bytes that
+the slower grade sustains, end at 14.29 Ms/s.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+At 7.143 ns a cycle has 1.36 ns less than at 8.503 ns. Release 2.2's routed
+layout, timed at the slow corner against ``func_140.sdc`` with the
+sign-off extraction (``flow/timing_classes.tcl``), fails setup on 26
+endpoints by up to 0.477 ns, and 499 endpoints lie within 0.3 ns:
+
+================  ========  ===========  =========  ==========================================================
+class             failing   under 0.3    worst ns   worst path
+================  ========  ===========  =========  ==========================================================
+memory read       2         345          -0.114     lane 1 stream ``DOUT`` to ``rd_data``, 600 um, one buffer
+memory input      0         0            (over)     list and table inputs keep 1.0 ns or more
+long wire         6         30           -0.477     lane 2 records to the allocator's ``write_data``, 1,250 um
+logic depth       16        118          -0.339     the allocator's slope compare, 32 stages
+clock tree        2         6            -0.385     a return station's valid to the interleaver's pointer gate
+================  ========  ===========  =========  ==========================================================
+
+A memory read is the floor. At the slow corner the kit's tables give 6.45 to
+6.86 ns from clock to ``DOUT`` for the two-port 512x32, 6.31 to 6.73 ns for
+the 512x64 and 5.15 to 5.57 ns for the 256x48, and the 5% derate comes on
+top. The scan flop behind ``DOUT`` needs 0.35 ns of setup and the clock
+0.25 ns of uncertainty, so a read into a register beside the macro, on a
+clock that arrives with the register's, misses 7.143 ns. The macros'
+address and data setup times are negative (about -0.7 ns and -0.9 ns), and
+their inputs had 1.0 to 3.9 ns of slack in release 2.2 at the new period.
+
+The long-wire and clock-tree misses were made by repair at the slower
+clock. Their drivers were small cells with slews of 1.0 to 1.6 ns, which
+repair at 8.503 ns had no reason to change (the worst is an ``a22oi_1``
+driving 0.17 pF at 1.56 ns). The logic-depth misses lie mostly in the
+allocator's slope compare, whose 32 stages took 6.4 ns.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Memory read: each macro's clock is scheduled early. The offset is set by
+master: 1.0 ns for the two-port 512x32 and the 512x64, and 0.5 ns for the
+256x48, whose reads end 1.2 ns sooner. Release 2.2's worst read met with
+0.58 ns of offset less 0.11 ns, and 0.3 ns more keeps a margin for the
+extraction. Lane 0's coefficient memory lies about 1,400 um north of the
+tree's early taps, and the earliest tap in reach arrives at 1.41 ns, so it
+gets 0.65 ns. The offset is taken from the tree after it is built. Each
+macro's clock pins hang on a buffer beside the macro, fed by a buffer
+beside the chosen tap, so that the long wire loads the feed and not the
+tree. Hung straight on taps high in the tree, the wires to the macros had
+slowed whole branches, and the register skew rose from 0.25 to 0.44 ns.
+The flow's clock report gives each macro's offset against its schedule,
+apart from the register skew, and fails an offset that misses it by more
+than 0.20 ns. The taps are picked on placement estimates, and the routed
+extraction moves the offsets by up to 0.18 ns.
+
+The offset costs the macro inputs what it gives the reads. With 0.5 ns more
+offset, the list memory's inputs keep about 0.5 ns, which is the worst,
+because its read feeds its own next address. Hold out of a macro loses the
+same 0.5 ns from at least 1.6 ns at the fast corner. Hold into a macro
+gains it. In shift and capture the clock is 40 ns, so the offsets matter
+only for hold, where they act as in functional mode.
+
+Read registers: every register whose ``D`` an SRAM output drives is placed
+in front of its pin, just outside the halo, before legalization. There is
+no logic between, so the wire shrinks to the halo's width.
+
+Long wires and slew: repair cuts every data wire longer than 500 um with a
+repeater before routing, and works at 140 MHz with 0.2 ns of setup margin
+before routing and 0.05 ns on the routed layout. The platform's wire
+estimates give Metal1 no capacitance, so the flow estimates it at
+0.14 fF/um, as the extraction gives it.
+The routed stages time each corner on the extraction scaled as sign-off
+scales it (1.12 at the slow corner, 0.88 at the fast one), because the
+flow's nominal extraction read release 2.2's worst path 0.21 ns better than
+sign-off.
+
+Logic depth: the allocator's slope compare is left to repair at the right
+clock first, without an RTL change. A path that cannot close without an
+extra cycle gets no cycle. It is listed open for the 140 MHz grade, and
+that grade is then not signed off: release 3.0 needs both configurations
+to pass.
+
+Clock tree: the tree is now built to 0.15 ns of skew, because a tree built
+to 0.25 ns read 0.40 ns once routed at the slow corner. The flow's report
+holds the registers within 0.40 ns at every corner. The gate-enable miss of
+the table had a ``buf_1`` driving 0.24 pF, which the slew repair removes.
+
+Floorplan: the allocator's table stands level with the middle band's upper
+row instead of centred on the band. Centred, it closed the east end of
+that band's channel, and the router took nets round it along Metal1 for
+up to 900 um.
+
+Spare cells: the clusters are created in the placement stage, before
+legalization, so that they no longer move placed cells after the tree.
 
 Size
 ----
