@@ -368,11 +368,15 @@ def check_scan(check, settings, design):
                               f"{len(heads)} next flops and {len(ends)} scan outputs")
                 break
             if ends:
-                # the chain must end on its scan-out gate, which drives its pad
+                # The chain must end on its scan-out gate, which drives its
+                # pad, straight or through buffers that repair put in
+                pad_parities = [parity for current, parity in
+                                next_nets(loads.get((out_gates[chain], "X")), set())
+                                for inst, pin in design["nets"].get(current, ())
+                                if (inst, pin) == (scan_out[chain], "c2p")]
                 if ends[0][0] != out_gates[chain]:
                     faults.append(f"chain {chain} ends at {ends[0][0]}, not {out_gates[chain]}")
-                elif (scan_out[chain], "c2p") not in [
-                        (inst, pin) for inst, pin in design["nets"].get(loads.get((out_gates[chain], "X")), ())]:
+                elif pad_parities != [0]:
                     faults.append(f"chain {chain}: {out_gates[chain]} does not drive {scan_out[chain]}")
                 inverting += ends[0][1] % 2
                 break

@@ -62,6 +62,15 @@ def edit_def(text, case):
         return re.sub(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                       lambda m: f"DIEAREA ( {m.group(1)} {m.group(2)} ) ( {int(m.group(3)) + grow} {m.group(4)} )",
                       text, count=1, flags=re.M)
+    if "cut_terminal" in case:
+        spec = case["cut_terminal"]
+        nets = text.index("\nNETS ")
+        hits = [hit for hit in re.finditer(r" \( (\S+) (\S+) \)", text[nets:])
+                if re.search(spec["component"], hit.group(1).replace("\\", "")) and hit.group(2) == spec["pin"]]
+        if len(hits) != 1:
+            raise SystemExit(f"cases: {len(hits)} terminals match {spec}, expected one")
+        hit = hits[0]
+        return text[:nets + hit.start()] + text[nets + hit.end():]
     if "cut_pin" in case:
         spec = case["cut_pin"]
         nets = text.index("\nNETS ")
