@@ -10,8 +10,9 @@ Hand-off views
 
 ``make handoff`` builds every view and report from the checkout into
 ``build/handoff/``. It takes the final layout of the router and the sign-off
-run of that layout, whose folder you can name with ``SIGNOFF_RUN`` (default
-``build/signoff/ammanford_bpc``). The build stops with an error when a view or
+runs of that layout at both grades, whose folders you can name with
+``SIGNOFF_RUN`` (117.6 MHz, default ``build/signoff/ammanford_bpc``) and
+``SIGNOFF_RUN_140`` (140 MHz, default ``build/signoff/ammanford_bpc_140``). The build stops with an error when a view or
 report is missing or empty, when a source report lacks a section that is
 read, or when the sign-off run judged another layout.
 
@@ -20,10 +21,10 @@ file                        content
 ==========================  ==========================================================
 ``ammanford_bpc.gds``       the flat chip with seal ring and metal fill
 ``ammanford_bpc.lef``       the die outline and the bond pads
-``ammanford_bpc_*.lib``     the chip's port timing at the slow, typical and fast corners
+``ammanford_bpc_*.lib``     the chip's port timing at the slow, typical and fast corners, for the 117.6 MHz grade, and as ``ammanford_bpc_140_*.lib`` for the 140 MHz grade
 ``ammanford_bpc.v``         the routed Verilog netlist, with scan
 ``ammanford_bpc_*.spef``    the extracted parasitics at each corner
-``*.sdc``                   the constraints of the ``func``, ``shift`` and ``capture`` modes, and the copy without board drivers that the Liberty models were built from
+``*.sdc``                   the constraints of the ``func`` (117.6 MHz), ``func_140``, ``shift`` and ``capture`` modes, and the copies without board drivers that the Liberty models were built from
 ``pads.rst``                each pad with its edge, position, cell and bond pad
 ``bus_plan.rst``            every bus longer than 1 mm, with its stations and slack
 ``timing_summary.rpt``      setup and hold WNS, TNS and failing endpoints of every path group, and the clock skew, in each mode and corner
@@ -31,7 +32,7 @@ file                        content
 ``exceptions.rpt``          every timing exception of each mode with the reason that its SDC gives
 ``ir_drop.rpt``             static IR drop of ``VDD`` and ``VSS`` at the workload's power, the worst instances, and the power by group
 ``ir_drop.png``             map of the worst drop on each 10 um square of the die
-``port_models.rpt``         port slack of each Liberty model against flat timing
+``port_models*.rpt``        port slack of each Liberty model against flat timing, each grade against its own sign-off run
 ``MANIFEST.txt``            every file with its size and SHA-256, the commit, the layout and the sign-off run with its verdict
 ==========================  ==========================================================
 
@@ -58,7 +59,10 @@ The 44 port nets have no parasitics, because each bond pad sits on its pad's
 pin and no wire joins them. Their pin capacitance is in the pad's Liberty view.
 
 ``port_models.rpt`` times each model on the board with ``func.sdc`` and
-compares every port's slack with the sign-off run's flat timing. Inputs agree
+compares every port's slack with the sign-off run's flat timing, and
+``port_models_140.rpt`` does the same with ``func_140.sdc`` and the 140 MHz
+run. The two grades' models have the same arcs, because a model's arcs do
+not depend on the core clock's period. Inputs agree
 within 10 ps. On release 2.0, as on releases 1.0 and 1.1, the models are
 pessimistic on ``out_data`` and ``out_valid``, by up to 0.206 ns at the slow
 corner (``out_data[4]`` setup), 0.129 ns at the typical corner and 0.085 ns

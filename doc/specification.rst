@@ -531,7 +531,16 @@ tie net and drive it high, from a spare inverter whose input stays tied or
 from a functional enable. The test enable stays tied. The clock tree is
 not changed, since the gate has been a sink of it since the layout was
 built, and the flop's clock arrives through the gate as at any gated
-register.
+register. Never take a clock for a spare flop from an SRAM's clock chain
+(``sram_feed_*``, ``sram_clock_*``): those nets run up to 1.0 ns ahead of
+the registers, and a flop on them would miss hold into its neighbours.
+
+An SRAM input allows 0.595 ns of slew at the slow corner, which the
+weakest spares (``o21ai_1``, ``a21oi_1``, ``nor2_1``, ``xor2_1``) meet over
+only about 170 to 210 um of wire. Drive an SRAM pin from a cluster's AND2,
+OR2, MUX2 or buffer, which reach at least 460 um. At 140 MHz an ECO at full
+reach adds 1.2 to 2.1 ns to its path, so a fix on a path with less slack
+than that closes only at 117.6 MHz, and each ECO is timed at both grades.
 
 The change then touches the masks of Metal1 to Metal4 and the vias
 between them at most. Metal5, which the buses and the grid share,
