@@ -316,6 +316,7 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 comma := ,
 open_first_scan_pin := perl -0pi -e 's/\.SCD\([^)]*\)/.SCD()/'
+open_scan_out_pad := perl -0pi -e 's/(\\g_scan_out\[3\]\.u_pad\s+\(\.c2p\()[^)]*\)/$$1)/'
 add_bond_pad_pin := sed -i '0,/^\*CONN$$/s//*CONN\n*I IO_BOND_u_pad_rst_n:pad I *D bondpad_70x70/'
 drop_port_section := sed -i 's/^== ports$$/== port list/'
 
@@ -363,6 +364,8 @@ test-handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	  HANDOFF_VIEW=lef HANDOFF_PADS=doc/pads.rst,an obstruction on TopMetal2 covers pin)
 	$(call handoff_case,netlist with one scan data pin open,netlist_chain,$(HANDOFF_DIR)/$(HANDOFF_TOP).v,\
 	  $(open_first_scan_pin),HANDOFF_VIEW=netlist,the chain from .* breaks after)
+	$(call handoff_case,netlist with the scan_out pad of chain 3 cut from its gate,netlist_scan_out,$(HANDOFF_DIR)/$(HANDOFF_TOP).v,\
+	  $(open_scan_out_pad),HANDOFF_VIEW=netlist,does not drive)
 	$(call handoff_case,netlist with a fill cell,netlist_fill,$(HANDOFF_DIR)/$(HANDOFF_TOP).v,\
 	  sed -i 's/^endmodule/ sg13g2_fill_1 extra_fill ();\nendmodule/',\
 	  HANDOFF_VIEW=netlist,the netlist holds sg13g2_fill_1)

@@ -293,6 +293,29 @@ proc scan_successors {net scan_masters end_iterm} {
   return [list $found $ended]
 }
 
+# A net reaches a pin directly or through buffers that repair put in
+proc reaches_through_buffers {net target} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $target} {
+        return 1
+      }
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 proc check_netlist {} {
   read_cell_libraries slow
   read_netlist $::view_file
@@ -348,7 +371,7 @@ proc check_netlist {} {
     }
     set end_iterm [$gate findITerm $::scan_out_gate_pin]
     set pad_net [[find_instance $block $out_pad] findITerm c2p]
-    if {[[$gate findITerm X] getNet] ne [$pad_net getNet]} {
+    if {![reaches_through_buffers [[$gate findITerm X] getNet] $pad_net]} {
       fault "$out_gate does not drive $out_pad"
     }
     set net [$start getNet]
