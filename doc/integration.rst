@@ -66,7 +66,10 @@ not depend on the core clock's period. Inputs agree
 within 10 ps. On release 2.0, as on releases 1.0 and 1.1, the models are
 pessimistic on ``out_data`` and ``out_valid``, by up to 0.206 ns at the slow
 corner (``out_data[4]`` setup), 0.129 ns at the typical corner and 0.085 ns
-at the fast corner, the largest difference of any port. Flat timing of the netlist with the SPEF gives the
+at the fast corner, the largest difference of any port. On release 3.0 the
+largest differences are 0.273 ns at the slow corner (``out_data[2]`` hold),
+0.170 ns at the typical and 0.113 ns at the fast corner, the same in both
+grades. Flat timing of the netlist with the SPEF gives the
 exact figures.
 
 Package and bonding

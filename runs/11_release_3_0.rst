@@ -100,3 +100,93 @@ clock tree        0            -
 
 The allocator's compare, the worst logic-depth path of release 2.2, was
 repaired at the right clock without an RTL change.
+
+The highest clock
+-----------------
+
+The 140 MHz sign-off reads +0.104 ns of setup slack at the slow corner, so
+the layout meets setup down to 7.039 ns, about 142.1 MHz. That path runs in
+lane 0's coder, from ``plane[2]`` to ``u_reduce.term_3[25]``, through ten
+cells that lie 2.6 mm apart in sum, and ends on an ``o21ai_1`` that drives
+0.11 pF at 1.68 ns of slew, which raises the flop's setup time to 0.64 ns.
+The next class is the SRAM reads, whose worst keeps +0.229 ns. The output
+port's budgets and the scan modes have far more in hand.
+
+Release runs
+------------
+
+``make signoff`` from a clean checkout of e4ef00b built the layout and ran
+both configurations side by side, in 56 minutes:
+
+::
+
+  SIGNOFF PASS ammanford_bpc_140: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS ammanford_bpc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` read N/A there only because that checkout stood where the locked
+files could not be found. The layout's own checks passed in the same run:
+the spare cells (7 checks), the TopMetal2 spacing, the pad list, the bus
+plan, the 29 bad inputs of the layout checks, the latencies, the four-state
+reset check, the comparison with release 2.2 (17 of 17 runs equal), the
+scan shift and capture and their bad inputs, and the extra bench at gate
+level and its bad input.
+
+CI then failed on that commit in the floorplan check: repair, which now
+cuts data wires over 500 um, had put a buffer between chain 3's scan-out
+gate and its pad, and the check wanted the gate to drive the pad itself.
+5fe18b2 lets the check follow buffers there, as between flops, with a new
+bad case. The release runs were made on the same checkout brought up to
+a261332, whose changes touch no input of the layout (``make layout`` did
+nothing)::
+
+  SIGNOFF PASS ammanford_bpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ammanford_bpc_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The hand-off from those runs then stopped in its netlist check, which had
+the same rule as the floorplan check. 349eed4 mends it the same way, with a
+bad case that cuts chain 3's pad from its net, and the hand-off was built
+on the checkout brought up to that commit.
+
+From the hand-off's timing summary (``build/handoff/timing_summary.rpt``),
+the core clock's path group at both grades::
+
+  mode     corner group          check    WNS ns    TNS ns  failing  endpoints
+  func     slow   clk            setup     1.463     0.000        0      16045
+  func     fast   clk            hold      0.099     0.000        0      16045
+  func_140 slow   clk            setup     0.103     0.000        0      16045
+  func_140 slow   out_clk        setup     2.749     0.000        0          9
+  func_140 fast   clk            hold      0.099     0.000        0      16045
+
+The hand-off holds 38 files, with both runs' verdicts PASS and a clean
+work tree in its manifest, and ``make test-handoff`` failed all 18 of its
+bad inputs as it must.
+
+``signoff run ... --record`` on the checks that give the recorded figures,
+for each configuration on that checkout, wrote ``runs/signoff.csv`` with
+the figures already committed in e4ef00b, unchanged.
+
+The final DEF's SHA-256 is
+4e71c3a2169e58a1ec46d47bafa512720d44e941cdcd9236220210bc233cfacd. The same
+flow in the work tree gave the same digest before the clean run.
+
+Before and after
+----------------
+
+===========================================  ==================  ==================  ==================
+figure                                       release 2.2         3.0 at 117.6 MHz    3.0 at 140 MHz
+===========================================  ==================  ==================  ==================
+setup slack, slow corner                     +0.883 ns           +1.464 ns           +0.104 ns
+hold slack, fast corner                      +0.076 ns           +0.099 ns           +0.099 ns
+power in the workload, typical corner        26.13 mW            26.41 mW            31.14 mW
+throughput of the workload                   16.62 Ms/s          16.62 Ms/s          20.40 Ms/s
+static IR drop, worst rail                   0.148%              0.143%              0.169%
+placed cells                                 48,993              49,570              49,570
+cell area                                    869,012 um2         873,859 um2         873,859 um2
+spare cells                                  592 in 37 clusters  663 in 39 clusters  663 in 39 clusters
+worst spare reach                            351 um (Manhattan)  324 um (by route)   324 um (by route)
+clk skew at the registers, slow, routed      0.35 ns             0.380 ns            0.380 ns
+metal loops                                  1                   0                   0
+===========================================  ==================  ==================  ==================
+
+Not run: a timing simulation of the netlist, an ATPG, and any at-speed
+scan capture.

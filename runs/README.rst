@@ -9,10 +9,13 @@ area without fill. A record of each run stands beside this table.
 
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
 figures that the sign-off command's record check compares, under
-``ammanford_bpc``: those of release 2.2's release run (run 13). Release
-2.1's clean checkout of ad19d8e failed only that check, on the setup slack
-that release 2.0 had set; its slack figures were recorded again from that
-run's layout, and the release runs of a0c793b and d22d42c recorded the rest.
+``ammanford_bpc`` (117.6 MHz) and ``ammanford_bpc_140`` (140 MHz): those of
+release 3.0 (run 14). They were first recorded from the layout of the
+committed flow before the release's clean run, since 3.0 is a new base
+whose figures lie far from release 2.2's, and the release runs recorded
+them again. Release 2.1's clean checkout of ad19d8e failed only that check,
+on the setup slack that release 2.0 had set; its slack figures were
+recorded again from that run's layout.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +170,13 @@ run's layout, and the release runs of a0c793b and d22d42c recorded the rest.
      - 0
      - 869,012
      - Error clear and release 2.2
+   * - 14
+     - release 2.2's RTL, new base for 140 MHz: scheduled SRAM clocks, read registers at the pins, table beside the middle band's upper row, spares reserved at placement (eleven attempts)
+     - GDS, sign-off pass at 140 and 117.6 MHz, release
+     - +0.104 at 7.143 ns, +1.464 at 8.503 ns (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - 0
+     - 0
+     - 873,859
+     - The 140 MHz grade and release 3.0

@@ -3,55 +3,87 @@
 ammanford-bpc is a three-lane embedded bit-plane coder for multispectral
 satellite imagers, built on IHP SG13G2 as a sealed 3.02 x 2.51 mm die with 60
 pads. Wavelet coefficients from the transform FPGA enter on the west edge in
-8x8x8 blocks at 25 MHz, three coding lanes code them bit-plane by bit-plane at
-117.6 MHz, a rate allocator truncates each segment of three blocks to its byte
-budget, and the segments leave on the east edge at one byte every five core
-cycles. The design holds about 49,000 placed cells, 136 clock gates, 592
-spare cells and 10 SRAMs, and draws 26 mW in the sustained workload.
+8x8x8 blocks at 25 MHz, three coding lanes code them bit-plane by bit-plane,
+a rate allocator truncates each segment of three blocks to its byte budget,
+and the segments leave on the east edge at one byte every five core cycles.
+One die is signed off in two speed grades, with the core clock at 140 MHz
+and at 117.6 MHz. The design holds about 49,600 placed cells, 136 clock
+gates, 663 spare cells in 39 clusters and 10 SRAMs, and draws 26.41 mW in
+the sustained workload at 117.6 MHz and 31.14 mW at 140 MHz.
 
 <img src="doc/images/layout.png" alt="routed layout" width="480">
 
 ## Targets
 
-Figures from the release run of release 2.2, run 13 of
+Figures from the release runs of release 3.0, run 14 of
 [runs/README.rst](runs/README.rst): `make signoff` and `make release` from a
-clean checkout of commit d22d42c, unless a row names another source. Release
-2.2 is release 2.1's layout with a metal-only ECO.
+clean checkout of commit e4ef00b, the release runs on that checkout
+brought up to a261332, and the hand-off on it brought up to 349eed4. Those
+two commits changed only two checks of the scan chain's end, a bad case
+each, and documents, so `make layout` left the layout as it was (final DEF
+SHA-256 4e71c3a2…). The runs sign off one layout with
+`signoff/ammanford_bpc_140.toml` at 140 MHz and `signoff/ammanford_bpc.toml`
+at 117.6 MHz, unless a row names another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| power in the workload, typical corner, functional mode | at most 40.0 mW (from release 2.0) | 26.13 mW (51.05 mW in release 1.1) | sign-off power, goals |
-| workload length | 162,160 cycles, as release 1.1 | 162,160 cycles | sign-off bench, goals |
-| setup, slow corner (1.08 V, 125 C), functional mode | slack at least 0 at 8.503 ns, and 0.43 ns kept (from release 2.0) | +0.883 ns | sign-off slack, goals |
-| hold, slow and fast corners, functional mode | slack at least 0 | +0.256 ns slow, +0.076 ns fast | sign-off slack |
-| setup and hold, scan shift at 25 MHz | slack at least 0 | +12.85 ns setup (slow), +0.076 ns hold (fast) | sign-off slack |
-| setup and hold, scan capture at 25 MHz | slack at least 0 | +12.85 ns setup (slow), +0.076 ns hold (fast) | sign-off slack |
-| `scan_en` window | stated budget | changes 2.0 to 16.0 ns after a `clk` edge; worst setup +17.73 ns (capture, slow) | sign-off slack, [doc/interface.rst](doc/interface.rst) |
-| error clear (packet type 4), release 2.2 | clears `status_error` as a header, nothing else | 5 of 5 new runs pass in RTL and at gate level, and fail on the base | bench `[[extra_bench]]`, `make gatesim-extra`, `make gatesim-extra-bad` |
-| function against release 2.0 | every output equal in every cycle of the 12 runs | 12 of 12 bench runs equal | `make compare` |
-| metal-only ECO, release 2.2 | no cell added, removed, moved or resized; base, ports, pins, outline and clock tree kept | 0, 0, 0, 0; `[frozen]` passed against release 2.1 rebuilt from a0c793b (same DEF SHA-256); 22 nets rerouted | sign-off frozen, goals; `make eco-base` |
-| masks changed by the ECO | as few as the change needs; Metal5, the top metals and their vias kept | Metal1 to Metal4 and Via1 to Via3 (with Metal2 to Metal4 fill); front-end layers, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged | `make eco-masks` |
-| spare cells, from release 2.1 | at least 1% of the placed cells, every register within reach | 592 (1.21% of 48,993), worst register 351 um from a full cluster (limit 380 um) | `make check-spares` |
-| sustained throughput | at least 12 Msamples/s | 16.62 Msamples/s | testbench run `workload` |
+| setup, slow corner (1.08 V, 125 C), 140 MHz | slack at least 0 at 7.143 ns | +0.104 ns | sign-off slack, 140 MHz |
+| setup, slow corner, 117.6 MHz | slack at least 0 at 8.503 ns, and 0.43 ns kept (from release 2.0) | +1.464 ns | sign-off slack, goals |
+| highest clock at the slow corner | recorded | 142.1 MHz, from the 140 MHz setup slack; set by lane 0's coder, from `plane[2]` to the distortion terms of `u_reduce`, a path whose cells lie 2.6 mm apart | sign-off slack, 140 MHz |
+| hold, slow and fast corners, both grades | slack at least 0 | +0.099 ns fast | sign-off slack |
+| setup and hold, scan shift and capture at 25 MHz | slack at least 0 | +12.76 ns setup (slow), +0.099 ns hold (fast), in both modes | sign-off slack |
+| `scan_en` window | stated budget | changes 2.0 to 16.0 ns after a `clk` edge, timed as an input of the capture mode at every corner; passes | sign-off slack, [doc/interface.rst](doc/interface.rst) |
+| power in the workload, typical corner | at most 40.0 mW at each grade | 26.41 mW at 117.6 MHz, 31.14 mW at 140 MHz | sign-off power, goals |
+| sustained throughput | at least 12.0 Ms/s at 117.6 MHz, 14.3 Ms/s at 140 MHz | 16.62 Ms/s, 20.40 Ms/s | testbench run `workload`, goals |
+| workload length | 162,160 cycles, as release 1.1 | 162,160 at 117.6 MHz (163,770 at 140 MHz, where `in_clk` runs relatively slower) cycles | sign-off bench, goals |
+| SRAM clock offsets | as scheduled, within 0.20 ns | within -0.15 to +0.04 ns of their aims at the slow corner; lane 0's coefficient memory at 0.65 ns by its own schedule | the flow's clock report (`10_eco_capture_clock.rpt`) |
+| register clock skew, apart from the SRAM offsets | at most 0.40 ns at every corner | 0.380 ns slow, 0.147 ns fast | the flow's clock report |
+| function against release 2.2 | every output equal in every cycle | 17 of 17 runs equal (12 locked, 5 error-clear) | `make compare` |
+| error clear (packet type 4) | clears `status_error` as a header, nothing else | 5 of 5 runs pass in RTL and at gate level at both periods, and fail on release 2.1's netlist | bench `[[extra_bench]]`, `make gatesim-extra`, `make gatesim-extra-bad` |
+| spare cells | at least 1% of the placed cells, every register within 380 um by route below Metal5 round the macros, flops behind a spare clock gate | 663 cells in 39 clusters (1.34% of 49,570), worst register 324 um by route (limit 380 um), 78 spare flops behind 39 spare gates | `make check-spares` |
 | coefficient dispatch latency | at most 4 cycles | 3 cycles | `make latency` |
 | stream read round trip | at most 6 cycles | 5 cycles | `make latency` |
-| static IR drop per rail | at most 3% | 0.148% worst rail at 26.13 mW | sign-off ir, power |
+| static IR drop per rail | at most 3% | 0.143% worst rail at 117.6 MHz, 0.169% at 140 MHz | sign-off ir, power |
 | lane block time | at most 15,000 cycles | 9,771 cycles worst (15 planes) | lane unit testbench on commit 9d50cc9 |
-| bus plan | every bus over 1 mm | 2 buses over 1 mm (stream read, lanes 0 and 2) | [doc/bus_plan.rst](doc/bus_plan.rst) |
-| die outline | 3,020 x 2,510 um, frozen at RTL freeze | 3,020 x 2,510 um (7,580,200 um2) | sign-off goals |
+| bus plan | every bus over 1 mm | [doc/bus_plan.rst](doc/bus_plan.rst) | `make bus-plan` |
+| die outline | 3,020 x 2,510 um, frozen at RTL freeze | 3,020 x 2,510 um | sign-off goals |
 | DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
-| standard cells | planned 31,000, ceiling 62,000 | 37,539 synthesized, 48,993 placed | sign-off size, placement |
-| mutants caught | 85% of 30, 70% of 20 | 86.7%, 85% (seven survivors, as in release 2.0) | sign-off mutants |
-| coverage | 90% of lines and branches | 99.5% lines, 94.8% branches (99.4%, 94.6% by the 12 locked runs) | sign-off coverage |
-| scan capture | every clock gate | 84 of 136 gates closed and open, 52 open only (see below) | `make scan-shift` |
+| standard cells | planned 31,000, ceiling 62,000 | 37,735 synthesized, 49,570 placed | sign-off size, placement |
+| mutants caught | 85% of 30, 70% of 20 | 86.7%, 85% | sign-off mutants |
+| coverage | 90% of lines and branches | 99.5% lines, 94.8% branches | sign-off coverage |
+| scan capture | every clock gate | 76 of 136 gates closed and open, 60 open only; the 39 spare gates, whose enables are tied, are left out | `make scan-shift` |
 
 ## Releases
+
+**Release 3.0** is commit 349eed4 (run 14). It is a new base layout of
+release 2.2's RTL and function, with the error clear in the RTL, built for
+a 140 MHz grade and signed off on the same GDS and netlist at 140 MHz and
+at 117.6 MHz. The plan is the section "Speed grades" of
+[doc/specification.rst](doc/specification.rst): release 2.2's layout
+missed 7.143 ns by 0.477 ns at sign-off, and the fixes were taken at their
+cause, class by class. The SRAM clocks are scheduled 1.0 ns ahead of their
+registers (0.5 ns for the allocator's table, 0.65 ns for lane 0's
+coefficient memory), fed from the tree through a buffer at the tap and one
+at the macro; the registers behind the SRAM outputs stand at the pins; the
+allocator's table stands beside the middle band's upper row, where it had
+closed that band's channel; repair works at 140 MHz with a margin and on
+the extraction scaled as sign-off scales it. The spare cells are reserved
+at placement, their flops hang on a spare clock gate per cluster, and their
+reach is measured by route round the macros (review rows E12 and E14). No
+RTL changed: `make compare` is equal to release 2.2 in every cycle on all
+17 runs. The record of the eleven layout attempts and the starting classes
+is [runs/11_release_3_0.rst](runs/11_release_3_0.rst), the review of the
+plan is rows G1 to G15 of [doc/design_review.rst](doc/design_review.rst),
+and [doc/integration.rst](doc/integration.rst) says how the test floor
+sorts the grades. [doc/images/spares.png](doc/images/spares.png) shows the
+spare clusters (red), the SRAM clock buffers (green) and each SRAM's clock
+offset against its aim.
 
 **Release 2.2** is commit d22d42c (run 13). It adds packet type 4, the error
 clear, which clears `status_error` when the framer takes it as a header, so
 that the payload software can acknowledge a dropped configuration without a
 reset. Only `rtl/bpc_framer.sv` changes, and the layout is release 2.1's
-with a metal-only ECO: `make eco-base` rebuilds release 2.1 from its commit
+with a metal-only ECO. In that commit, `make eco-base` rebuilds release 2.1 from its commit
 and checks its final DEF against the SHA-256 in its record, and `make
 eco-function` takes nine spare cells of the cluster beside the framer
 ([eco/README.rst](eco/README.rst), change file `eco/error_clear.tcl`) and
@@ -88,44 +120,47 @@ Release 1.1 is commit 7175696
 commit 3d3d5d1 ([runs/06_release_1_0.rst](runs/06_release_1_0.rst)).
 
 To build a release, check out its commit and run `make signoff`, then `make
-release`, in it. Release 2.2's `make signoff` rebuilds release 2.1 from its
-commit inside the checkout, so the checkout must hold release 2.1's commit,
-not a shallow clone; the same holds for `make compare`, which reads release
-2.0's RTL from its commit.
+release`, in it. Release 3.0's `make compare` reads release 2.2's RTL from
+its commit, and `make gatesim-extra-bad` synthesizes release 2.1's RTL from
+its commit, so the checkout must hold those commits, not a shallow clone;
+release 2.2's `make signoff` rebuilds release 2.1 in the same way.
 
 The hand-off (`build/handoff/`, listed with digests in its `MANIFEST.txt`)
 holds the sealed and filled GDS, the LEF, the routed netlist, a Liberty model
-and a SPEF for each of the slow, typical and fast corners, the SDC of the
-three modes, the pad list with its package bonding, the bus plan, the timing
+of each grade and a SPEF for each of the slow, typical and fast corners, the
+SDC of the four modes (the functional mode of each grade, shift, capture), the pad list with its package bonding, the bus plan, the timing
 reports of each mode and corner with the exceptions, the IR report with its
-drop map, and the comparison of the models with flat timing.
+drop map, and the comparison of each grade's models with that grade's flat
+timing.
 [doc/integration.rst](doc/integration.rst) tells the package, board and test
 teams what they need, and runs/ keeps excerpts of the reports.
 
 ## Status
 
-The chip is signed off at release 2.2, in all three modes, and release 2.1,
-its base, is signed off too. The RTL was frozen at commit 83db72b, changed
-in commit 9d50cc9 (the clock gates' test enable, design review L2), for
-release 2.0's clock gating, and for release 2.2's error clear, in
-`rtl/bpc_framer.sv` alone; `make compare` holds it to release 2.0's
-function on the 12 locked bench runs.
+The chip is signed off at release 3.0 in both speed grades, 140 MHz and 117.6 MHz, in all three modes. The RTL was frozen at commit 83db72b, changed in commit 9d50cc9
+(the clock gates' test enable, design review L2), for release 2.0's clock
+gating and for release 2.2's error clear in `rtl/bpc_framer.sv` alone;
+release 3.0 changes no RTL, and `make compare` holds it to release 2.2's
+function on all 17 bench runs.
 
-Closed: the function (testbench with the five error-clear runs, gate-level
-simulation, coverage, mutants, the comparison with release 2.0), equivalence
-of the final netlist with the resynthesized RTL and with the RTL,
-clock-domain crossings, timing of the three modes at all three corners,
-`scan_en` against its window, slew, capacitance and fanout, placement, grid,
-routing on Metal1 to Metal5, antennas, power and static IR drop, DRC and
-LVS, the metal-only ECO against its rebuilt base (`[frozen]`, no cell
-changed, `make eco-masks`), the spare cells against their plan (`make
-check-spares`), both fixed latencies, the throughput, the frozen outline,
-the scan chains in shift and capture (`make scan-shift`), the four-state
-reset check (`make xprop`) and the TopMetal2 spacing rule (`make
-check-tm2`).
+Closed at both grades: the function (testbench with the five error-clear
+runs, gate-level simulation, coverage, mutants, the comparison with release
+2.2), equivalence of the final netlist with the resynthesized RTL and with
+the RTL, clock-domain crossings, timing of the functional, shift and capture
+modes at all three corners, `scan_en` against its window, slew, capacitance
+and fanout, placement, grid, routing on Metal1 to Metal5, antennas, power
+and static IR drop, DRC and LVS, the spare cells against their plan (`make
+check-spares`), both fixed latencies, the throughput of each grade, the
+frozen outline, the scan chains in shift and capture (`make scan-shift`),
+the four-state reset check (`make xprop`), the TopMetal2 spacing rule
+(`make check-tm2`), the clock skew and the SRAM clock offsets against their
+schedule (the flow's clock report).
 
-Open: nothing that the sign-off command or the specification's targets
-judge. The layout figures rest on the kit's SRAM Liberty models as shipped.
+Open: no path is listed open at 140 MHz. Scan runs at 25 MHz and has no
+at-speed capture, so the grade is set by a functional test at speed
+([doc/integration.rst](doc/integration.rst)), which leaves transition faults
+unscreened. The layout figures rest on the kit's SRAM Liberty models as
+shipped.
 
 Weaknesses that are known and not closed:
 
@@ -143,7 +178,8 @@ Weaknesses that are known and not closed:
   since the chain end is a tie until the layout stitches it, and
   `cumulative_high`'s load condition stuck at 1, which its clock gate
   already holds off.
-- The capture cycles show 52 of the 136 clock gates open only. With their
+- The capture cycles show 60 of the 136 clock gates open only (52 in
+  release 2.2's layout). With their
   enable low, every register behind them has D equal to Q (their load
   conditions stay in the logic), or loads SRAM read data that the tester
   cannot know, so no scan load can tell a closed gate from an open one, and a
@@ -156,31 +192,25 @@ Weaknesses that are known and not closed:
 - Branch coverage fell from 98.5% to 94.7%, from the `else` branches of
   load conditions that stay inside gated blocks, which their gates make
   unreachable.
-- Hold at the fast corner is thinner than in release 1.1: +0.076 ns,
+- Hold at the fast corner is thinner than in release 1.1: +0.099 ns,
   against +0.124 ns.
-- Setup at the slow corner fell from +1.343 ns (release 2.0) to +0.883 ns
-  when the spare cells were legalized among the placed cells: the worst path
-  now runs from lane 2's record count to the allocator, through an
-  `a22oi_1` that drives about 850 um of wire, which the flow's repair,
-  aiming at 0 ns, leaves. The goal of 0.43 ns holds.
-- The spare cells' reach is a Manhattan distance from a register to a
-  cluster's centre; it ignores the memories, which block the layers that an
-  ECO may use, and the up to 40 um between a cluster's centre and its cells
-  (design review E12, E13).
-- A spare flop can join a clock net only with a changed clock tree, which
-  the frozen check of such an ECO must then allow (E14).
-- Release 2.1's scan test responses do not fit release 2.2, and the ECO
-  leaves a few stuck-at faults on the taken spares untestable (E8); the
-  project has no ATPG of its own.
-- The five error-clear runs stand under `[[extra_bench]]`, because the
-  locked bench keeps its twelve runs. Sign-off counts them for coverage and
-  mutants except at a release, so the release bars judge the new framer
-  branch by the twelve locked runs, which send no type-4 word (no mutant of
-  the new lines was drawn). Their gate-level runs are the project's own
-  (`make gatesim-extra`), from unknown values only.
-- The ECO reroutes each touched net whole, so two nets that ran on Metal4
-  (`word_data[14]` and the old input of `state[1]`) redraw that layer, where
-  a branch added to their old wiring would have kept it.
+- The 140 MHz grade closes with +0.104 ns of setup slack at the slow
+  corner, about 1.5% of the period, where the 117.6 MHz grade kept 5%. The
+  tightest paths are lane 0's long wires and the SRAM reads.
+- The register clock skew reads 0.380 ns at the slow corner once routed,
+  against the flow's bar of 0.40 ns; the tree is built to 0.15 ns and
+  routing adds the rest. The SRAM clock taps are picked on placement
+  estimates, and routing moves the offsets by up to about 0.2 ns.
+- Lane 0's coefficient memory runs 0.65 ns ahead, not 1.0 ns, because the
+  tree's early taps lie far from it.
+- The spare cells' reach is a wire rule. At 140 MHz an ECO at full reach
+  adds 1.2 to 2.1 ns to a path, so an ECO on a path with less slack than
+  that closes only at 117.6 MHz (review row G4). A spare that drives an
+  SRAM pin must be an AND2, OR2, MUX2 or buffer (G5).
+- The ECO rounds on the routed layout route every net again once they
+  change over 300 nets, because an incremental route of 1,100 changed nets
+  left violations at the allocator's table.
+- The project has no ATPG of its own, and no at-speed scan capture.
 - The return legs of the stream read buses keep their repeaters for the
   fanout of the merged return bits into the five prefetch entries. A fence
   for the prefetch entries was not tried.
@@ -190,14 +220,13 @@ Weaknesses that are known and not closed:
   triple spacing did not clear the warning, and sign-off does not judge
   crosstalk, so the layout was left as it is
   ([tools/README.rst](tools/README.rst)).
-- The routed layout keeps one metal loop (two in release 2.0): redundant
-  Metal1 on one net that closes through the pin of an antenna diode
-  ([runs/09_release_2_1.rst](runs/09_release_2_1.rst)).
 - The power figure comes from a simulation without cell delays, so glitch
   power is left out.
 - The Liberty models are pessimistic on `out_data` and `out_valid` against
-  flat timing, by up to 0.206 ns at the slow corner (`port_models.rpt` of
-  the release hand-off); the cause in the model writer was not traced.
+  flat timing, by up to 0.273 ns at the slow corner in both grades
+  (`out_data[2]` hold, `port_models.rpt` and `port_models_140.rpt` of the
+  release hand-off; 0.206 ns in release 2.2); the cause in the model writer
+  was not traced.
 - The flow's own clock-skew bar was raised from 0.35 to 0.40 ns after the
   routed tree read 0.355 ns at the slow corner in run 7; the record of the
   sign-off fixes gives the reason.
@@ -220,18 +249,17 @@ if you like; every result is rebuilt from the checkout.
 |---|---|
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, function sign-off with coverage and mutants, unit testbenches, latency and four-state checks, synthesis and layout through placement with the floorplan check, equivalence, early sign-off |
 | `make synth` | synthesis into `build/synth/` |
-| `make place`, `make route`, `make eco`, `make eco-shift`, `make eco-capture` | the layout stages of this checkout's RTL, each saved as a database and a DEF under `build/pnr/`; the last three are the functional, shift and capture hold rounds; spare cells join at global routing |
+| `make place`, `make route`, `make eco`, `make eco-shift`, `make eco-capture`, `make layout` | the layout stages, each saved as a database and a DEF under `build/pnr/`; the last three rounds repair the routed layout in functional mode and the hold of the shift and capture modes; `make layout` builds up to the final stage; spare cells join at placement |
 | `make final-gds` | seal ring, fill and the GDS merge |
 | `make layout-checks` | TopMetal2 spacing, pad list, bus plan and spare cells (`make check-spares`) |
-| `make eco-base`, `make eco-function`, `make eco-masks` | release 2.1 rebuilt from its commit and checked against its record, the error-clear ECO on it (`build/pnr/11_eco_clear`), and the masks that the ECO changed ([eco/README.rst](eco/README.rst)) |
 | `make latency xprop scan-shift` | the project's own simulation checks |
-| `make compare`, `make compare-bad` | the current RTL against release 2.0 in lockstep on every bench run, and the same with one clock gate's enable a cycle late, which the comparison must catch ([tests/compare/README.rst](tests/compare/README.rst)) |
-| `make gatesim-extra`, `make gatesim-extra-bad` | the sign-off configuration's extra bench runs (the error clear) on a routed netlist in four states, and the same on a database without the clear, where every run that uses it must fail ([tests/gatesim/README.rst](tests/gatesim/README.rst)) |
+| `make compare`, `make compare-bad` | the current RTL against release 2.2 in lockstep on the 17 bench runs, and the same with one clock gate's enable a cycle late, which the comparison must catch ([tests/compare/README.rst](tests/compare/README.rst)) |
+| `make gatesim-extra`, `make gatesim-extra-bad` | both configurations' extra bench runs (the error clear) on the routed netlist in four states, each at its grade's period, and the same on release 2.1's synthesized netlist, which lacks the clear and where every run must fail ([tests/gatesim/README.rst](tests/gatesim/README.rst)) |
 | `bash tests/power/run.sh` | each clock gate's enable share in one bench run of the RTL (`POWER_RUN`, default the workload) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the timing and IR reports in `build/handoff/`, from the sign-off run in `SIGNOFF_RUN` |
-| `make signoff` | everything from a clean checkout to GDS (for release 2.2: the base, the ECO and the GDS), then the own checks and the sign-off command on `signoff/ammanford_bpc.toml` |
-| `make spare-picture`, `make eco-picture` | `doc/images/spares.png` and `doc/images/eco_clear.png` from the layouts |
-| `make release` | the sign-off command with the release bars on that layout, then the hand-off |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the timing and IR reports of both grades in `build/handoff/`, from the sign-off runs in `SIGNOFF_RUN` (117.6 MHz) and `SIGNOFF_RUN_140` |
+| `make signoff` | everything from a clean checkout to GDS, the own checks, then the sign-off command on `signoff/ammanford_bpc_140.toml` and `signoff/ammanford_bpc.toml` side by side |
+| `make spare-picture`, `make readme-picture` | `doc/images/spares.png`, with the spare clusters, the SRAM clock buffers and each SRAM's clock offset, and `doc/images/layout.png` |
+| `make release` | the sign-off command with the release bars at both grades on that layout, then the hand-off |
 
 ## Documents
 
