@@ -15,27 +15,26 @@ the sustained workload at 117.6 MHz and 31.14 mW at 140 MHz.
 
 ## Targets
 
-Figures from the release runs of release 3.0, run 14 of
-[runs/README.rst](runs/README.rst): `make signoff` and `make release` from a
-clean checkout of commit e4ef00b, the release runs on that checkout
-brought up to a261332, and the hand-off on it brought up to 349eed4. Those
-two commits changed only two checks of the scan chain's end, a bad case
-each, and documents, so `make layout` left the layout as it was (final DEF
-SHA-256 4e71c3a2…). The runs sign off one layout with
+Figures from release 3.0, run 14 of [runs/README.rst](runs/README.rst):
+`make signoff` from a clean checkout of commit e4ef00b, then on that
+checkout the release runs at a261332 and the hand-off at 349eed4. Those
+two commits changed only the two checks of a scan chain's end, with a bad
+case each, and documents, so `make layout` left the layout as it was (final
+DEF SHA-256 4e71c3a2…). The runs sign off one layout with
 `signoff/ammanford_bpc_140.toml` at 140 MHz and `signoff/ammanford_bpc.toml`
-at 117.6 MHz, unless a row names another source.
+at 117.6 MHz. A row that names another source comes from it.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | setup, slow corner (1.08 V, 125 C), 140 MHz | slack at least 0 at 7.143 ns | +0.104 ns | sign-off slack, 140 MHz |
 | setup, slow corner, 117.6 MHz | slack at least 0 at 8.503 ns, and 0.43 ns kept (from release 2.0) | +1.464 ns | sign-off slack, goals |
 | highest clock at the slow corner | recorded | 142.1 MHz, from the 140 MHz setup slack; set by lane 0's coder, from `plane[2]` to the distortion terms of `u_reduce`, a path whose cells lie 2.6 mm apart | sign-off slack, 140 MHz |
-| hold, slow and fast corners, both grades | slack at least 0 | +0.099 ns fast | sign-off slack |
+| hold, slow and fast corners, both grades | slack at least 0 | +0.280 ns slow, +0.099 ns fast | sign-off slack |
 | setup and hold, scan shift and capture at 25 MHz | slack at least 0 | +12.76 ns setup (slow), +0.099 ns hold (fast), in both modes | sign-off slack |
 | `scan_en` window | stated budget | changes 2.0 to 16.0 ns after a `clk` edge, timed as an input of the capture mode at every corner; passes | sign-off slack, [doc/interface.rst](doc/interface.rst) |
 | power in the workload, typical corner | at most 40.0 mW at each grade | 26.41 mW at 117.6 MHz, 31.14 mW at 140 MHz | sign-off power, goals |
 | sustained throughput | at least 12.0 Ms/s at 117.6 MHz, 14.3 Ms/s at 140 MHz | 16.62 Ms/s, 20.40 Ms/s | testbench run `workload`, goals |
-| workload length | 162,160 cycles, as release 1.1 | 162,160 at 117.6 MHz (163,770 at 140 MHz, where `in_clk` runs relatively slower) cycles | sign-off bench, goals |
+| workload length | 162,160 cycles, as release 1.1 | 162,160 cycles at 117.6 MHz (163,770 at 140 MHz, where `in_clk` is slower against `clk`) | sign-off bench, goals |
 | SRAM clock offsets | as scheduled, within 0.20 ns | within -0.15 to +0.04 ns of their aims at the slow corner; lane 0's coefficient memory at 0.65 ns by its own schedule | the flow's clock report (`10_eco_capture_clock.rpt`) |
 | register clock skew, apart from the SRAM offsets | at most 0.40 ns at every corner | 0.380 ns slow, 0.147 ns fast | the flow's clock report |
 | function against release 2.2 | every output equal in every cycle | 17 of 17 runs equal (12 locked, 5 error-clear) | `make compare` |
@@ -77,7 +76,8 @@ plan is rows G1 to G15 of [doc/design_review.rst](doc/design_review.rst),
 and [doc/integration.rst](doc/integration.rst) says how the test floor
 sorts the grades. [doc/images/spares.png](doc/images/spares.png) shows the
 spare clusters (red), the SRAM clock buffers (green) and each SRAM's clock
-offset against its aim.
+offset against its aim. Its scan chains are stitched anew, so the scan
+patterns and responses of earlier releases do not fit it.
 
 **Release 2.2** is commit d22d42c (run 13). It adds packet type 4, the error
 clear, which clears `status_error` when the framer takes it as a header, so
@@ -104,8 +104,8 @@ capture responses for release 2.2 ([doc/integration.rst](doc/integration.rst)).
 **Release 2.1** is commit a0c793b (run 12). It is release 2.0's RTL and
 function with 37 clusters of spare cells in the base layers, 592 cells,
 laid out by the section "Spare cells" of
-[doc/specification.rst](doc/specification.rst) and shown in
-[doc/images/spares.png](doc/images/spares.png). From a clean checkout, `make
+[doc/specification.rst](doc/specification.rst), with a picture in
+`doc/images/spares.png` of its own commit. From a clean checkout, `make
 signoff` and `make release` gave SIGNOFF PASS (30 checks passed, the record 18 of 18, the goals 6 of 6); an earlier clean run
 of ad19d8e failed only the sign-off record, which still held release 2.0's
 setup slack. Its final DEF has the SHA-256 given in
@@ -137,7 +137,8 @@ teams what they need, and runs/ keeps excerpts of the reports.
 
 ## Status
 
-The chip is signed off at release 3.0 in both speed grades, 140 MHz and 117.6 MHz, in all three modes. The RTL was frozen at commit 83db72b, changed in commit 9d50cc9
+The chip is signed off at release 3.0 in both speed grades, 140 MHz and
+117.6 MHz, in all three modes. The RTL was frozen at commit 83db72b, changed in commit 9d50cc9
 (the clock gates' test enable, design review L2), for release 2.0's clock
 gating and for release 2.2's error clear in `rtl/bpc_framer.sv` alone;
 release 3.0 changes no RTL, and `make compare` holds it to release 2.2's
@@ -215,11 +216,11 @@ Weaknesses that are known and not closed:
   fanout of the merged return bits into the five prefetch entries. A fence
   for the prefetch entries was not tried.
 - Every repair step of the router warns that switching neighbours could
-  flip the `rst_n` pad's net, which runs 320 um to its first buffer. The
-  extraction gives the net 0.1 fF of coupling in 24.8 fF, a re-route at
-  triple spacing did not clear the warning, and sign-off does not judge
-  crosstalk, so the layout was left as it is
-  ([tools/README.rst](tools/README.rst)).
+  flip the `rst_n` pad's net (`_00798_`, by 0.65 to 1.00 of the supply in
+  release 3.0's layout). On release 1.1 the extraction gave that net 0.1 fF
+  of coupling in 24.8 fF and a re-route at triple spacing did not clear the
+  warning; sign-off does not judge crosstalk, so the layout was left as it
+  is ([tools/README.rst](tools/README.rst)).
 - The power figure comes from a simulation without cell delays, so glitch
   power is left out.
 - The Liberty models are pessimistic on `out_data` and `out_valid` against
@@ -230,9 +231,9 @@ Weaknesses that are known and not closed:
 - The flow's own clock-skew bar was raised from 0.35 to 0.40 ns after the
   routed tree read 0.355 ns at the slow corner in run 7; the record of the
   sign-off fixes gives the reason.
-- Three sign-off checks had nothing to judge and read N/A: rebuilt (no
-  committed view is compared), levels (no hardened block) and faults (no
-  planted fault is listed).
+- Four sign-off checks had nothing to judge and read N/A: frozen (release
+  3.0 is a new base), rebuilt (no committed view is compared), levels (no
+  hardened block) and faults (no planted fault is listed).
 
 ## Building
 
