@@ -652,7 +652,9 @@ that grade is then not signed off: release 3.0 needs both configurations
 to pass.
 
 Clock tree: the tree is now built to 0.15 ns of skew, because a tree built
-to 0.25 ns read 0.40 ns once routed at the slow corner. The flow's report
+to 0.25 ns read 0.40 ns once routed at the slow corner, and with no
+``buf_2`` inside it (the leaves stay ``buf_2``), because the routed nets of
+``buf_2`` nodes read up to 1.5 times their estimate. The flow's report
 holds the registers within 0.40 ns at every corner. The gate-enable miss of
 the table had a ``buf_1`` driving 0.24 pF, which the slew repair removes.
 
@@ -662,7 +664,21 @@ that band's channel, and the router took nets round it along Metal1 for
 up to 900 um.
 
 Spare cells: the clusters are created in the placement stage, before
-legalization, so that they no longer move placed cells after the tree.
+legalization, and held there, so that they no longer move placed cells
+after the tree.
+
+Result
+~~~~~~
+
+On release 3.0's layout the sign-off reads +0.104 ns of setup at 7.143 ns
+and +1.464 ns at 8.503 ns, both at the slow corner, and +0.099 ns of hold
+at the fast corner. No endpoint lies below 0, and 41 lie within 0.3 ns: 32
+SRAM reads (worst +0.229 ns) and 9 long wires in lane 0 (worst +0.103 ns).
+The layout meets setup up to about 142.1 MHz, set by a long wire in lane
+0's coder. By the flow's timing on its extraction scaled for each corner,
+the macro inputs keep at least 0.95 ns of setup (lane 0's list memory) and
+0.10 ns of hold, hold out of the macros keeps at least 1.63 ns at the fast
+corner, and the reads keep 0.22 to 1.40 ns of setup.
 
 Size
 ----
