@@ -89,6 +89,19 @@ for config_number, config in enumerate(sys.argv[2:], 1):
 PY
 }
 
+# Copy an input into an empty run folder, which others may rebuild
+# meanwhile, and name its date and digest
+fresh_copy() {
+  local source=$1
+  local name=$2
+  local label=$3
+
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$source" "$dir/$name.new" && mv "$dir/$name.new" "$dir/$name" || return 1
+  echo "gatesim: $label $source, saved $(date -r "$source" '+%Y-%m-%d %H:%M'), sha256 $(sha256sum "$dir/$name" | cut -c1-16)"
+}
+
 # Copy a netlist given in place of the routed database, as it is
 copy_netlist() {
   local netlist=$GATESIM_NETLIST
@@ -97,10 +110,7 @@ copy_netlist() {
     echo "gatesim: netlist $netlist not found"
     return 1
   fi
-  rm -rf "$dir"
-  mkdir -p "$dir"
-  cp "$netlist" "$dir/netlist.v.new" && mv "$dir/netlist.v.new" "$dir/netlist.v" || return 1
-  echo "gatesim: netlist $netlist, saved $(date -r "$netlist" '+%Y-%m-%d %H:%M'), sha256 $(sha256sum "$dir/netlist.v" | cut -c1-16)"
+  fresh_copy "$netlist" netlist.v netlist || return 1
   echo "gatesim: $(grep -c -E '^ +[A-Za-z_][A-Za-z0-9_]* +(\\\S+|[A-Za-z_]\S*) *\($' "$dir/netlist.v") instances to simulate, none left out"
 }
 
@@ -118,10 +128,7 @@ export_netlist() {
     return 1
   fi
 
-  rm -rf "$dir"
-  mkdir -p "$dir"
-  cp "$layout" "$dir/chip.odb.new" && mv "$dir/chip.odb.new" "$dir/chip.odb" || return 1
-  echo "gatesim: layout $layout, saved $(date -r "$layout" '+%Y-%m-%d %H:%M'), sha256 $(sha256sum "$dir/chip.odb" | cut -c1-16)"
+  fresh_copy "$layout" chip.odb layout || return 1
   def=${layout%.odb}.def
   if [ -f "$def" ]; then
     echo "gatesim: its DEF $def, saved $(date -r "$def" '+%Y-%m-%d %H:%M'), sha256 $(sha256sum "$def" | cut -c1-16)"
