@@ -204,6 +204,13 @@ Weaknesses that are known and not closed:
   estimates, and routing moves the offsets by up to about 0.2 ns.
 - Lane 0's coefficient memory runs 0.65 ns ahead, not 1.0 ns, because the
   tree's early taps lie far from it.
+- Two of the project's own checks were loosened in release 3.0, each after
+  a layout missed it, with the reason in the run record: the clock report
+  allows an SRAM clock offset 0.20 ns off its aim, where it allowed 0.15 ns,
+  because routing moved the offsets by up to 0.18 ns (attempt 7); and the
+  floorplan and hand-off netlist checks let a scan chain's last gate reach
+  its pad through buffers, which repair had put there, where they wanted a
+  direct wire. Each still fails its bad input.
 - The spare cells' reach is a wire rule. At 140 MHz an ECO at full reach
   adds 1.2 to 2.1 ns to a path, so an ECO on a path with less slack than
   that closes only at 117.6 MHz (review row G4). A spare that drives an
