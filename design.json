@@ -7,6 +7,7 @@
     "rtl/bpc_alloc_compare.sv",
     "rtl/bpc_clock_gate.sv",
     "rtl/bpc_clock_mux.sv",
+    "rtl/bpc_coef_memory.sv",
     "rtl/bpc_core.sv",
     "rtl/bpc_dispatch.sv",
     "rtl/bpc_framer.sv",

@@ -184,7 +184,7 @@ module bpc_lane #(
   logic [8:0]  coef_rd_addr;
   logic [31:0] coef_rd_data;
 
-  bpc_sram_2p512x32 u_coef (
+  bpc_coef_memory u_coef (
     .clk     (clk),
     .scan_en (scan_en),
     .wr_en   (coef_write),

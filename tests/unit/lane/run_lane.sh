@@ -14,6 +14,7 @@ cat > "$build/files.f" <<EOF
 $root/rtl/bpc_pkg.sv
 $root/rtl/bpc_clock_gate.sv
 $root/rtl/bpc_sram_2p512x32.sv
+$root/rtl/bpc_coef_memory.sv
 $root/rtl/bpc_sram_1p512x64.sv
 $root/rtl/bpc_lane_nodes.sv
 $root/rtl/bpc_lane_reader.sv

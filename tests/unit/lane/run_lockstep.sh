@@ -14,6 +14,7 @@ lane_modules=(bpc_lane bpc_lane_coder bpc_lane_nodes bpc_lane_packer bpc_lane_re
               bpc_lane_reduce bpc_sram_2p512x32 bpc_sram_1p512x64)
 kit_models=(
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
@@ -133,6 +134,7 @@ run_unit() {
   local module
 
   mapfile -t files < <(for module in "${lane_modules[@]}"; do echo "$rtl/$module.sv"; done)
+  files+=("${COEF_MEMORY:-$rtl/bpc_coef_memory.sv}" "$root/rtl/bpc_sram_1p256x32.sv")
   build_top "$name" tb_lane "$root/rtl/bpc_clock_gate.sv" "${files[@]}" "$here/tb_lane.sv" || return 1
   python3 "$here/gen_lane.py" --out "$dir/vectors" --seed "$seed" > /dev/null || return 1
   echo "lockstep: running the lane unit test (seed $seed)"
@@ -167,7 +169,7 @@ case $mode in
     # A lane whose busy flag ignores its queued records must fail here, although
     # the unit test's own checks do not look at busy.
     mkdir -p "$build/bad_rtl"
-    cp "$root"/rtl/bpc_lane*.sv "$root"/rtl/bpc_sram_2p512x32.sv "$root"/rtl/bpc_sram_1p512x64.sv "$build/bad_rtl/"
+    cp "$root"/rtl/bpc_lane*.sv "$root"/rtl/bpc_coef_memory.sv "$root"/rtl/bpc_sram_2p512x32.sv "$root"/rtl/bpc_sram_1p512x64.sv "$build/bad_rtl/"
     sed -i 's/ || rec_pending//' "$build/bad_rtl/bpc_lane.sv"
     if cmp -s "$root/rtl/bpc_lane.sv" "$build/bad_rtl/bpc_lane.sv"; then
       echo "lockstep: the bad lane could not be made"

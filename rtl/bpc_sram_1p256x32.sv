@@ -1,0 +1,34 @@
+// Single-port 256x32 memory
+module bpc_sram_1p256x32 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        wr,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wr_data,
+  input  logic [31:0] wr_mask,
+  output logic [31:0] rd_data
+);
+
+  // Read data leaves straight from the macro pins. The coefficient banks
+  // register it after their bank select.
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (en & wr),
+    .A_REN       (en & ~wr),
+    .A_ADDR      (addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rd_data),
+    .A_BM        (wr_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+endmodule
