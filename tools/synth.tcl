@@ -1,13 +1,10 @@
-# Synthesis of ammanford_bpc
+# Synthesis of one die
 
 lassign $argv out_dir threads sdc_file
 set rtl_files [lrange $argv 3 end]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {
-  RM_IHPSG13_2P_512x32_c2_bm_bist
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_256x48_c2_bm_bist
-}
+set top $env(SYNTH_TOP)
+set macros $env(SYNTH_MACROS)
 
 # Read the slow corner: cells first, since the first library sets the
 # units, then the pads and the SRAMs.
@@ -38,7 +35,7 @@ set_register_policy keep
 set_keep_registers
 set_thread_count $threads
 
-read_rtl -top ammanford_bpc {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 link_design
 
 # Keep every pad, the scan pads too, which nothing reads until the chains
@@ -80,5 +77,5 @@ report_cell_usage > $out_dir/reports/cells.txt
 report_memories > $out_dir/reports/memories.txt
 report_self_check > $out_dir/reports/self_check.txt
 write_register_record $out_dir/reports/registers.tsv
-write_netlist $out_dir/ammanford_bpc.v
-puts "synth: wrote $out_dir/ammanford_bpc.v"
+write_netlist $out_dir/$top.v
+puts "synth: wrote $out_dir/$top.v"

@@ -5,10 +5,10 @@ set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+foreach macro $env(SYNTH_MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
-read_rtl -top ammanford_bpc $netlist
+read_rtl -top $env(SYNTH_TOP) $netlist
 link_design -as_written
 
 # unit of an instance path
