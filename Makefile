@@ -1,5 +1,6 @@
 # ammanford-bpc
 
+include flow/die.mk
 include tools/tools.mk
 
 SHELL := bash
@@ -8,7 +9,7 @@ SHELL := bash
 NETLIST ?= $(SYNTH_NETLIST)
 # The layout is built for the 140 MHz grade and signed off at both.
 SDC ?= constraints/func_140.sdc
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(DIE_BUILD)/pnr
 PYTHON ?= python3
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
@@ -28,13 +29,14 @@ SETTINGS := flow/settings
 
 # Inputs of each stage, compared by content: a stage reruns when one of
 # them changes, or when the stage before it was saved anew.
-stamp_floorplan := flow/floorplan.tcl flow/common.tcl $(SETTINGS)/design.tcl \
-  $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(NETLIST) $(SDC) $(EXTRA_SDC) $(FLOW_OVERRIDE)
-stamp_scan_swap := flow/scan_swap.tcl $(SETTINGS)/scan.tcl
-stamp_pdn := flow/pdn.tcl $(SETTINGS)/pdn.tcl
-stamp_place_global := flow/place_global.tcl $(SETTINGS)/place.tcl
-stamp_scan_stitch := flow/scan_stitch.tcl $(SETTINGS)/scan.tcl
-stamp_place := flow/place.tcl flow/spares.tcl $(SETTINGS)/place.tcl $(SETTINGS)/spares.tcl
+stamp_floorplan := flow/floorplan.tcl flow/common.tcl flow/settings.tcl $(wildcard flow/floorplan_*.tcl) $(SETTINGS)/design.tcl \
+  $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(NETLIST) $(SDC) $(EXTRA_SDC) $(FLOW_OVERRIDE) \
+  $(DIE_SETTINGS_FILES)
+stamp_scan_swap := flow/scan_swap.tcl $(SETTINGS)/scan.tcl $(DIE_SETTINGS_FILES)
+stamp_pdn := flow/pdn.tcl $(SETTINGS)/pdn.tcl $(DIE_SETTINGS_FILES)
+stamp_place_global := flow/place_global.tcl $(SETTINGS)/place.tcl $(DIE_SETTINGS_FILES)
+stamp_scan_stitch := flow/scan_stitch.tcl $(SETTINGS)/scan.tcl $(DIE_SETTINGS_FILES)
+stamp_place := flow/place.tcl flow/spares.tcl $(SETTINGS)/place.tcl $(SETTINGS)/spares.tcl $(DIE_SETTINGS_FILES)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha256: FORCE
@@ -97,7 +99,7 @@ picture: $(PNR_DIR)/1_floorplan.png $(PNR_DIR)/6_place.png
 # Floorplan and scan targets, read from the saved DEFs
 CHECK_FLOORPLAN := $(PYTHON) flow/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
   --placed $(PNR_DIR)/6_place.def --plan $(PNR_DIR)/reports/floorplan_plan.tcl \
-  --settings $(SETTINGS) --limits signoff/ammanford_bpc.limits.toml
+  --settings $(SETTINGS) $(if $(DIE_SETTINGS),--die-settings $(DIE_SETTINGS)) --limits signoff/$(DIE).limits.toml
 
 .PHONY: check-floorplan test-floorplan
 check-floorplan: $(PNR_DIR)/6_place.odb
@@ -112,7 +114,7 @@ test-floorplan: $(PNR_DIR)/6_place.odb
 pnr-ci: place picture check-floorplan test-floorplan
 
 # sign-off configuration of the release
-SIGNOFF_CONFIG ?= signoff/ammanford_bpc.toml
+SIGNOFF_CONFIG ?= signoff/$(DIE).toml
 
 # Constraints and taps on the placed layout, before routing
 .PHONY: signoff-early
@@ -145,9 +147,9 @@ spare-picture: $(PNR_DIR)/$(FINAL_STAGE).def flow/picture_cells.py
 # Full sign-off: synthesis, the layout and its GDS, the project's own
 # checks, then the sign-off command on every check at both speed grades,
 # side by side on the one layout. Its failures are the next work.
-SIGNOFF_OUT ?= build/signoff/ammanford_bpc
-SIGNOFF_OUT_140 ?= build/signoff/ammanford_bpc_140
-SIGNOFF_CONFIG_140 ?= signoff/ammanford_bpc_140.toml
+SIGNOFF_OUT ?= build/signoff/$(DIE)
+SIGNOFF_OUT_140 ?= build/signoff/$(DIE)_140
+SIGNOFF_CONFIG_140 ?= signoff/$(DIE)_140.toml
 SIGNOFF_JOBS ?= 7
 .PHONY: signoff signoff-both
 signoff:

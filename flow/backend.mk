@@ -10,7 +10,7 @@ CLOCK_STAGE ?= 6_cts
 CLOCK_CORNERS ?= slow typ fast
 
 # Each stage reads the constraints afresh, so they count among its inputs.
-stamp_backend := flow/report_clock.tcl $(SETTINGS)/cts.tcl $(SDC) $(EXTRA_SDC)
+stamp_backend := flow/report_clock.tcl $(SETTINGS)/cts.tcl $(SDC) $(EXTRA_SDC) $(DIE_SETTINGS_FILES)
 stamp_cts := flow/cts.tcl $(stamp_backend)
 stamp_grt := flow/grt.tcl $(stamp_backend) $(SETTINGS)/route.tcl
 stamp_drt := flow/drt.tcl $(stamp_backend) $(SETTINGS)/route.tcl
@@ -81,8 +81,8 @@ report-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb
 
 define congestion_picture
 set_thread_count $(THREADS)
-source flow/settings/design.tcl
-source flow/settings/route.tcl
+source flow/settings.tcl
+source_settings flow {design route}
 read_lef $$tech_lef
 foreach file $$cell_lefs {
   read_lef $$file

@@ -1,9 +1,12 @@
 # Stage set-up and checks
 
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set settings_names {}
 foreach settings_file [lsort [glob $flow_dir/settings/*.tcl]] {
-  source $settings_file
+  lappend settings_names [file rootname [file tail $settings_file]]
 }
+source_settings $flow_dir $settings_names
 
 # An override file changes settings or adds hooks for one run, such as the
 # bad-input cases under tests/floorplan.

@@ -191,112 +191,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-# Find the SRAMs by name
-set block [ord::get_db_block]
-foreach role {coef list stream} {
-  for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set macro($role,$lane) ""
-  }
-}
-set macro(table) ""
-foreach inst [instances_of_type BLOCK] {
-  set name [plain_name [$inst getName]]
-  set matched 0
-  foreach role {coef list stream} {
-    if {[regexp [set macro_pattern_$role] $name -> lane]} {
-      set macro($role,$lane) $inst
-      set matched 1
-    }
-  }
-  if {[regexp $macro_pattern_table $name]} {
-    set macro(table) $inst
-    set matched 1
-  }
-  if {!$matched} {
-    flow_fail "macro $name has no place in the floorplan"
-  }
-}
-foreach key [array names macro] {
-  if {$macro($key) eq ""} {
-    flow_fail "no macro found for $key"
-  }
-}
-
-proc macro_width {inst} { return [um [[$inst getMaster] getWidth]] }
-proc macro_height {inst} { return [um [[$inst getMaster] getHeight]] }
-
-set coef_width [macro_width $macro(coef,0)]
-set coef_height [macro_height $macro(coef,0)]
-set list_width [macro_width $macro(list,0)]
-set list_height [macro_height $macro(list,0)]
-set stream_width [macro_width $macro(stream,0)]
-set stream_height [macro_height $macro(stream,0)]
-set table_width [macro_width $macro(table)]
-set table_height [macro_height $macro(table)]
-
-# Fit the columns: the west column keeps its width where it can, the east
-# one takes the rest and needs the table plus its halos. Halos shrink only
-# where even the narrowest west column leaves too little.
-set halo $macro_halo
-while {1} {
-  set row_span [expr {4 * $halo + $coef_width + $list_width}]
-  set east_needed [expr {$table_width + 2 * $halo}]
-  set spare [expr {$core_width - $row_span}]
-  set west_width [expr {min($west_column_width, $spare - $east_needed)}]
-  if {$west_width >= $west_column_min} {
-    break
-  }
-  if {$halo <= $macro_halo_min} {
-    flow_fail [format "SRAM rows need %.0f um and the columns %.0f um of a %.0f um core" \
-      $row_span [expr {$west_column_min + $east_needed}] $core_width]
-  }
-  set halo [expr {$halo - 1}]
-}
-set west_width [snap_down $west_width $site_width]
-set east_width [expr {$core_width - $west_width - $row_span}]
-flow_note [format "west column %.1f um, SRAM rows %.1f um, east column %.1f um, halo %d um" \
-  $west_width $row_span $east_width $halo]
-
-set band_height [expr {$core_height / $lane_count}]
-set channel_height [expr {$band_height - 4 * $halo - max($coef_height, $list_height) - $stream_height}]
-flow_note [format "lane bands %.1f um high, channel between SRAM rows %.1f um" \
-  $band_height $channel_height]
-if {$channel_height < 2 * $halo} {
-  flow_fail "the lane channel is only $channel_height um high"
-}
-
-# Place on the site and row grid, so rows line up with every macro edge
-# that faces the logic.
-proc grid_x {x} { return [expr {$::core_x0 + [snap_down [expr {$x - $::core_x0}] $::site_width]}] }
-proc grid_y_down {y} { return [expr {$::core_y0 + [snap_down [expr {$y - $::core_y0}] $::row_height]}] }
-proc grid_y_up {y} { return [expr {$::core_y0 + [snap_up [expr {$y - $::core_y0}] $::row_height]}] }
-
-proc put_macro {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-}
-
-set coef_x [grid_x [expr {$core_x0 + $west_width + $halo}]]
-set list_x [grid_x [expr {$coef_x + $coef_width + 2 * $halo}]]
-set stream_x [grid_x [expr {$list_x + $list_width - $stream_width}]]
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set band_top [expr {$core_y1 - $lane * $band_height}]
-  set band_bottom [expr {$band_top - $band_height}]
-  put_macro $macro(coef,$lane) $coef_x \
-    [grid_y_down [expr {$band_top - $halo - $coef_height}]] $orient_coef
-  put_macro $macro(list,$lane) $list_x \
-    [grid_y_down [expr {$band_top - $halo - $list_height}]] $orient_list
-  put_macro $macro(stream,$lane) $stream_x \
-    [grid_y_up [expr {$band_bottom + $halo}]] $orient_stream
-}
-
-# The allocator's table stands in the east column level with the middle
-# band's upper row, its pins facing down. Centred on the band, it had
-# closed the east end of that band's channel, where the router then took
-# nets 900 um round the table on Metal1.
-set middle_top [expr {$core_y1 - ($lane_count / 2) * $band_height}]
-set table_x [grid_x [expr {$core_x1 - $east_width + ($east_width - $table_width) / 2}]]
-put_macro $macro(table) $table_x [grid_y_down [expr {$middle_top - $halo - $table_height}]] $orient_table
+# Place the SRAMs by the die's own plan
+source $flow_dir/$floorplan_macro_script
 
 # Tests move macros here to see the checks fail.
 if {[llength [info procs floorplan_macro_hook]]} {
@@ -345,36 +241,8 @@ flow_note "[llength $macros] macros placed legally"
 # Keep rows clear of the halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Soft blockages over the gaps where no SRAM pin faces, reaching past their
-# mouths, so the placer leaves the channel ends to the wires.
-proc soft_blockage {x0 y0 x1 y1} {
-  set x0 [expr {max($x0, $::core_x0)}]
-  set x1 [expr {min($x1, $::core_x1)}]
-  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-  $blockage setSoft
-}
-
-proc box_um {inst} {
-  set box [$inst getBBox]
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-
-set blockage_count 0
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  lassign [box_um $macro(coef,$lane)] coef_x0 coef_y0 coef_x1 coef_y1
-  lassign [box_um $macro(list,$lane)] list_x0 list_y0 list_x1 list_y1
-  soft_blockage $coef_x1 [expr {max($coef_y0, $list_y0) - $channel_mouth}] \
-    $list_x0 [expr {min($coef_y1, $list_y1) + $channel_mouth}]
-  incr blockage_count
-  if {$lane + 1 < $lane_count} {
-    lassign [box_um $macro(stream,$lane)] stream_x0 stream_y0 stream_x1 stream_y1
-    lassign [box_um $macro(list,[expr {$lane + 1}])] next_x0 next_y0 next_x1 next_y1
-    soft_blockage [expr {$stream_x0 - $channel_mouth}] $next_y1 \
-      [expr {$stream_x1 + $channel_mouth}] $stream_y0
-    incr blockage_count
-  }
-}
-flow_note "$blockage_count soft blockages over the SRAM gaps"
+# Soft blockages over the SRAM gaps, by the die's own plan
+source $flow_dir/$floorplan_channel_script
 
 # Record the plan for the checker and the reports
 set plan [open $report_dir/floorplan_plan.tcl w]

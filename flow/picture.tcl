@@ -1,7 +1,8 @@
 # Layout picture
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings/design.tcl
+source $flow_dir/settings.tcl
+source_settings $flow_dir {design}
 
 read_lef $tech_lef
 foreach file $cell_lefs {

@@ -1,9 +1,8 @@
 # Hand-off view checks
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach settings_file {design cts scan} {
-  source $flow_dir/settings/$settings_file.tcl
-}
+source $flow_dir/settings.tcl
+source_settings $flow_dir {design cts scan}
 source $::env(HANDOFF_REFERENCE)
 
 set view $::env(HANDOFF_VIEW)

@@ -1,9 +1,8 @@
 # Parasitics of the final layout
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach settings_file {design route} {
-  source $flow_dir/settings/$settings_file.tcl
-}
+source $flow_dir/settings.tcl
+source_settings $flow_dir {design route}
 
 set output_file $::env(HANDOFF_OUTPUT)
 

@@ -1,9 +1,8 @@
 # Port slack of a timing model on the board
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach settings_file {design cts} {
-  source $flow_dir/settings/$settings_file.tcl
-}
+source $flow_dir/settings.tcl
+source_settings $flow_dir {design cts}
 
 set corner $::env(HANDOFF_CORNER)
 set output_file $::env(HANDOFF_OUTPUT)

@@ -65,6 +65,9 @@ set supply_pad_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2
 set ring_clearance 20
 
 # Macros, found by instance name. Each lane stands in a band, lane 0 north.
+# The scripts named here place them and draw the blockages between them.
+set floorplan_macro_script floorplan_macros.tcl
+set floorplan_channel_script floorplan_channels.tcl
 set lane_count 3
 set macro_pattern_coef {g_lane\[([0-9]+)\]\.u_lane\.u_coef\.u_macro$}
 set macro_pattern_list {g_lane\[([0-9]+)\]\.u_lane\.u_list\.u_macro$}

@@ -1,0 +1,25 @@
+# Die selection
+#
+# DIE=ammanford_bpc builds release 3.0's die, DIE=ammanford_bpc_compact the
+# compact die. Each die has its own design file, build folder and sign-off
+# files, and the compact die's settings change the first die's from the
+# files in flow/compact, sourced after flow/settings.
+
+DIE ?= ammanford_bpc
+DIES := ammanford_bpc ammanford_bpc_compact
+
+ifeq ($(DIE),ammanford_bpc)
+DIE_BUILD := build
+DESIGN_FILE := design.json
+DIE_SETTINGS :=
+else ifeq ($(DIE),ammanford_bpc_compact)
+DIE_BUILD := build/compact
+DESIGN_FILE := design_compact.json
+DIE_SETTINGS := flow/compact
+else
+$(error DIE must be one of $(DIES), not $(DIE))
+endif
+
+DIE_SETTINGS_FILES := $(if $(DIE_SETTINGS),$(sort $(wildcard $(DIE_SETTINGS)/*.tcl)))
+DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
+export DIE DIE_SETTINGS DESIGN_FILE
