@@ -34,9 +34,9 @@ stamp_floorplan := flow/floorplan.tcl flow/common.tcl flow/settings.tcl $(wildca
   $(DIE_SETTINGS_FILES)
 stamp_scan_swap := flow/scan_swap.tcl $(SETTINGS)/scan.tcl $(DIE_SETTINGS_FILES)
 stamp_pdn := flow/pdn.tcl $(SETTINGS)/pdn.tcl $(DIE_SETTINGS_FILES)
-stamp_place_global := flow/place_global.tcl $(SETTINGS)/place.tcl $(DIE_SETTINGS_FILES)
+stamp_place_global := flow/place_global.tcl $(wildcard flow/place_guides_*.tcl) $(SETTINGS)/place.tcl $(DIE_SETTINGS_FILES)
 stamp_scan_stitch := flow/scan_stitch.tcl $(SETTINGS)/scan.tcl $(DIE_SETTINGS_FILES)
-stamp_place := flow/place.tcl flow/spares.tcl $(SETTINGS)/place.tcl $(SETTINGS)/spares.tcl $(DIE_SETTINGS_FILES)
+stamp_place := flow/place.tcl $(wildcard flow/place_guides_*.tcl) flow/spares.tcl $(SETTINGS)/place.tcl $(SETTINGS)/spares.tcl $(DIE_SETTINGS_FILES)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha256: FORCE

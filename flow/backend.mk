@@ -54,6 +54,19 @@ eco-shift: $(PNR_DIR)/9_eco_shift.odb
 eco-capture: $(PNR_DIR)/10_eco_capture.odb
 layout: $(PNR_DIR)/$(FINAL_STAGE).odb
 
+# Setup endpoints by cause on one stage at the slow corner. A placed stage
+# is timed with ideal clocks.
+CLASS_STAGE ?= 6_place
+CLASS_MARGIN_NS ?= 0.3
+.PHONY: timing-classes
+timing-classes: $(PNR_DIR)/$(CLASS_STAGE).odb
+	@mkdir -p $(PNR_DIR)/logs
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_MARGIN_NS=$(CLASS_MARGIN_NS) \
+	  CLASS_CLOCKS=$(if $(filter 6_place,$(CLASS_STAGE)),ideal,propagated) \
+	  $(PNR) flow/timing_classes.tcl > $(PNR_DIR)/logs/classes_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/classes_$(CLASS_STAGE).log; exit 1; }
+	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/classes_$(CLASS_STAGE).log
+
 .PHONY: cts grt route
 cts: $(PNR_DIR)/6_cts.odb
 grt: $(PNR_DIR)/7_grt.odb

@@ -1,4 +1,4 @@
-# Channel blockages and lane regions of the compact die
+# Channel blockages of the compact die
 
 # Soft blockages over the gaps where no SRAM pin faces, reaching past their
 # mouths, so the placer leaves the channel ends to the wires.
@@ -38,78 +38,3 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   }
 }
 flow_note "$blockage_count soft blockages over the SRAM gaps"
-
-# One region for each lane band, between the columns: every cell of the
-# lane must be placed inside it, and other logic may share it.
-set block [ord::get_db_block]
-set row_x0 [expr {$core_x0 + $west_width}]
-set row_x1 [expr {$row_x0 + $row_span}]
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set band_top [expr {$core_y1 - $lane * $band_height}]
-  set band_bottom [expr {$band_top - $band_height}]
-  set region [odb::dbRegion_create $block "lane$lane"]
-  $region setRegionType $lane_region_type
-  odb::dbBox_create $region [dbu $row_x0] [dbu $band_bottom] [dbu $row_x1] [dbu $band_top]
-  set lane_region($lane) $region
-  set lane_cells($lane) 0
-}
-# Registers and instantiated cells carry their path. Gates that synthesis
-# named by number join the lane whose cells read their output, by
-# majority, working back from the registers in a few passes.
-array set lane_of {}
-set unnamed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set name [plain_name [$inst getName]]
-  set inst_named($name) $inst
-  if {[regexp $lane_instance_pattern $name -> lane]} {
-    set lane_of($name) $lane
-  } elseif {[string first . $name] < 0} {
-    lappend unnamed $inst
-  }
-}
-for {set pass 0} {$pass < 12 && [llength $unnamed] > 0} {incr pass} {
-  set still {}
-  set joined 0
-  foreach inst $unnamed {
-    array unset votes
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set reader [plain_name [[$load getInst] getName]]
-        set vote [expr {[info exists lane_of($reader)] ? $lane_of($reader) : "other"}]
-        incr votes($vote)
-      }
-    }
-    set best ""
-    foreach {vote count} [array get votes] {
-      if {$best eq "" || $count > $votes($best)} {
-        set best $vote
-      }
-    }
-    if {$best ne "" && $best ne "other"} {
-      set lane_of([plain_name [$inst getName]]) $best
-      incr joined
-    } else {
-      lappend still $inst
-    }
-  }
-  set unnamed $still
-  if {$joined == 0} {
-    break
-  }
-}
-foreach {name lane} [array get lane_of] {
-  $lane_region($lane) addInst $inst_named($name)
-  incr lane_cells($lane)
-}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  flow_note "lane $lane region: $lane_cells($lane) cells"
-}

@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 5_scan_stitch
 
+# Guides of the die, if it has any, hold only for global placement
+if {$placement_guide_script ne ""} {
+  source $flow_dir/$placement_guide_script
+  apply_placement_guides
+}
+
 # Place again from the stitched places, by timing where the placer takes it
 set timing_driven {}
 if {$place_timing_driven} {
@@ -16,6 +22,9 @@ if {[catch {global_placement {*}$timing_driven -skip_initial_place -density $pla
   }
   flow_note "timing-driven placement failed ($message); placing by wire length"
   global_placement -skip_initial_place -density $place_density -random_seed 1
+}
+if {$placement_guide_script ne ""} {
+  release_placement_guides
 }
 
 # Move each bus station register halfway from the driver of its data input

@@ -116,15 +116,18 @@ foreach inst $flops {
 flow_note "$flop_count scan flops, $pair_count synchronizer pairs kept together"
 
 # Split the die into vertical strips of equal flop count, west to east,
-# one chain a strip. A pair that would overrun a chain by one waits for
-# the next chain.
+# one chain a strip. The in_clk flops all go to the first chain, ahead of
+# the clk flops in the queue, so that one chain holds the crossing and its
+# exit register wherever placement put them. A pair that would overrun a
+# chain by one waits for the next chain.
 set sorted {}
 foreach unit $units {
-  lappend sorted [list [lindex [center [lindex $unit 0]] 0] $unit]
+  set first [expr {[shift_domain [lindex $unit 0]] eq "in_clk" ? 0 : 1}]
+  lappend sorted [list $first [lindex [center [lindex $unit 0]] 0] $unit]
 }
 set queue {}
-foreach entry [lsort -real -index 0 $sorted] {
-  lappend queue [lindex $entry 1]
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 $sorted]] {
+  lappend queue [lindex $entry 2]
 }
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set length [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count)}]

@@ -18,6 +18,14 @@ set stage $::env(CLASS_STAGE)
 set margin $::env(CLASS_MARGIN_NS)
 load_timed_stage $stage {slow}
 
+# A placed stage has no tree yet, and its clocks are timed ideal, as the
+# placement stage reports them (CLASS_CLOCKS=ideal).
+set ideal_clocks [expr {[info exists ::env(CLASS_CLOCKS)] && $::env(CLASS_CLOCKS) eq "ideal"}]
+if {$ideal_clocks} {
+  unset_propagated_clock [all_clocks]
+  flow_note "clocks ideal"
+}
+
 # CLASS_SPEF reads the parasitics of another extraction, such as sign-off's
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   read_spef $::env(CLASS_SPEF)
@@ -102,12 +110,18 @@ proc classify {path} {
   set skew ""
   set launch [late_clock_arrival [capture_clock_pin $start_pin]]
   set capture [late_clock_arrival [capture_clock_pin $end_pin]]
-  if {$launch ne "" && $capture ne ""} {
+  if {$launch ne "" && $capture ne "" && !$::ideal_clocks} {
     set skew [expr {$capture - $launch}]
   }
 
   if {[is_macro $start_inst]} {
     set class "memory read"
+    set master [[$start_inst getMaster] getName]
+    set slack [get_property $path slack]
+    dict incr ::memory_read_masters $master
+    if {![dict exists $::memory_read_worst $master] || $slack < [dict get $::memory_read_worst $master]} {
+      dict set ::memory_read_worst $master $slack
+    }
   } elseif {[is_macro $end_inst]} {
     set class "memory input"
   } elseif {$skew ne "" && $skew < -$::early_capture_ns} {
@@ -121,6 +135,8 @@ proc classify {path} {
 }
 
 # Every endpoint below the margin, its worst path only
+set memory_read_masters {}
+set memory_read_worst {}
 set paths [find_timing_paths -path_delay max -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $margin -scene slow]
 set classes {}
@@ -157,6 +173,10 @@ foreach class {"memory read" "memory input" "long wire" "logic depth" "clock tre
     $failing [llength $rows] $margin [lindex $rows 0 0]]
 }
 puts $report "total $total"
+foreach {master count} $memory_read_masters {
+  puts $report [format "memory read from %s: %d endpoints, worst %.3f ns" $master $count \
+    [dict get $memory_read_worst $master]]
+}
 
 # Endpoints of each class by unit
 foreach class [dict keys $classes] {

@@ -1,7 +1,7 @@
-# Sign-off settings of ammanford-bpc, common to both speed grades
+# Sign-off settings of ammanford-bpc, common to both dies and both speed grades
 
 [files]
-synth = "build/synth/ammanford_bpc.v"
+synth = "$synth_netlist"
 def = "$layout_def"
 gds = "$layout_gds"
 
@@ -40,7 +40,8 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# SRAMs of the kit
+# SRAMs of the kit that both dies hold; the compact die adds its
+# coefficient banks
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -5,6 +5,7 @@ design = "design.json"
 # The layout and netlist are those that signoff/ammanford_bpc_140.toml
 # judges at 140 MHz. -D layout_def=FILE judges another stage.
 [vars]
+synth_netlist = "build/synth/ammanford_bpc.v"
 layout_def = "build/pnr/10_eco_capture.def"
 layout_gds = "build/pnr/final.gds"
 

@@ -5,6 +5,7 @@ design = "design_140.json"
 # The layout and netlist are those that signoff/ammanford_bpc.toml judges
 # at 117.6 MHz.
 [vars]
+synth_netlist = "build/synth/ammanford_bpc.v"
 layout_def = "build/pnr/10_eco_capture.def"
 layout_gds = "build/pnr/final.gds"
 

@@ -17,7 +17,3 @@ set floorplan_channel_script floorplan_channels_compact.tcl
 set macro_pattern_bank {g_lane\[([0-9]+)\]\.u_lane\.u_coef\.g_bank\[([01])\]\.u_sram\.u_macro$}
 set orient_bank {R0 MX}
 
-# Lane logic stays in its band, between the columns, so that each lane's
-# coder, reader and packer sit beside their own SRAMs.
-set lane_instance_pattern {^u_core\.g_lane\[([0-9]+)\]\.u_lane\.}
-set lane_region_type INCLUSIVE

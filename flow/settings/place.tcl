@@ -1,6 +1,9 @@
 # Placement
 
 set place_density 0.65
+
+# Script of the die's placement guides, none on the first die
+set placement_guide_script {}
 set place_timing_driven 1
 
 # Timing-driven placement buffers and sizes at overflows of 0.3 and 0.18,
