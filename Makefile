@@ -144,15 +144,22 @@ spare-picture: $(PNR_DIR)/$(FINAL_STAGE).def flow/picture_cells.py
 	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $< --settings $(SETTINGS) --out doc/images/spares.png --width 900 \
 	  --offsets $(PNR_DIR)/reports/$(FINAL_STAGE)_clock.rpt
 
-# Full sign-off: synthesis, the layout and its GDS, the project's own
-# checks, then the sign-off command on every check at both speed grades,
-# side by side on the one layout. Its failures are the next work.
+# Full sign-off of both dies: for each, synthesis, the layout and its GDS,
+# the project's own checks, then the sign-off command on every check at
+# both speed grades, side by side on the one layout. Its failures are the
+# next work.
 SIGNOFF_OUT ?= build/signoff/$(DIE)
 SIGNOFF_OUT_140 ?= build/signoff/$(DIE)_140
 SIGNOFF_CONFIG_140 ?= signoff/$(DIE)_140.toml
 SIGNOFF_JOBS ?= 7
-.PHONY: signoff signoff-both
+.PHONY: signoff signoff-die signoff-both
+# The die's own folders are taken afresh in each: the exported defaults
+# of this make are the first die's.
 signoff:
+	env -u PNR_DIR -u NETLIST $(MAKE) signoff-die DIE=ammanford_bpc
+	env -u PNR_DIR -u NETLIST $(MAKE) signoff-die DIE=ammanford_bpc_compact
+
+signoff-die:
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) final-gds
@@ -173,8 +180,8 @@ signoff-both:
 
 # Release: the sign-off command with the release bars at both grades, on
 # the layout that make signoff built, then the hand-off from those runs
-RELEASE_OUT ?= build/signoff/release
-RELEASE_OUT_140 ?= build/signoff/release_140
+RELEASE_OUT ?= build/signoff/release_$(DIE)
+RELEASE_OUT_140 ?= build/signoff/release_$(DIE)_140
 .PHONY: release
 release:
 	$(MAKE) signoff-both SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE_OUT) SIGNOFF_OUT_140=$(RELEASE_OUT_140)

@@ -85,29 +85,6 @@ proc set_layers {} {
   set_layer_rc -layer Metal1 -resistance $::metal1_rc_estimate(resistance) \
     -capacitance $::metal1_rc_estimate(capacitance)
   set_routing_layers -signal $::signal_layer_min-$::signal_layer_max
-  if {$::estimate_scaled_by_corner && [info exists ::loaded_corners]} {
-    scale_wire_estimates
-  }
-}
-
-# Scale the platform's wire estimates by corner as sign-off scales the
-# extraction, so that the tree builder sees at the slow corner the wire
-# capacitance that the routed layout will have there.
-proc scale_wire_estimates {} {
-  set text [read [set channel [open $::rc_script]]]
-  close $channel
-  foreach kind {signal clock} {
-    if {![regexp "set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $text -> resistance capacitance]} {
-      flow_fail "no $kind wire values in $::rc_script"
-    }
-    foreach corner $::loaded_corners {
-      set scale [dict get $::extraction_scale $corner]
-      set_wire_rc -$kind -corner $corner -resistance $resistance \
-        -capacitance [expr {$capacitance * $scale}]
-    }
-  }
-  flow_note "wire estimates scaled by corner: [join [lmap corner $::loaded_corners {
-    list $corner [dict get $::extraction_scale $corner]}] {, }]"
 }
 
 # Fail the stage on any endpoint that is not timed, such as an output

@@ -20,6 +20,9 @@ else
 $(error DIE must be one of $(DIES), not $(DIE))
 endif
 
+# documents that the layout checks write for the die
+LAYOUT_DOC := $(if $(DIE_SETTINGS),doc/$(notdir $(DIE_SETTINGS)),doc)
+
 DIE_SETTINGS_FILES := $(if $(DIE_SETTINGS),$(sort $(wildcard $(DIE_SETTINGS)/*.tcl)))
 DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
-export DIE DIE_SETTINGS DESIGN_FILE
+export DIE DIE_SETTINGS DESIGN_FILE LAYOUT_DOC

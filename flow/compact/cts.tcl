@@ -11,6 +11,3 @@ set sram_clock_advance {
   RM_IHPSG13_1P_256x32_c2_bm_bist 0.5
 }
 set sram_clock_advance_instances {}
-
-# Register skew at every corner, by the flow's clock report
-set clock_skew_limit 0.30

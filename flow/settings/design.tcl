@@ -70,7 +70,3 @@ set max_data_wire_um 500
 # and 0.88 at the fast one. Unscaled, the flow read release 2.2's worst
 # path 0.21 ns better than sign-off did.
 set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
-
-# Whether the wire estimates of the timed stages are scaled the same way.
-# The first die keeps the platform's values at every corner.
-set estimate_scaled_by_corner 0
