@@ -1,7 +1,9 @@
 # Bus leg timing
 
 set checks_dir [file dirname [file normalize [info script]]]
-source [file join $checks_dir .. flow settings design.tcl]
+set flow_dir [file normalize [file join $checks_dir .. flow]]
+source $flow_dir/settings.tcl
+source_settings $flow_dir {design floorplan}
 
 set def_file $::env(BUS_DEF)
 set stage $::env(BUS_STAGE)
@@ -174,7 +176,7 @@ puts $channel "stage $stage"
 regexp {sg13g2_stdcell_(\S+)\.lib$} [lindex $liberty_files 0] -> corner
 puts $channel "corner $corner"
 
-for {set lane 0} {$lane < 3} {incr lane} {
+for {set lane 0} {$lane < $lane_count} {incr lane} {
   set core "u_core.g_lane\[$lane\]"
 
   # dispatch bus: dispatcher output register, station, lane input register

@@ -22,12 +22,14 @@ def name(key):
     return NAMES.get(key, f"{key[0]}/{key[1]}")
 
 
-def read(path):
+def read(path, top_name=None):
     layout = db.Layout()
     layout.read(path)
     tops = layout.top_cells()
     if len(tops) != 1:
         raise ValueError(f"{path} has {len(tops)} top cells")
+    if top_name and tops[0].name != top_name:
+        raise ValueError(f"{path} holds the chip {tops[0].name}, not {top_name}")
     return layout, tops[0]
 
 
@@ -69,11 +71,12 @@ def main():
     parser.add_argument("--unchanged", nargs="*", default=[],
                         help="layer names that must not differ (a name takes its fill too)")
     parser.add_argument("--out", help="report file")
+    parser.add_argument("--top", help="top cell that both files must hold, the die's own")
     arguments = parser.parse_args()
 
     print(f"masks: reading {arguments.base} and {arguments.changed}")
-    base, base_top = read(arguments.base)
-    changed, changed_top = read(arguments.changed)
+    base, base_top = read(arguments.base, arguments.top)
+    changed, changed_top = read(arguments.changed, arguments.top)
     # Cells and their places: a difference here is a change below the metal
     faults = []
     base_cells = {cell.name: cell for cell in base.each_cell()}

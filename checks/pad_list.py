@@ -125,16 +125,20 @@ def along(box, edge):
     return (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
 
 
-def read_plan(path):
-    """The pad order of each edge from the floorplan settings."""
-    text = Path(path).read_text()
+def read_plan(paths):
+    """The pad order of each edge from the floorplan settings. A later file,
+    such as a die's own settings, overrides an edge that it lists."""
     plan = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for edge in EDGES:
+            match = re.search(r"^set pads_%s \{(.*?)^\}" % edge, text, re.S | re.M)
+            if match:
+                plan[edge] = [braced or bare for braced, bare
+                              in re.findall(r"\{([^{}]*)\}|(\S+)", match.group(1))]
     for edge in EDGES:
-        match = re.search(r"^set pads_%s \{(.*?)^\}" % edge, text, re.S | re.M)
-        if not match:
-            sys.exit(f"pads: FAIL {path} has no pads_{edge} list")
-        plan[edge] = re.findall(r"\{([^{}]*)\}|(\S+)", match.group(1))
-        plan[edge] = [braced or bare for braced, bare in plan[edge]]
+        if edge not in plan:
+            sys.exit(f"pads: FAIL {' '.join(paths)} has no pads_{edge} list")
     return plan
 
 
@@ -142,7 +146,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the pad and bond pad cells")
-    parser.add_argument("--plan", required=True, help="the floorplan settings with the pad order")
+    parser.add_argument("--plan", action="append", required=True,
+                        help="the floorplan settings with the pad order, the die's own last")
     parser.add_argument("--out", help="the pad list to write")
     args = parser.parse_args()
 

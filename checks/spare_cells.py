@@ -2,13 +2,14 @@
 """Spare cells of a layout against the plan in the flow's settings."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict, deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from check_floorplan import Checker, box, read_lef_masters, read_settings, tcl_words  # noqa: E402
+from check_floorplan import Checker, box, read_lef_masters, read_settings, settings_files, tcl_words  # noqa: E402
 
 REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 PHYSICAL = re.compile(r"^(sg13g2_(fill_\d+|decap_\d+|Filler\d+|Corner|IOPad\w+)|bondpad_\w+)$")
@@ -170,16 +171,25 @@ def clock_loads(net, nets, pins, components):
     return found
 
 
+def in_unit(name, unit):
+    """Whether a register belongs to a unit below u_core, or matches a pattern with *."""
+    if "*" in unit:
+        return fnmatch.fnmatchcase(name, f"u_core.{unit}")
+    return name.startswith(f"u_core.{unit}.")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="folder of the flow's settings")
+    parser.add_argument("--die-settings", help="folder of the die's settings, read after the others")
+    parser.add_argument("--override", help="Tcl file of settings read last")
     parser.add_argument("--taken", help="spare cells that an ECO took, one name a line")
     parser.add_argument("--liberty", help="Liberty file for the spares' leakage")
     parser.add_argument("--plan", help="figures the floorplan stage recorded, for the halo it used")
     arguments = parser.parse_args()
 
-    settings = read_settings(sorted(Path(arguments.settings).glob("*.tcl")))
+    settings = read_settings(settings_files(arguments.settings, arguments.die_settings, arguments.override))
     masters = read_lef_masters(tcl_words(settings["cell_lefs"]))
     mix = dict(zip(tcl_words(settings["spare_cluster_cells"])[0::2],
                    (int(count) for count in tcl_words(settings["spare_cluster_cells"])[1::2])))
@@ -271,7 +281,7 @@ def main():
     registers = {name: centre(component, masters) for name, component in components.items()
                  if REGISTER.match(component["master"]) and not name.startswith("spare_")}
     group_registers = {group: [point for name, point in registers.items()
-                               if any(name.startswith(f"u_core.{unit}.") for unit in units)]
+                               if any(in_unit(name, unit) for unit in units)]
                        for group, (units, _) in groups.items()}
     faults = []
     for (group, index), middle in sorted(complete.items()):

@@ -56,17 +56,35 @@ def read_settings(paths):
                 statements.append(buffer.strip())
                 buffer, depth = "", 0
         for statement in statements:
-            match = re.match(r"set\s+(\w+)\s+(.*)$", statement, re.S)
+            match = re.match(r"(set|lappend)\s+(\w+)\s+(.*)$", statement, re.S)
             if not match:
                 continue
-            name, value = match.groups()
+            command, name, value = match.groups()
             value = value.strip()
+            if command == "lappend":
+                words = [substitute(word, variables) for word in tcl_words(value)]
+                words = [f"{{{word}}}" if re.search(r"\s", word) else word for word in words]
+                variables[name] = " ".join([variables.get(name, ""), *words]).strip()
+                continue
             if value.startswith("[list") and value.endswith("]"):
                 value = " ".join(tcl_words(value[5:-1]))
             elif value.startswith("{") and value.endswith("}"):
                 value = value[1:-1]
             variables[name] = substitute(value, variables)
     return variables
+
+
+def settings_files(folder, die_folder=None, override=None):
+    """The settings files in the order that the flow sources them: every
+    file of the folder, then the die's files of the same names, then the
+    override."""
+    files = sorted(Path(folder).glob("*.tcl"))
+    if die_folder:
+        files += [Path(die_folder) / path.name for path in list(files)
+                  if (Path(die_folder) / path.name).is_file()]
+    if override:
+        files.append(Path(override))
+    return files
 
 
 def number(settings, name):
@@ -219,15 +237,34 @@ def check_utilization(check, settings, design, masters):
                  f"({cells / 1e6:.3f} mm2 of cells, {macros / 1e6:.3f} mm2 of SRAMs)")
 
 
+def lane_roles(settings):
+    """The SRAM roles that each lane holds. A die whose settings name a bank
+    pattern holds its coefficient memory as banks instead of one macro."""
+    if "macro_pattern_bank" in settings:
+        return ("bank", "list", "stream")
+    return ("coef", "list", "stream")
+
+
 def macro_roles(settings, design, masters):
+    """Role of every SRAM with its place in the plan: (lane,) for a lane's
+    memory, (lane, bank) for a coefficient bank, () for the table."""
     roles = {}
     for name, component in design["components"].items():
         if masters.get(component["master"], {}).get("class") != "BLOCK":
             continue
-        for role in ("coef", "list", "stream", "table"):
-            if re.search(settings[f"macro_pattern_{role}"], name):
-                roles[name] = role
+        for role in (*lane_roles(settings), "table"):
+            match = re.search(settings[f"macro_pattern_{role}"], name)
+            if match:
+                roles[name] = (role, tuple(int(group) for group in match.groups()))
     return roles
+
+
+def expected_orient(settings, role, key):
+    """Orientation that the plan gives a macro, None for a bank it lacks"""
+    if role == "bank":
+        orients = tcl_words(settings["orient_bank"])
+        return orients[key[1]] if key[1] < len(orients) else None
+    return settings[f"orient_{role}"]
 
 
 def check_macros(check, settings, design, masters, halo):
@@ -237,17 +274,38 @@ def check_macros(check, settings, design, masters, halo):
               if masters.get(component["master"], {}).get("class") == "BLOCK"}
 
     faults = [f"{name} has no role in the floorplan" for name in blocks if name not in roles]
-    for name, role in roles.items():
-        expected = ORIENT_DEF[settings[f"orient_{role}"]]
+    for name, (role, key) in roles.items():
+        orient = expected_orient(settings, role, key)
+        if orient is None:
+            continue
+        expected = ORIENT_DEF[orient]
         actual = design["components"][name]["orient"]
         if actual != expected:
-            faults.append(f"{name} is {actual}, expected {expected} ({settings[f'orient_{role}']})")
+            faults.append(f"{name} is {actual}, expected {expected} ({orient})")
     lanes = int(number(settings, "lane_count"))
-    for role, count in (("coef", lanes), ("list", lanes), ("stream", lanes), ("table", 1)):
-        found = sum(1 for value in roles.values() if value == role)
+    banks = len(tcl_words(settings.get("orient_bank", "")))
+    counts = {role: lanes for role in lane_roles(settings)}
+    counts["table"] = 1
+    if "bank" in counts:
+        counts["bank"] = lanes * banks
+    for role, count in counts.items():
+        found = sum(1 for value, _ in roles.values() if value == role)
         if found != count:
             faults.append(f"{found} {role} macros, expected {count}")
-    check.report("macro orientations", faults, f"{len(roles)} macros")
+
+    # each lane's banks once each
+    if "bank" in counts:
+        places = [key for role, key in roles.values() if role == "bank"]
+        for lane in range(lanes):
+            for bank in range(banks):
+                if places.count((lane, bank)) != 1:
+                    faults.append(f"lane {lane} has {places.count((lane, bank))} macros of bank {bank}")
+        faults += [f"bank {bank} of lane {lane} is outside the plan" for lane, bank in places
+                   if lane >= lanes or bank >= banks]
+    detail = f"{len(roles)} macros"
+    if "bank" in counts:
+        detail += f", {counts['bank']} coefficient banks"
+    check.report("macro orientations", faults, detail)
 
     faults = []
     for name, rect in blocks.items():
@@ -422,15 +480,13 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF saved after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF saved after placement")
     parser.add_argument("--settings", required=True, help="folder of the flow's settings")
+    parser.add_argument("--die-settings", help="folder of the die's settings, read after the others")
     parser.add_argument("--override", help="Tcl file of settings read last")
     parser.add_argument("--plan", help="figures the floorplan stage recorded")
     parser.add_argument("--limits", required=True, help="the block's limits file")
     arguments = parser.parse_args()
 
-    files = sorted(Path(arguments.settings).glob("*.tcl"))
-    if arguments.override:
-        files.append(Path(arguments.override))
-    settings = read_settings(files)
+    settings = read_settings(settings_files(arguments.settings, arguments.die_settings, arguments.override))
     plan = read_settings([arguments.plan]) if arguments.plan else {}
     lefs = tcl_words(settings["cell_lefs"])
     masters = read_lef_masters(lefs)

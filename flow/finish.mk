@@ -2,28 +2,34 @@
 
 SHELL := bash
 
+ifndef DIE_BUILD
+include flow/die.mk
+endif
 ifndef PNR
 include tools/tools.mk
 endif
 
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(DIE_BUILD)/pnr
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT ?= klayout
 FINISH_THREADS ?= 8
-FINISH_TOP ?= ammanford_bpc
+FINISH_TOP ?= $(DIE)
+
+# Notes written from the layout: the first die's in doc, the compact die's
+# in doc/compact
 
 # Layout to finish: the ECO's DEF when there is one, else the routed one.
 # Point FINISH_DEF at another DEF (a scratch run, say) together with
 # FINISH_GDS and FINISH_DIR.
 FINISH_DEF ?= $(PNR_DIR)/$(FINAL_STAGE).def
 FINISH_GDS ?= $(PNR_DIR)/final.gds
-FINISH_DIR ?= build/finish
-CHECKS_DIR ?= build/checks
+FINISH_DIR ?= $(DIE_BUILD)/finish
+CHECKS_DIR ?= $(DIE_BUILD)/checks
 
 FINISH_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 FINISH_KIT := $(PDK_ROOT)/ihp-sg13g2
-FINISH_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+FINISH_SRAMS := $(DESIGN_MACROS)
 
 # The LEFs that the layout was made with, and the kit's layouts of the cells
 FINISH_LEFS := $(FINISH_PLATFORM)/lef/sg13g2_tech.lef $(FINISH_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -90,14 +96,17 @@ final-gds: $(FINISH_GDS)
 check-tm2: $(FINISH_GDS)
 	$(KLAYOUT_PYTHON) checks/tm2_spacing.py $(FINISH_GDS) --top $(FINISH_TOP)
 
-# Pad list from the placed layout
+# Pad list from the placed layout, against the pad order of the die's
+# floorplan settings
 PAD_DEF ?= $(PNR_DIR)/6_place.def
-PAD_LIST ?= doc/pads.rst
+PAD_LIST ?= $(LAYOUT_DOC)/pads.rst
+PAD_PLAN := $(strip flow/settings/floorplan.tcl $(if $(DIE_SETTINGS),$(wildcard $(DIE_SETTINGS)/floorplan.tcl)))
 
 .PHONY: pad-list
 pad-list:
+	@mkdir -p $(dir $(PAD_LIST))
 	$(PYTHON) checks/pad_list.py --def $(PAD_DEF) --lef $(FINISH_PLATFORM)/lef/sg13g2_io.lef \
-	  --lef $(FINISH_PLATFORM)/lef/bondpad_70x70.lef --plan flow/settings/floorplan.tcl --out $(PAD_LIST)
+	  --lef $(FINISH_PLATFORM)/lef/bondpad_70x70.lef $(addprefix --plan ,$(PAD_PLAN)) --out $(PAD_LIST)
 
 # Bus plan: timing of every bus leg, then the plan. BUS_STAGE is placed for
 # a placed DEF, whose wires are estimated.
@@ -106,7 +115,7 @@ BUS_STAGE ?= routed
 BUS_SDC ?= constraints/func_140.sdc
 BUS_EXTRA_SDC ?= $(wildcard $(dir $(BUS_DEF))scan.sdc)
 BUS_REPORT := $(CHECKS_DIR)/bus_timing.rpt
-BUS_PLAN ?= doc/bus_plan.rst
+BUS_PLAN ?= $(LAYOUT_DOC)/bus_plan.rst
 
 # The routed layout's extraction, at the slow corner's capacitance
 BUS_NOMINAL_SPEF ?= $(basename $(BUS_DEF)).spef
@@ -128,19 +137,24 @@ $(BUS_REPORT): FORCE
 
 .PHONY: bus-plan
 bus-plan: $(BUS_REPORT)
+	@mkdir -p $(dir $(BUS_PLAN))
 	$(PYTHON) checks/bus_plan.py --report $(BUS_REPORT) --def $(BUS_DEF) --out $(BUS_PLAN)
 
 # Spare cells against their plan. An ECO's list of the spares that it
 # took exempts them from the tie-off and clock checks. The floorplan's
-# figures give the macro halo that the reach routes around.
+# figures give the macro halo that the reach routes around. The plan is
+# read from the settings that the layout was built with, the die's own
+# and an override included.
 SPARE_DEF ?= $(FINISH_DEF)
 SPARE_TAKEN ?=
 SPARE_PLAN ?= $(PNR_DIR)/reports/floorplan_plan.tcl
 SPARE_LIBERTY := $(FINISH_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SPARE_SETTINGS := --settings flow/settings $(if $(DIE_SETTINGS),--die-settings $(DIE_SETTINGS)) \
+  $(if $(FLOW_OVERRIDE),--override $(FLOW_OVERRIDE))
 
 .PHONY: check-spares
 check-spares:
-	$(PYTHON) checks/spare_cells.py --def $(SPARE_DEF) --settings flow/settings --plan $(SPARE_PLAN) \
+	$(PYTHON) checks/spare_cells.py --def $(SPARE_DEF) $(strip $(SPARE_SETTINGS)) --plan $(SPARE_PLAN) \
 	  --liberty $(SPARE_LIBERTY) $(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN))
 
 .PHONY: layout-checks
@@ -151,4 +165,5 @@ layout-checks: check-tm2 pad-list bus-plan check-spares
 check-layout-bad:
 	PAD_DEF=$(PAD_DEF) SPARE_DEF=$(SPARE_DEF) SPARE_TAKEN=$(SPARE_TAKEN) SPARE_PLAN=$(SPARE_PLAN) CASES_DIR=$(CHECKS_DIR)/cases PLATFORM=$(FINISH_PLATFORM) KIT=$(FINISH_KIT) \
 	  KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) SEAL_RING="$(FINISH_SEAL_RING)" BUS_TIMING="$(PNR) checks/bus_timing.tcl" \
+	  FINISH_TOP=$(FINISH_TOP) PAD_PLAN="$(PAD_PLAN)" SPARE_SETTINGS="$(strip $(SPARE_SETTINGS))" \
 	  $(KLAYOUT_PYTHON) tests/layout/run_cases.py

@@ -2,11 +2,14 @@
 
 SHELL := bash
 
+ifndef DIE_BUILD
+include flow/die.mk
+endif
 ifndef PNR
 include tools/tools.mk
 endif
 
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(DIE_BUILD)/pnr
 PYTHON ?= python3
 
 # Final layout: the ECO's database, the DEF saved with it, and the sealed
@@ -14,13 +17,24 @@ PYTHON ?= python3
 HANDOFF_ODB ?= $(PNR_DIR)/$(FINAL_STAGE).odb
 HANDOFF_DEF ?= $(basename $(HANDOFF_ODB)).def
 FINISH_GDS ?= $(PNR_DIR)/final.gds
-FINISH_DIR ?= build/finish
+FINISH_DIR ?= $(DIE_BUILD)/finish
 HANDOFF_GDS ?= $(FINISH_GDS)
 HANDOFF_FINISH_INPUTS ?= $(FINISH_DIR)/inputs.sha256
 
-HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP := ammanford_bpc
+HANDOFF_DIR ?= $(DIE_BUILD)/handoff
+HANDOFF_TOP := $(DIE)
 HANDOFF_CORNERS := slow typ fast
+
+# Pad list and bus plan of the die, as the layout checks wrote them
+
+# The kit's views of the die's SRAMs, which the netlist instantiates. Their
+# digests join the layout's in the snapshot, so the manifest records the
+# views that the chip was built and checked with.
+HANDOFF_SRAMS := $(DESIGN_MACROS)
+handoff_sram_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+handoff_sram_libs := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+HANDOFF_SRAM_VIEWS := $(foreach sram,$(HANDOFF_SRAMS),$(handoff_sram_dir)/lef/$(sram).lef \
+  $(handoff_sram_dir)/gds/$(sram).gds $(foreach lib,$(handoff_sram_libs),$(handoff_sram_dir)/lib/$(sram)_$(lib).lib))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
@@ -30,13 +44,18 @@ HANDOFF_GRADES := func func_140
 HANDOFF_MODES := $(HANDOFF_GRADES) shift capture
 handoff_part = $(patsubst func%,%,$(1))
 
-# Sign-off runs of this layout, one for each grade. The IR analysis comes
-# from the 117.6 MHz run, and each grade's models are compared with the
-# flat port timing of its own run.
-SIGNOFF_RUN ?= build/signoff/ammanford_bpc
-SIGNOFF_RUN_140 ?= build/signoff/ammanford_bpc_140
+# Sign-off runs of this layout, one for each grade, made with the die's
+# configuration of that grade. The IR analysis comes from the 117.6 MHz
+# run, and each grade's models are compared with the flat port timing of
+# its own run.
+SIGNOFF_RUN ?= build/signoff/$(DIE)
+SIGNOFF_RUN_140 ?= build/signoff/$(DIE)_140
+SIGNOFF_CONFIG ?= signoff/$(DIE).toml
+SIGNOFF_CONFIG_140 ?= signoff/$(DIE)_140.toml
 handoff_signoff_func = $(SIGNOFF_RUN)
 handoff_signoff_func_140 = $(SIGNOFF_RUN_140)
+handoff_config_func = $(SIGNOFF_CONFIG)
+handoff_config_func_140 = $(SIGNOFF_CONFIG_140)
 
 # The kit's extraction rules are nominal only. Sign-off times the slow
 # corner at 1.12 times their capacitance and the fast corner at 0.88, and
@@ -97,10 +116,10 @@ handoff_same = test "$$(sha256sum < $(1) | cut -c1-64)" = "$$(awk '$$2 == "$(2)"
 .PHONY: FORCE
 $(HANDOFF_WORK)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@for file in $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_FINISH_INPUTS); do \
+	@for file in $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_FINISH_INPUTS) $(HANDOFF_SRAM_VIEWS); do \
 	  test -f $$file || { echo "handoff: $$file not found"; exit 1; }; \
 	done
-	@sha256sum $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) > $@.new
+	@sha256sum $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_SRAM_VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Copy the database before any view is written, so that a new ECO run in
@@ -146,12 +165,12 @@ $(HANDOFF_GRADES:%=$(HANDOFF_DIR)/%_model.sdc): $(HANDOFF_DIR)/%_model.sdc: cons
 
 # Abstract and netlist, each read back before it joins the hand-off
 $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_WORK)/reference.tcl &: \
-    $(HANDOFF_WORK)/chip.odb flow/handoff/physical.tcl flow/handoff/check.tcl doc/pads.rst
+    $(HANDOFF_WORK)/chip.odb flow/handoff/physical.tcl flow/handoff/check.tcl $(LAYOUT_DOC)/pads.rst
 	@echo "handoff: abstract and netlist ..."
 	@$(handoff_unlist)
 	$(call handoff_run,physical,PNR_DIR=$(HANDOFF_WORK) HANDOFF_OUTPUT=$(HANDOFF_WORK) $(PNR) flow/handoff/physical.tcl)
 	$(call handoff_run,check_lef,HANDOFF_VIEW=lef HANDOFF_FILE=$(HANDOFF_WORK)/$(HANDOFF_TOP).lef \
-	  HANDOFF_PADS=doc/pads.rst $(handoff_check))
+	  HANDOFF_PADS=$(LAYOUT_DOC)/pads.rst $(handoff_check))
 	$(call handoff_run,check_netlist,HANDOFF_VIEW=netlist HANDOFF_FILE=$(HANDOFF_WORK)/$(HANDOFF_TOP).v $(handoff_check))
 	@mv $(HANDOFF_WORK)/$(HANDOFF_TOP).lef $(HANDOFF_WORK)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/
 
@@ -286,24 +305,27 @@ $(foreach grade,$(HANDOFF_GRADES),$(eval $(HANDOFF_DIR)/$(call handoff_port_repo
 # No rule builds a sign-off run. Each must be named and present.
 $(sort $(SIGNOFF_RUN)/report.json $(SIGNOFF_RUN_140)/report.json):
 	@echo "handoff: $@ not found"
-	@echo "handoff: SIGNOFF_RUN must name the 117.6 MHz sign-off run of this layout, now '$(SIGNOFF_RUN)'"
-	@echo "handoff: SIGNOFF_RUN_140 must name the 140 MHz sign-off run of this layout, now '$(SIGNOFF_RUN_140)'"
+	@echo "handoff: SIGNOFF_RUN must name the 117.6 MHz sign-off run of this layout ($(SIGNOFF_CONFIG)), now '$(SIGNOFF_RUN)'"
+	@echo "handoff: SIGNOFF_RUN_140 must name the 140 MHz sign-off run of this layout ($(SIGNOFF_CONFIG_140)), now '$(SIGNOFF_RUN_140)'"
 	@exit 1
 
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D) && $(handoff_unlist)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.rst: doc/%.rst
+$(HANDOFF_DIR)/%.rst: $(LAYOUT_DOC)/%.rst
 	@mkdir -p $(@D) && $(handoff_unlist)
 	cp $< $@
 
 # Manifest of every view and report, with the commit and the sign-off runs
 # of both grades. It is written afresh on each call, because the commit may
-# have moved.
-handoff_manifest = $(PYTHON) flow/handoff/manifest.py --views $(handoff_views) \
+# have moved. Each run must be of this die and of its grade's configuration.
+handoff_manifest_of = $(PYTHON) flow/handoff/manifest.py --views $(handoff_views) \
   --sources $(HANDOFF_WORK)/inputs.sha256 --layout $(HANDOFF_ODB) --def $(HANDOFF_DEF) \
-  --signoff-run $(foreach grade,$(HANDOFF_GRADES),$(grade)=$(handoff_signoff_$(grade)))
+  --top $(HANDOFF_TOP) --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v --srams $(HANDOFF_SRAMS) \
+  --signoff-config $(foreach grade,$(HANDOFF_GRADES),$(grade)=$(handoff_config_$(grade))) \
+  --signoff-run $(1)
+handoff_manifest = $(call handoff_manifest_of,$(foreach grade,$(HANDOFF_GRADES),$(grade)=$(handoff_signoff_$(grade))))
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/,$(handoff_views)) flow/handoff/manifest.py FORCE
 	$(call handoff_run,manifest,$(handoff_manifest) --dir $(HANDOFF_DIR) --out $@)
@@ -319,6 +341,8 @@ open_first_scan_pin := perl -0pi -e 's/\.SCD\([^)]*\)/.SCD()/'
 open_scan_out_pad := perl -0pi -e 's/(\\g_scan_out\[3\]\.u_pad\s+\(\.c2p\()[^)]*\)/$$1)/'
 add_bond_pad_pin := sed -i '0,/^\*CONN$$/s//*CONN\n*I IO_BOND_u_pad_rst_n:pad I *D bondpad_70x70/'
 drop_port_section := sed -i 's/^== ports$$/== port list/'
+cover_die := sed -i "s/^  OBS$$/  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 $$(sed -n 's/^set reference_die {\(.*\)}$$/\1/p' \
+  $(HANDOFF_WORK)/reference.tcl) ;/"
 
 define handoff_case
 	@echo "cases: $(1) ..."
@@ -352,16 +376,16 @@ endef
 handoff_ir_case := $(HANDOFF_CASES)/ir_empty/run
 handoff_view_case := $(HANDOFF_CASES)/manifest_empty
 handoff_sdc_case := $(HANDOFF_CASES)/port_models_sdc/run
+handoff_die_case := $(HANDOFF_CASES)/manifest_die/run
 
 .PHONY: test-handoff
 test-handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_CASES) && rm -f $(HANDOFF_CASES)/passed
 	$(call handoff_case,LEF without the pin of in_valid,lef_pin,$(HANDOFF_DIR)/$(HANDOFF_TOP).lef,\
 	  sed -i 's/PIN in_valid$$/PIN in_valid_x/; s/END in_valid$$/END in_valid_x/',\
-	  HANDOFF_VIEW=lef HANDOFF_PADS=doc/pads.rst,no pin in_valid)
+	  HANDOFF_VIEW=lef HANDOFF_PADS=$(LAYOUT_DOC)/pads.rst,no pin in_valid)
 	$(call handoff_case,LEF with TopMetal2 blocked over the die,lef_cover,$(HANDOFF_DIR)/$(HANDOFF_TOP).lef,\
-	  sed -i 's/^  OBS$$/  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 3020 2510 ;/',\
-	  HANDOFF_VIEW=lef HANDOFF_PADS=doc/pads.rst,an obstruction on TopMetal2 covers pin)
+	  $(cover_die),HANDOFF_VIEW=lef HANDOFF_PADS=$(LAYOUT_DOC)/pads.rst,an obstruction on TopMetal2 covers pin)
 	$(call handoff_case,netlist with one scan data pin open,netlist_chain,$(HANDOFF_DIR)/$(HANDOFF_TOP).v,\
 	  $(open_first_scan_pin),HANDOFF_VIEW=netlist,the chain from .* breaks after)
 	$(call handoff_case,netlist with the scan_out pad of chain 3 cut from its gate,netlist_scan_out,$(HANDOFF_DIR)/$(HANDOFF_TOP).v,\
@@ -425,6 +449,12 @@ test-handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	  rm $(handoff_view_case)/exceptions.rpt && touch $(handoff_view_case)/exceptions.rpt,\
 	  $(handoff_manifest) --dir $(handoff_view_case) --out $(handoff_view_case)/MANIFEST.txt,\
 	  missing or empty in $(handoff_view_case): exceptions.rpt)
+	$(call handoff_script_case,hand-off with a 117.6 MHz sign-off run of another die,manifest_die,\
+	  mkdir -p $(handoff_die_case) && \
+	  sed 's/"top": "$(HANDOFF_TOP)"/"top": "$(HANDOFF_TOP)_other"/' $(SIGNOFF_RUN)/report.json > $(handoff_die_case)/report.json,\
+	  $(call handoff_manifest_of,func=$(handoff_die_case) func_140=$(SIGNOFF_RUN_140)) --dir $(HANDOFF_DIR) \
+	    --out $(HANDOFF_CASES)/manifest_die/MANIFEST.txt,\
+	  judged $(HANDOFF_TOP)_other$(comma) not $(HANDOFF_TOP))
 	@echo "cases: GDS finished from another DEF ..."
 	@rm -rf $(HANDOFF_CASES)/gds && mkdir -p $(HANDOFF_CASES)/gds
 	@def_digest=$$(awk '$$2 == "$(HANDOFF_DEF)" {print $$1}' $(HANDOFF_WORK)/inputs.sha256); \

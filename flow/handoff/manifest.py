@@ -5,8 +5,10 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
+import tomllib
 
 
 def fail(message):
@@ -20,6 +22,23 @@ def digest(path):
         for block in iter(lambda: channel.read(1 << 20), b""):
             sha.update(block)
     return sha.hexdigest()
+
+
+def config_name(path):
+    """Name that the sign-off command gives a run of this configuration"""
+    try:
+        with open(path, "rb") as channel:
+            config = tomllib.load(channel)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read the sign-off configuration {path}: {error}")
+    stem = os.path.splitext(os.path.basename(path))[0]
+    return config.get("name", "main" if stem == "signoff" else stem)
+
+
+def netlist_masters(path, prefix):
+    """Masters of the netlist's instances whose names start with prefix"""
+    with open(path) as channel:
+        return set(re.findall(rf"^\s*({re.escape(prefix)}\w*)\s+\S+\s*\(", channel.read(), re.M))
 
 
 def git(*arguments):
@@ -38,6 +57,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF saved with the database")
     parser.add_argument("--signoff-run", nargs="+", required=True, metavar="GRADE=DIR",
                         help="sign-off run of each grade")
+    parser.add_argument("--signoff-config", nargs="+", default=[], metavar="GRADE=FILE",
+                        help="sign-off configuration that each grade's run must have used")
+    parser.add_argument("--top", help="the chip's top, which every sign-off run must have judged")
+    parser.add_argument("--netlist", help="the hand-off netlist, whose SRAMs are checked against --srams")
+    parser.add_argument("--srams", nargs="*", default=None, help="the die's SRAM masters")
+    parser.add_argument("--sram-prefix", default="RM_IHPSG13_", help="how the kit's SRAM masters are named")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -62,7 +87,16 @@ def main():
         if path not in sources:
             fail(f"{args.sources} lists no digest of {path}")
 
-    # Each grade's sign-off run must have judged this very layout
+    # The netlist holds exactly the die's SRAMs, whose views the sources list
+    if args.srams is not None:
+        found = netlist_masters(args.netlist, args.sram_prefix) if args.netlist else set()
+        if found != set(args.srams):
+            fail(f"{args.netlist} instantiates the SRAMs {' '.join(sorted(found)) or 'none'}, "
+                 f"the die has {' '.join(sorted(args.srams)) or 'none'}")
+
+    # Each grade's sign-off run must have judged this very layout, as this
+    # die, with the grade's own configuration
+    configs = dict(entry.partition("=")[::2] for entry in args.signoff_config)
     runs = []
     for entry in args.signoff_run:
         grade, _, folder = entry.partition("=")
@@ -76,6 +110,11 @@ def main():
         for key in ("verdict", "release", "inputs"):
             if key not in run:
                 fail(f"{report} has no {key}")
+        if args.top and run.get("top") != args.top:
+            fail(f"the sign-off run {folder} judged {run.get('top')}, not {args.top}")
+        if grade in configs and run.get("name") != config_name(configs[grade]):
+            fail(f"the sign-off run {folder} is a run of {run.get('name')}, "
+                 f"not of {configs[grade]} for grade {grade}")
         judged = [path for path, value in run["inputs"].items() if value == sources[args.def_file]]
         if not judged:
             fail(f"the sign-off run {folder} judged no DEF with the digest of {args.def_file}")

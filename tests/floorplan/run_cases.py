@@ -14,6 +14,8 @@ ROOT = HERE.parent.parent
 PNR_DIR = Path(os.environ.get("PNR_DIR", "build/pnr"))
 WORK = PNR_DIR / "cases"
 PYTHON = os.environ.get("PYTHON", sys.executable)
+DIE = os.environ.get("DIE", "ammanford_bpc")
+DIE_SETTINGS = os.environ.get("DIE_SETTINGS", "")
 
 
 def component_lines(text, pattern):
@@ -88,7 +90,9 @@ def run(command, env=None):
 def checker_command(floorplan, placed, override=None):
     command = [PYTHON, "flow/check_floorplan.py", "--floorplan", str(floorplan),
                "--placed", str(placed), "--plan", str(PNR_DIR / "reports/floorplan_plan.tcl"),
-               "--settings", "flow/settings", "--limits", "signoff/ammanford_bpc.limits.toml"]
+               "--settings", "flow/settings", "--limits", f"signoff/{DIE}.limits.toml"]
+    if DIE_SETTINGS:
+        command += ["--die-settings", DIE_SETTINGS]
     if override:
         command += ["--override", str(override)]
     return command
@@ -141,6 +145,7 @@ def main():
     WORK.mkdir(parents=True)
     passed = failed = 0
 
+    print(f"cases: die {DIE}, layout in {PNR_DIR}")
     print("cases: the good layout first, which must pass")
     status, output = run(checker_command(PNR_DIR / "1_floorplan.def", PNR_DIR / "6_place.def"))
     if status == 0:
@@ -153,6 +158,8 @@ def main():
 
     for kind, runner in (("checker", checker_case), ("flow", flow_case)):
         for number, case in enumerate(cases.get(kind, [])):
+            if DIE not in case.get("dies", [DIE]):
+                continue
             folder = WORK / f"{kind}_{number}"
             folder.mkdir()
             print(f"cases: {kind} {number}: {case['name']} ...", flush=True)

@@ -3,6 +3,7 @@
 
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -13,6 +14,8 @@ import klayout.db as db
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "checks"))
+sys.path.insert(0, str(ROOT / "flow"))
+from check_floorplan import read_settings, settings_files, tcl_words  # noqa: E402
 from tm2_spacing import drawing_layer  # noqa: E402
 
 
@@ -31,8 +34,11 @@ PYTHON = setting("KLAYOUT_PYTHON")
 SEAL_RING = setting("SEAL_RING")
 BUS_TIMING = setting("BUS_TIMING")
 SPARE_DEF = Path(setting("SPARE_DEF"))
+SPARE_SETTINGS = shlex.split(setting("SPARE_SETTINGS"))
+TOP = setting("FINISH_TOP")
 LAYER_MAP = KIT / "libs.tech/klayout/tech/sg13g2.map"
 PAD_LEFS = ["--lef", str(PLATFORM / "lef/sg13g2_io.lef"), "--lef", str(PLATFORM / "lef/bondpad_70x70.lef")]
+PAD_PLAN = [word for path in setting("PAD_PLAN").split() for word in ("--plan", path)]
 
 
 def run(command, env=None):
@@ -94,7 +100,7 @@ def edit_components(text, edit):
 
 def pad_cases():
     text = PAD_DEF.read_text()
-    check = [PYTHON, "checks/pad_list.py", *PAD_LEFS, "--plan", "flow/settings/floorplan.tcl", "--def"]
+    check = [PYTHON, "checks/pad_list.py", *PAD_LEFS, *PAD_PLAN, "--def"]
 
     removed = WORK / "pads_bond_pad_removed.def"
     removed.write_text(edit_components(text, lambda name, line: None if name == "IO_BOND_u_pad_clk" else line))
@@ -177,7 +183,7 @@ def bus_cases():
     # Parasitics of one port's net alone, so that every leg's net is bare
     bare_spef = WORK / "bus_bare.spef"
     bare_spef.write_text("\n".join([
-        '*SPEF "IEEE 1481-1998"', '*DESIGN "ammanford_bpc"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""',
+        '*SPEF "IEEE 1481-1998"', f'*DESIGN "{TOP}"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""',
         '*VERSION ""', '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
         "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "",
         "*D_NET in_valid 0.001", "*CONN", "*P in_valid I", "*END", ""]))
@@ -270,9 +276,18 @@ def finish_cases():
 # Spare cells: a cluster deleted, one spare input left floating, and a
 # spare flop clocked from a tie cell instead of its cluster's clock gate
 
+def spare_counts():
+    """Planned clusters of each group, from the settings that the check reads"""
+    options = dict(zip(SPARE_SETTINGS[0::2], SPARE_SETTINGS[1::2]))
+    settings = read_settings(settings_files(options["--settings"], options.get("--die-settings"),
+                                            options.get("--override")))
+    words = tcl_words(settings["spare_groups"])
+    return {words[index]: int(words[index + 2]) for index in range(0, len(words), 3)}
+
+
 def spare_cases():
     text = SPARE_DEF.read_text()
-    check = ["python3", "checks/spare_cells.py", "--settings", "flow/settings", "--plan", setting("SPARE_PLAN")]
+    check = ["python3", "checks/spare_cells.py", *SPARE_SETTINGS, "--plan", setting("SPARE_PLAN")]
     if os.environ.get("SPARE_TAKEN"):
         check += ["--taken", os.environ["SPARE_TAKEN"]]
     check.append("--def")
@@ -300,7 +315,7 @@ def spare_cases():
 
     return [
         ("the final DEF as it is", check + [str(SPARE_DEF)], False, "PASS reach"),
-        ("cluster 2 of lane 1 deleted", check + [str(deleted)], True, "planned 6"),
+        ("cluster 2 of lane 1 deleted", check + [str(deleted)], True, f"planned {spare_counts()['lane1']}"),
         ("input A of a spare NAND2 floating", check + [str(floating)], True,
          "spare_back_0_nand2_0 has 1 tied inputs"),
         ("a spare flop clocked from a tie cell, off its gate", check + [str(ungated)], True,
@@ -311,10 +326,10 @@ def spare_cases():
 
 # Mask comparison: small layouts with one change each
 
-def mask_gds(path, extra=None, cell_x=0):
+def mask_gds(path, extra=None, cell_x=0, top_name=TOP):
     layout = db.Layout()
     layout.dbu = 0.001
-    top = layout.create_cell("chip")
+    top = layout.create_cell(top_name)
     cell = layout.create_cell("sg13g2_inv_1")
     cell.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 2000))
     via = layout.create_cell("VIA_Via1_XY")
@@ -338,8 +353,12 @@ def mask_cases():
     metal2 = mask_gds(WORK / "masks_metal2.gds", ((10, 0), db.Box(0, 3000, 5000, 3200)))
     metal5 = mask_gds(WORK / "masks_metal5.gds", ((67, 0), db.Box(0, 3000, 5000, 3200)))
     moved = mask_gds(WORK / "masks_moved.gds", cell_x=480)
+    other = mask_gds(WORK / "masks_other_die.gds", top_name=f"{TOP}_other")
     return [
         ("the same layout twice", check + [base, same] + held, False, "PASS 4 layers held"),
+        ("the same layout twice, its top named", check + [base, same, "--top", TOP] + held, False,
+         "PASS 4 layers held"),
+        ("a GDS of another chip", check + [base, other, "--top", TOP] + held, True, f"not {TOP}"),
         ("a new Metal2 wire", check + [base, metal2] + held, False, "layers changed: Metal2"),
         ("a new Metal5 wire where Metal5 must stay", check + [base, metal5] + held, True,
          "must stay as they are changed: Metal5"),

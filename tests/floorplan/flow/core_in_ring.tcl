@@ -1,2 +1,3 @@
-# Start the core 70 um further west, inside the core ring's space
-set core_box {300.0 370.44 2648.64 2139.48}
+# Start the die's core 146 sites (70.08 um) further west, inside the core
+# ring's space
+set core_box [lreplace $core_box 0 0 [expr {[lindex $core_box 0] - 70.08}]]
