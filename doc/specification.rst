@@ -680,6 +680,190 @@ the macro inputs keep at least 0.95 ns of setup (lane 0's list memory) and
 0.10 ns of hold, hold out of the macros keeps at least 1.63 ns at the fast
 corner, and the reads keep 0.22 to 1.40 ns of setup.
 
+Compact die
+-----------
+
+The compact die is a second die of the same part, with the same package,
+pads, pinout, board interfaces, function and cycles. Each lane keeps its
+coefficients in two single-port banks instead of one two-port memory, and
+the die is smaller. Its top cell is ``ammanford_bpc_compact``, so that the
+views of the two dies never share a cell name. It is signed off at both
+grades on one layout, as the first die is. You build it with
+``DIE=ammanford_bpc_compact`` on any make target. Its settings change the
+first die's from the files in ``flow/compact``, and the first die's layout
+does not move.
+
+Memories
+~~~~~~~~
+
+=========================================  ====================================  =================  ===========  =======================================
+instance                                   macro                                 size (um)          area (um2)   use
+=========================================  ====================================  =================  ===========  =======================================
+``u_lane[i].u_coef.g_bank[0].u_sram``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78    49,488       coefficients of block bank 0
+``u_lane[i].u_coef.g_bank[1].u_sram``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78    49,488       coefficients of block bank 1
+``u_lane[i].u_list``                       ``RM_IHPSG13_2P_512x32_c2_bm_bist``   685.49 x 219.77    150,650      insignificant queue and significant array
+``u_lane[i].u_stream``                     ``RM_IHPSG13_1P_512x64_c2_bm_bist``   784.48 x 191.34    150,102      streams of two blocks
+``u_alloc.u_table``                        ``RM_IHPSG13_1P_256x48_c2_bm_bist``   596.48 x 118.78    70,850       pass records of two segments
+=========================================  ====================================  =================  ===========  =======================================
+
+The 13 macros cover 1,270,039 um2, against 1,425,058 um2 on the first die.
+The coefficient wrapper (``rtl/compact/bpc_coef_memory.sv``) keeps the first
+die's ports and read rules. Address bit 8 selects the bank. A read takes one
+cycle, and one read register after the bank select holds the last word read
+until the next read. At the slow corner a bank reads in 5.13 to 5.30 ns,
+against 6.56 to 6.70 ns for the two-port 512x32. The list memory stays
+two-port, because its loop reads and appends in one cycle.
+
+Bank protocol
+~~~~~~~~~~~~~
+
+The lane's bank handshake keeps the reads and writes of a bank apart. The
+dispatcher writes bank ``b`` only while ``loaded[b]`` is clear, and the
+lane sets ``loaded[b]`` with the block's last word. A block starts only
+from a loaded bank, which becomes ``active_bank``, and the coder reads only
+``active_bank`` and only while it is busy. ``loaded[active_bank]`` clears
+when the coder is done, after its last read, and the release reaches the
+dispatcher through the return station, so the first write to a released
+bank comes at least one cycle after the coder's last read of it. A bank is
+therefore never read and written in one cycle. The wrapper asserts this in
+every run, and the lane already asserted that a write never hits
+``active_bank`` while the coder is busy. The unit bench in
+``tests/unit/coef`` shows the assertion firing on a forced collision.
+
+Outline
+~~~~~~~
+
+The outline is derived as for the first die and then frozen for this die.
+The compact netlist has 38,015 cells of 660,643 um2. With 1,270,039 um2 of
+macros at 52% starting utilization the core is 3.713 mm2, and at the first
+die's 468 rows (1,769.04 um) it is 2,099.04 um wide on the site grid. The
+pad ring and core ring take 370 um on each side, so the die is 2,840 x
+2,510 um, 7.128 mm2, 6.0% less than the first die's 7.580 mm2.
+
+Floorplan
+~~~~~~~~~
+
+The bands and columns follow the first die. The lanes stand north to south
+in bands of 589.7 um, lane 0 to the north. In each band the upper row
+(R0) holds bank 0 at the west end and the list memory beside it, and the
+lower row (MX) holds bank 1 at the west end and the stream memory at the
+east end, so that every pin faces the 98.6 um channel between the rows.
+The banks stand one above the other across the channel, flush with its
+edges. Stacked in one row they would need 278 um of height with their
+halo and leave a channel of about 40 um. Side by side they would make the
+upper row 1,600 um long and leave the east column no room for the table.
+Split across the rows, the upper row needs 1,182 um and the lower row
+1,281 um with 20 um halos, and the band height stays that of the first
+die. The read register and the bank select sit in the channel between the
+two banks, and the dispatcher's write data reaches both from the west
+column.
+
+The 2,099 um core then holds a west column of 181.4 um, the SRAM rows of
+1,281.1 um and an east column of 636.5 um, which is the table's width with
+its halos. The table stands in the east column level with the middle
+band's upper row, as on the first die. The dispatch buses run in the west
+column, and the three 64-bit stream-read buses leave the stream memories at
+the east end of each lower row straight into the east column, where they
+run north and south to the interleaver. Soft blockages cover the gaps
+between the macros of a row and the gap between one band's stream memory
+and the next band's list memory, where no pin faces. The space between one
+band's lower bank and the next band's upper bank, about 213 um high, is
+left to logic.
+
+Each lane's cells are held in a region over its band, between the columns,
+for global placement only (``flow/place_guides_compact.tcl``). Cells that
+synthesis named by number join the lane whose cells read their output. The
+regions are released before repair, whose new buffers belong to no lane.
+
+Timing plan
+~~~~~~~~~~~
+
+The first placement, timed at 7.143 ns with ideal clocks at the slow corner
+(``make timing-classes``), gives these classes, recorded in
+runs/12_compact_die.rst:
+
+================  ========  ===========  =========  =============================================
+class             failing   under 0.3    worst ns   note
+================  ========  ===========  =========  =============================================
+memory read       266       285          -0.361     list -0.361, stream -0.209, banks -0.141
+memory input      0         0            (over)
+long wire         62        154          -1.466     lane 1's coder, cells 2,042 um apart in sum
+logic depth       11        37           -3.635     the output bytes, ideal ``out_clk``
+clock tree        0         0            (ideal)    no tree yet
+================  ========  ===========  =========  =============================================
+
+The list and stream memories keep the first die's early clocks of 1.0 ns.
+The banks' reads miss by 0.14 ns with ideal clocks, so the banks need an
+early clock as well, and they get 0.5 ns, as the table does, which leaves
+their inputs over 1 ns of setup. The long wires and the logic depth are
+left to repair at 140 MHz, as on the first die. The output bytes' miss is
+that of an ideal ``out_clk`` at placement and goes once the tree is built.
+
+Hold into a bank gains its 0.5 ns of offset and hold out of it loses the
+same from its clock-to-output time of about 1.6 ns at the fast corner, as
+for the table.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The compact die keeps the first die's distribution: the builder's tree from
+the ``clk`` pad at the south centre, built to 0.15 ns with ``buf_4`` to
+``buf_16`` inside and ``buf_2`` leaves, and each SRAM's clock pins hung
+through a buffer of their own beside the macro and a feed buffer on an
+early tap. The narrower core brings every register within about 1.9 mm of
+the pad by route. The target is a register skew of at most 0.30 ns at every
+corner by the flow's clock report, with the SRAM offsets reported apart.
+
+Three attempts were made on this floorplan, each routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - built, slow
+     - routed, slow
+     - routed, fast, and remarks
+   * - 1. the first die's tree on the compact floorplan
+     - 0.196 ns
+     - 0.327 ns
+     - 0.113 ns
+   * - 2. attempt 1, with the routed tree evened out to 0.25 ns by the
+       router's clock repair
+     - 0.196 ns
+     - 0.327 ns
+     - The repair reads the scheduled SRAM offsets as 1.27 ns of skew and
+       keeps the tree as it is.
+   * - 3. wire estimates scaled by corner as the extraction is, so that the
+       builder sees the slow corner's capacitance
+     - 0.148 ns
+     - 0.313 ns
+     - 0.128 ns, but lane 2's list memory runs 0.23 ns past its offset,
+       over the tolerance
+
+The register spread at the slow corner lies inside each region, not
+between them: every band and column has a mean within 0.06 ns of the
+others, and the latest registers sit on a few leaves of 12 to 13 levels.
+The tree grows by about 0.15 ns of skew at the slow corner from its build to
+the routed extraction, while at the fast corner it shrinks. The target is
+therefore open at 0.313 ns, its best figure. The layout keeps attempt 1,
+whose offsets all meet their tolerance, within the flow's bar of 0.40 ns.
+A trunk of matched length to one tap a region (the router's net length
+matching on Metal4 and Metal5) and trees built per region below the taps
+were not tried.
+
+Pad ring and bonding
+~~~~~~~~~~~~~~~~~~~~
+
+The pads, their order and the package bonding are the first die's. The
+west and east edges keep the die height of 2,510 um that the west edge's
+23 pads set. The north and south edges are 180 um shorter, 2,840 um, and
+each still holds its 11 pads of 80 um with the supply pads' fillers in a
+span of 2,200 um between the corners, so the spare length is spread over
+the gaps as before. Every bond pad keeps its edge and order, so the
+package's bond wires land on the same pads, on shorter north and south
+edges. ``checks/pad_list.py`` writes the pad list with its package bonding
+for this die as for the first.
+
 Size
 ----
 
