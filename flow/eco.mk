@@ -100,21 +100,34 @@ eco-masks: $(ECO_BASE_DIR)/gds.sha256 $(FINISH_GDS)
 
 # Release 2.1's RTL alone, synthesized from a clean export of its commit by
 # that commit's own rule. It lacks the error clear, so the gate-level clear
-# runs use it as their bad input without a layout of the base.
+# runs use it as their bad input without a layout of the base. Every die
+# shares it, and a die with another top gets a copy under that name, which
+# its bench instantiates.
 NO_CLEAR_COMMIT ?= a0c793b
 NO_CLEAR_DIR ?= build/no_clear
-NO_CLEAR_NETLIST := $(NO_CLEAR_DIR)/src/build/synth/ammanford_bpc.v
+NO_CLEAR_SOURCE := $(NO_CLEAR_DIR)/src/build/synth/ammanford_bpc.v
+NO_CLEAR_NETLIST := $(if $(filter ammanford_bpc,$(DIE)),$(NO_CLEAR_SOURCE),$(NO_CLEAR_DIR)/$(DIE).v)
 
 $(NO_CLEAR_DIR)/commit.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(NO_CLEAR_COMMIT)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(NO_CLEAR_NETLIST): $(NO_CLEAR_DIR)/commit.txt
+# The old commit knows no die, so the sub-make must not see this one's.
+$(NO_CLEAR_SOURCE): $(NO_CLEAR_DIR)/commit.txt
 	@echo "synth: RTL of commit $(NO_CLEAR_COMMIT), without the error clear ..."
 	rm -rf $(NO_CLEAR_DIR)/src && mkdir -p $(NO_CLEAR_DIR)/src
 	git archive $(NO_CLEAR_COMMIT) | tar -x -C $(NO_CLEAR_DIR)/src
-	$(eco_base_env) $(MAKE) -C $(NO_CLEAR_DIR)/src synth THREADS=$(THREADS)
+	$(eco_base_env) -u DIE -u DIE_SETTINGS -u DESIGN_FILE $(MAKE) -C $(NO_CLEAR_DIR)/src synth THREADS=$(THREADS)
+
+# rename the top module, which must be there exactly once
+ifneq ($(NO_CLEAR_NETLIST),$(NO_CLEAR_SOURCE))
+$(NO_CLEAR_NETLIST): $(NO_CLEAR_SOURCE)
+	@test "$$(grep -c -E '^module ammanford_bpc\b' $<)" = 1 || { echo "eco: no single module ammanford_bpc in $<"; exit 1; }
+	perl -pe 's/^module ammanford_bpc\b/module $(DIE)/' $< > $@.new
+	@mv $@.new $@
+	@echo "eco: release 2.1's netlist with the top $(DIE) in $@"
+endif
 
 .PHONY: no-clear-netlist
 no-clear-netlist: $(NO_CLEAR_NETLIST)

@@ -78,9 +78,9 @@ def rename(text, names, prefix):
     return pattern.sub(lambda match: prefix + match.group(1), text)
 
 
-def copy_design(read, prefix, out_dir, bad_gate):
+def copy_design(read, design_file, prefix, out_dir, bad_gate):
     """Copy one design's files under out_dir with every module renamed."""
-    design = json.loads(read("design.json"))
+    design = json.loads(read(design_file))
     top = design["top"]
 
     # Both copies would share one include search path, so an include file
@@ -282,6 +282,7 @@ def width_of(width):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", required=True, type=Path)
+    parser.add_argument("--design", default="design.json", help="design file of the current RTL")
     parser.add_argument("--release", required=True, help="commit of the reference release")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--late-gate-module", default="", help="module whose enable may be taken late")
@@ -289,14 +290,16 @@ def main():
 
     try:
         # copy both designs, each with its own prefix
-        release = copy_design(release_reader(args.root, args.release), "ref_", args.out / "release", "")
-        current = copy_design(tree_reader(args.root), "cur_", args.out / "current", args.late_gate_module)
+        release = copy_design(release_reader(args.root, args.release), "design.json", "ref_", args.out / "release",
+                              "")
+        current = copy_design(tree_reader(args.root), args.design, "cur_", args.out / "current",
+                              args.late_gate_module)
         release_top, release_files, release_ports = release
         current_top, current_files, current_ports = current
 
-        # the ports must be the same, or the designs cannot run side by side
-        if release_top != current_top:
-            raise PrepareError(f"the top is {current_top} now and was {release_top} in the reference release")
+        # The wrapper takes the current top's name, which the bench
+        # instantiates, so the reference's top may have another name. The
+        # ports must be the same, or the designs cannot run side by side.
         if current_ports != release_ports:
             added = ", ".join(" ".join(filter(None, port)) for port in current_ports
                               if port not in release_ports) or "none"
@@ -316,8 +319,8 @@ def main():
         return 1
 
     outputs = [port[2] for port in current_ports if port[0] == "output"]
-    print(f"compare: {len(release_files)} files of the reference release and {len(current_files)} current files, "
-          f"outputs compared: {' '.join(outputs)}")
+    print(f"compare: {len(release_files)} files of the reference release (top {release_top}) and "
+          f"{len(current_files)} current files (top {current_top}), outputs compared: {' '.join(outputs)}")
     return 0
 
 

@@ -6,13 +6,11 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${COMPARE_BUILD:-$root/build/compare}
 release=${COMPARE_RELEASE:-d22d42c}
+design=${DESIGN_FILE:-design.json}
 config=${COMPARE_CONFIG:-$root/signoff/ammanford_bpc.toml}
 late_gate=${COMPARE_LATE_GATE:-u_core.u_framer.u_accumulate_gate}
 bad_run=${COMPARE_BAD_RUN:-+test=workload}
 time_limit=${COMPARE_TIME_LIMIT:-900}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 
 # The four-state simulator's command comes from the make rules and ends in
 # the option that takes a file list.
@@ -23,20 +21,18 @@ if [ -z "${COMPARE_SIM:-}" ]; then
 fi
 read -r -a four_state <<< "$COMPARE_SIM"
 
-kit_models=(
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$cells/sg13g2_stdcell.v"
-  "$cells/sg13g2_udp.v"
-  "$pads/sg13g2_io.v"
-)
+# The kit models of the die come from the make rules as well. Both designs
+# use the same models, so the die's list must hold the reference's SRAMs.
+if [ -z "${SIM_MODELS:-}" ]; then
+  echo "compare: SIM_MODELS is not set; run this check through make"
+  echo "compare: 0 passed, 1 failed"
+  exit 2
+fi
+read -r -a kit_models <<< "$SIM_MODELS"
 
-# Print one field of the bench in the design description, a line an item.
+# Print one field of the bench in the die's design file, a line an item.
 bench_field() {
-  python3 - "$root/design.json" "$1" <<'PY'
+  python3 - "$root/$design" "$1" <<'PY'
 import json, sys
 bench = json.load(open(sys.argv[1]))["bench"]
 value = bench[sys.argv[2]]
@@ -46,32 +42,51 @@ PY
 
 # Print the plusargs of the extra bench runs in the sign-off configuration
 # and the files that it includes, a line a run. The wrapper is built with
-# the bench of the design description only, so every entry must name that
-# bench.
+# the bench of the die's design file only, so every entry must name that
+# bench. A configuration written for another design file may lend its runs
+# when that file's bench has the same top and the same runs as the die's,
+# and its entries must then name its own bench.
 extra_plusargs() {
-  python3 - "$root" "$config" <<'PY'
+  python3 - "$root" "$config" "$design" <<'PY'
 import json, os, sys, tomllib
 
-root, top_config = sys.argv[1], sys.argv[2]
-bench = json.load(open(os.path.join(root, "design.json")))["bench"]
+root, top_config, design = sys.argv[1:]
+
+def full(path):
+    return os.path.normpath(path if os.path.isabs(path) else os.path.join(root, path))
+
+def bench_of(path):
+    with open(full(path)) as handle:
+        return json.load(handle)["bench"]
+
 entries = []
 
 def read(path, seen):
-    path = os.path.normpath(path if os.path.isabs(path) else os.path.join(root, path))
+    path = full(path)
     if path in seen:
-        return
+        return {}
     seen.add(path)
     with open(path, "rb") as handle:
         data = tomllib.load(handle)
     for name in data.get("include", []):
         read(name, seen)
     entries.extend(data.get("extra_bench", []))
+    return data
 
-read(top_config, set())
+written_for = read(top_config, set()).get("design", design)
+bench = bench_of(design)
+if full(written_for) != full(design):
+    lender = bench_of(written_for)
+    if lender["top"] != bench["top"] or lender["plusargs"] != bench["plusargs"]:
+        sys.exit(f"compare: {top_config} is written for {written_for}, whose bench differs from {design}'s "
+                 f"in its top or its runs")
+    print(f"compare: the extra runs are written for {written_for}, whose bench has the same top and runs as "
+          f"{design}'s, and run on {design}'s bench", file=sys.stderr)
+    bench = lender
 for number, entry in enumerate(entries, 1):
     if entry.get("top") != bench["top"] or entry.get("files") != bench["files"]:
         sys.exit(f"compare: extra bench entry {number} runs {entry.get('top')} on {entry.get('files')}, "
-                 f"and the wrapper is built with the bench of design.json")
+                 f"and the wrapper is built with the bench of {written_for}")
     for plusargs in entry.get("plusargs", []):
         print(plusargs)
 PY
@@ -89,7 +104,7 @@ build_variant() {
   rm -rf "$dir"
   mkdir -p "$dir"
   [ "$variant" = bad ] && late_module=bpc_clock_gate
-  python3 "$here/prepare.py" --root "$root" --release "$release" --out "$dir" \
+  python3 "$here/prepare.py" --root "$root" --design "$design" --release "$release" --out "$dir" \
     --late-gate-module "$late_module" || return 1
 
   bench_top=$(bench_field top) || return 1
@@ -207,19 +222,25 @@ start_all=$SECONDS
 case $mode in
   good)
     if [ ${#runs[@]} -eq 0 ]; then
-      echo "compare: design.json lists no bench runs"
+      echo "compare: $design lists no bench runs"
       echo "compare: 0 passed, 1 failed"
       exit 1
     fi
 
     # add the extra runs of the sign-off configuration
+    [[ $config = /* ]] || config=$root/$config
+    if [ ! -f "$config" ]; then
+      echo "compare: no sign-off configuration $config, give one in COMPARE_CONFIG"
+      echo "compare: 0 passed, 1 failed"
+      exit 1
+    fi
     if ! extra=$(extra_plusargs) || [ -z "$extra" ]; then
       echo "compare: no extra bench runs read from $config"
       echo "compare: 0 passed, 1 failed"
       exit 1
     fi
     mapfile -t extra_runs <<< "$extra"
-    echo "compare: ${#runs[@]} bench runs of design.json and ${#extra_runs[@]} extra runs of $config," \
+    echo "compare: ${#runs[@]} bench runs of $design and ${#extra_runs[@]} extra runs of $config," \
       "against commit $release"
     runs+=("${extra_runs[@]}")
 

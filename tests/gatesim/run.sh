@@ -9,37 +9,25 @@ pnr_dir=${PNR_DIR:-build/pnr}
 read -r -a configs <<< "${GATESIM_CONFIG:-signoff/ammanford_bpc.toml}"
 time_limit=${GATESIM_TIME_LIMIT:-600}
 jobs=${GATESIM_JOBS:-2}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 
-# The simulator and router commands come from the make rules. The
-# simulator's ends in the option that takes a file list, and names the
-# bench top given in GATESIM_TOP.
-if [ -z "${GATESIM_SIM:-}" ] || [ -z "${GATESIM_PNR:-}" ] || [ -z "${GATESIM_TOP:-}" ]; then
-  echo "gatesim: GATESIM_SIM, GATESIM_PNR or GATESIM_TOP is not set; run this check through make"
+# The simulator and router commands and the die's kit models come from the
+# make rules. The simulator's command ends in the option that takes a file
+# list, and names the bench top given in GATESIM_TOP.
+if [ -z "${GATESIM_SIM:-}" ] || [ -z "${GATESIM_PNR:-}" ] || [ -z "${GATESIM_TOP:-}" ] \
+    || [ -z "${SIM_MODELS:-}" ]; then
+  echo "gatesim: GATESIM_SIM, GATESIM_PNR, GATESIM_TOP or SIM_MODELS is not set; run this check through make"
   echo "gatesim: 0 passed, 1 failed"
   exit 2
 fi
 read -r -a simulator <<< "$GATESIM_SIM"
 read -r -a router <<< "$GATESIM_PNR"
+read -r -a kit_models <<< "$SIM_MODELS"
 
 if ! [[ $jobs =~ ^[1-4]$ ]]; then
   echo "gatesim: GATESIM_JOBS is $jobs, give 1 to 4"
   echo "gatesim: 0 passed, 1 failed"
   exit 2
 fi
-
-kit_models=(
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$cells/sg13g2_stdcell.v"
-  "$cells/sg13g2_udp.v"
-  "$pads/sg13g2_io.v"
-)
 
 # List the extra bench runs of each sign-off configuration and the files
 # that it includes, one line a run: entry, top, files, plusargs and the clk

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 `define CORE dut.u_core
-`define COEF_MACRO(lane) dut.u_core.g_lane[lane].u_lane.u_coef.u_macro
+`define COEF_MEMORY(lane) dut.u_core.g_lane[lane].u_lane.u_coef
 `define PACKER(lane) dut.u_core.g_lane[lane].u_lane.u_packer
 
 module latency_tb;
@@ -111,13 +111,15 @@ module latency_tb;
       end
     end
 
-    // match each coefficient write to the oldest word sent to this lane
+    // Match each coefficient write to the oldest word sent to this lane.
+    // The write is taken at the memory's port, which every die's memory
+    // passes to its SRAM in the same cycle.
     always @(negedge clk) begin
       logic [40:0] written;
       int          latency;
 
-      if (rst_n && `COEF_MACRO(lane).A_MEN === 1'b1 && `COEF_MACRO(lane).A_WEN === 1'b1) begin
-        written = {`COEF_MACRO(lane).A_ADDR, `COEF_MACRO(lane).A_DIN};
+      if (rst_n && `COEF_MEMORY(lane).wr_en === 1'b1) begin
+        written = {`COEF_MEMORY(lane).wr_addr, `COEF_MEMORY(lane).wr_data};
         if (sent_word.size() == 0) begin
           $display("latency: ERROR lane %0d wrote %h at cycle %0d with no word sent", lane, written, cycle);
           errors++;

@@ -7,20 +7,32 @@ root=$(cd "$here/../.." && pwd)
 build=${LATENCY_BUILD:-$root/build/latency}
 workload=${LATENCY_CASE:-$root/tests/cases/short.in.hex}
 time_limit=${LATENCY_TIME_LIMIT:-600}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 
-kit_models=(
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$cells/sg13g2_stdcell.v"
-  "$cells/sg13g2_udp.v"
-  "$pads/sg13g2_io.v"
-)
+# The die's RTL, top and kit models come from the make rules, the RTL as
+# the design file lists it.
+if [ -z "${SIM_RTL:-}" ] || [ -z "${SIM_TOP:-}" ] || [ -z "${SIM_MODELS:-}" ]; then
+  echo "latency: SIM_RTL, SIM_TOP or SIM_MODELS is not set; run this check through make"
+  exit 2
+fi
+read -r -a rtl_files <<< "$SIM_RTL"
+read -r -a kit_models <<< "$SIM_MODELS"
+
+# Write the testbench for the die's top. It instantiates the first die's
+# top, so another die runs a copy with that one line changed.
+write_bench() {
+  local dir=$1
+  local count
+
+  bench=$here/latency_tb.sv
+  [ "$SIM_TOP" = ammanford_bpc ] && return 0
+  count=$(grep -c '^  ammanford_bpc dut ($' "$bench")
+  if [ "$count" != 1 ]; then
+    echo "latency: expected one instance of ammanford_bpc in $bench, found $count"
+    return 1
+  fi
+  sed "s/^  ammanford_bpc dut (\$/  $SIM_TOP dut (/" "$bench" > "$dir/latency_tb.sv" || return 1
+  bench=$dir/latency_tb.sv
+}
 
 # Build one variant of the chip with the testbench. The bad variants swap
 # rtl/bpc_core.sv for an edited copy under the build folder.
@@ -35,19 +47,19 @@ build_variant() {
     core=$dir/bpc_core.sv
     python3 "$here/make_bad.py" "$variant" "$root/rtl/bpc_core.sv" "$core" || return 1
   fi
+  write_bench "$dir" || return 1
 
-  # list the sources, the package first
+  # list the sources in the order of the design file
   {
-    echo "$root/rtl/bpc_pkg.sv"
-    for file in "$root"/rtl/*.sv; do
-      case $(basename "$file") in
-        bpc_pkg.sv) ;;
-        bpc_core.sv) echo "$core" ;;
-        *) echo "$file" ;;
-      esac
+    for file in "${rtl_files[@]}"; do
+      if [ "$file" = rtl/bpc_core.sv ]; then
+        echo "$core"
+      else
+        echo "$root/$file"
+      fi
     done
     printf '%s\n' "${kit_models[@]}"
-    echo "$here/latency_tb.sv"
+    echo "$bench"
   } > "$dir/files.f"
 
   # check that every source is there before the build
@@ -60,7 +72,7 @@ build_variant() {
 
   # The kit's pad models drive their pad pin, which is an input of the chip
   # top, so ASSIGNIN is waived to build them.
-  echo "latency: building $variant"
+  echo "latency: building $variant of $SIM_TOP"
   local start=$SECONDS
   if ! verilator --binary --timing -DFUNCTIONAL --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -j 8 --top-module latency_tb \

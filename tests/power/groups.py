@@ -11,6 +11,9 @@ LANE = re.compile(r"g_lane\[\d\]")
 BIT = re.compile(r"\[\d+\]$")
 FLOP_KIND = re.compile(r"\$_[A-Z0-9_]+_$")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload|cts|sram_clock)")
+# Lane SRAMs are told apart by instance, not by cell, because the compact
+# die builds its coefficient memory from single-port banks.
+LANE_MEMORY = re.compile(r"\.u_lane\.u_(coef|list)\.")
 
 # groups of the summary, first match wins; the lanes' three copies go together
 GROUPS = [
@@ -58,7 +61,7 @@ def group_of(instance, cell):
         return "other registers"
     if "slgcp" in cell or "lgcp" in cell or CLOCK_TREE.match(instance):
         return "clock tree and its gates"
-    if cell.startswith("RM_IHPSG13_2P"):
+    if cell.startswith("RM_IHPSG13") and LANE_MEMORY.search(instance):
         return "coefficient and list SRAMs"
     if cell.startswith("RM_IHPSG13"):
         return "stream and table SRAMs"

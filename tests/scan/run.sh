@@ -7,29 +7,32 @@ root=$(cd "$here/../.." && pwd)
 build=${SCAN_BUILD:-$root/build/scan}
 pnr_dir=${PNR_DIR:-build/pnr}
 time_limit=${SCAN_TIME_LIMIT:-600}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 
-# The simulator and router commands come from the make rules. The
-# simulator's ends in the option that takes a file list.
-if [ -z "${SCAN_SIM:-}" ] || [ -z "${SCAN_PNR:-}" ]; then
-  echo "scan: SCAN_SIM or SCAN_PNR is not set; run this check through make"
+# The simulator and router commands, the die's top and its kit models come
+# from the make rules. The simulator's command ends in the option that
+# takes a file list.
+if [ -z "${SCAN_SIM:-}" ] || [ -z "${SCAN_PNR:-}" ] || [ -z "${SIM_TOP:-}" ] \
+    || [ -z "${SIM_MODELS:-}" ]; then
+  echo "scan: SCAN_SIM, SCAN_PNR, SIM_TOP or SIM_MODELS is not set; run this check through make"
   exit 2
 fi
 read -r -a simulator <<< "$SCAN_SIM"
 read -r -a router <<< "$SCAN_PNR"
+read -r -a kit_models <<< "$SIM_MODELS"
 
-kit_models=(
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$cells/sg13g2_stdcell.v"
-  "$cells/sg13g2_udp.v"
-  "$pads/sg13g2_io.v"
-)
+# The testbench instantiates the first die's top, so another die runs a
+# copy with that one line changed.
+bench=$here/scan_tb.sv
+if [ "$SIM_TOP" != ammanford_bpc ]; then
+  count=$(grep -c '^  ammanford_bpc dut ($' "$bench")
+  if [ "$count" != 1 ]; then
+    echo "scan: expected one instance of ammanford_bpc in $bench, found $count"
+    exit 1
+  fi
+  mkdir -p "$build"
+  sed "s/^  ammanford_bpc dut (\$/  $SIM_TOP dut (/" "$bench" > "$build/scan_tb.sv" || exit 1
+  bench=$build/scan_tb.sv
+fi
 
 # Copy the final routed database, which others may rebuild meanwhile, and
 # write its netlist
@@ -112,8 +115,8 @@ run_variant() {
     echo "scan: traced lengths changed to $(tr '\n' ' ' < "$dir/lengths.f")"
   fi
 
-  { printf '%s\n' "${kit_models[@]}"; echo "$dir/netlist.v"; echo "$build/capture.sv"; echo "$here/scan_tb.sv"; } > "$dir/files.f"
-  echo "scan: simulating $variant"
+  { printf '%s\n' "${kit_models[@]}"; echo "$dir/netlist.v"; echo "$build/capture.sv"; echo "$bench"; } > "$dir/files.f"
+  echo "scan: simulating $variant of $SIM_TOP"
   (cd "$dir" && timeout "$time_limit" "${simulator[@]}" "$dir/files.f" -f "$dir/lengths.f") > "$dir/sim.log" 2>&1
   status=$?
   grep -E '^scan: ' "$dir/sim.log" | sed 's/^/  /'

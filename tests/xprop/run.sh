@@ -6,9 +6,6 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${XPROP_BUILD:-$root/build/xprop}
 time_limit=${XPROP_TIME_LIMIT:-300}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 
 # The simulator command comes from the make rules and ends in the option
 # that takes a file list.
@@ -18,36 +15,50 @@ if [ -z "${XPROP_SIM:-}" ]; then
 fi
 read -r -a simulator <<< "$XPROP_SIM"
 
-kit_models=(
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$cells/sg13g2_stdcell.v"
-  "$cells/sg13g2_udp.v"
-  "$pads/sg13g2_io.v"
-)
+# The die's RTL, top and kit models come from the make rules too, the RTL
+# as the design file lists it.
+if [ -z "${SIM_RTL:-}" ] || [ -z "${SIM_TOP:-}" ] || [ -z "${SIM_MODELS:-}" ]; then
+  echo "xprop: SIM_RTL, SIM_TOP or SIM_MODELS is not set; run this check through make"
+  exit 2
+fi
+read -r -a rtl_files <<< "$SIM_RTL"
+read -r -a kit_models <<< "$SIM_MODELS"
+
+# Write the testbench for the die's top. It instantiates the first die's
+# top, so another die runs a copy with that one line changed.
+write_bench() {
+  local dir=$1
+  local count
+
+  bench=$here/xprop_tb.sv
+  [ "$SIM_TOP" = ammanford_bpc ] && return 0
+  count=$(grep -c '^  ammanford_bpc dut ($' "$bench")
+  if [ "$count" != 1 ]; then
+    echo "xprop: expected one instance of ammanford_bpc in $bench, found $count"
+    return 1
+  fi
+  sed "s/^  ammanford_bpc dut (\$/  $SIM_TOP dut (/" "$bench" > "$dir/xprop_tb.sv" || return 1
+  bench=$dir/xprop_tb.sv
+}
 
 # List the sources of one variant. A bad variant puts edited copies of
-# units into its folder, and these take the place of the files in rtl/.
+# units into its folder, and these take the place of the listed files of
+# the same name.
 list_sources() {
   local dir=$1
   local file
 
+  write_bench "$dir" || return 1
   {
-    echo "$root/rtl/bpc_pkg.sv"
-    for file in "$root"/rtl/*.sv; do
-      if [ "$(basename "$file")" = bpc_pkg.sv ]; then
-        continue
-      elif [ -f "$dir/$(basename "$file")" ]; then
+    for file in "${rtl_files[@]}"; do
+      if [ -f "$dir/$(basename "$file")" ]; then
         echo "$dir/$(basename "$file")"
       else
-        echo "$file"
+        echo "$root/$file"
       fi
     done
     printf '%s\n' "${kit_models[@]}"
-    echo "$here/xprop_tb.sv"
+    echo "$bench"
   } > "$dir/files.f"
 
   while read -r file; do
@@ -70,7 +81,7 @@ run_variant() {
 
   mkdir -p "$dir"
   list_sources "$dir" || return 1
-  echo "xprop: running $variant $*"
+  echo "xprop: running $variant of $SIM_TOP $*"
   (cd "$dir" && timeout "$time_limit" "${simulator[@]}" "$dir/files.f" "$@") > "$log" 2>&1
   status=$?
   grep 'xprop: ' "$log" | sed 's/^/  /'

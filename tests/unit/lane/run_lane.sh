@@ -14,7 +14,8 @@ cat > "$build/files.f" <<EOF
 $root/rtl/bpc_pkg.sv
 $root/rtl/bpc_clock_gate.sv
 $root/rtl/bpc_sram_2p512x32.sv
-$root/rtl/bpc_coef_memory.sv
+${COEF_MEMORY:-$root/rtl/bpc_coef_memory.sv}
+$root/rtl/bpc_sram_1p256x32.sv
 $root/rtl/bpc_sram_1p512x64.sv
 $root/rtl/bpc_lane_nodes.sv
 $root/rtl/bpc_lane_reader.sv
@@ -25,6 +26,7 @@ $root/rtl/bpc_lane_coder.sv
 $root/rtl/bpc_lane.sv
 $root/tests/unit/lane/tb_lane.sv
 $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
