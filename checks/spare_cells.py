@@ -2,6 +2,7 @@
 """Spare cells of a layout against the plan in the flow's settings."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict, deque
@@ -170,6 +171,13 @@ def clock_loads(net, nets, pins, components):
     return found
 
 
+def in_unit(name, unit):
+    """Whether a register belongs to a unit below u_core, or matches a pattern with *."""
+    if "*" in unit:
+        return fnmatch.fnmatchcase(name, f"u_core.{unit}")
+    return name.startswith(f"u_core.{unit}.")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
@@ -273,7 +281,7 @@ def main():
     registers = {name: centre(component, masters) for name, component in components.items()
                  if REGISTER.match(component["master"]) and not name.startswith("spare_")}
     group_registers = {group: [point for name, point in registers.items()
-                               if any(name.startswith(f"u_core.{unit}.") for unit in units)]
+                               if any(in_unit(name, unit) for unit in units)]
                        for group, (units, _) in groups.items()}
     faults = []
     for (group, index), middle in sorted(complete.items()):

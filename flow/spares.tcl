@@ -245,7 +245,8 @@ foreach inst [instances_of_type CORE*] {
   set name [plain_name [$inst getName]]
   foreach {group units count} $spare_groups {
     foreach unit $units {
-      if {[string first "u_core.$unit." $name] == 0} {
+      if {[string first * $unit] >= 0 ? [string match "u_core.$unit" $name]
+          : [string first "u_core.$unit." $name] == 0} {
         set box [$inst getBBox]
         lappend group_cells($group) [grid_cell [$box xCenter] [$box yCenter]]
         lappend group_names($group) $name
