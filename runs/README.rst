@@ -10,10 +10,12 @@ area without fill. A record of each run stands beside this table.
 ``signoff.csv`` is written by ``signoff run ... --record`` and holds the
 figures that the sign-off command's record check compares, under
 ``ammanford_bpc`` (117.6 MHz) and ``ammanford_bpc_140`` (140 MHz): those of
-release 3.0 (run 14). They were first recorded from the layout of the
-committed flow before the release's clean run, since 3.0 is a new base
-whose figures lie far from release 2.2's, and the release runs recorded
-them again. Release 2.1's clean checkout of ad19d8e failed only that check,
+release 3.0 (run 14), and under ``ammanford_bpc_compact`` and
+``ammanford_bpc_compact_140`` those of the compact die (run 21). Release
+3.0's were first recorded from the layout of the committed flow before the
+release's clean run, since 3.0 is a new base whose figures lie far from
+release 2.2's, and the release runs recorded them again. The compact die's
+were recorded from run 21's layout before its clean run. Release 2.1's clean checkout of ad19d8e failed only that check,
 on the setup slack that release 2.0 had set; its slack figures were
 recorded again from that run's layout.
 
@@ -180,3 +182,73 @@ recorded again from that run's layout.
      - 0
      - 873,859
      - The 140 MHz grade and release 3.0
+   * - 15
+     - compact die, first synthesis (38,015 cells), lane regions over the whole flow
+     - placement
+     - -3.062 in the core
+     - -
+     - -0.611 (no tree)
+     - forecast overflows
+     - not run
+     - about 843,000
+     - The compact die
+   * - 16
+     - compact die, lane regions for global placement only
+     - placement, slack classes at 7.143 ns
+     - -1.466 in the core (ideal clocks)
+     - -
+     - -0.487 (no tree)
+     - forecast routes
+     - not run
+     - 832,185
+     - The compact die
+   * - 17
+     - compact die, skew attempt 1 (the first die's tree), banks 0.5 ns early
+     - GDS, sign-off pass at both grades but the record, which had no row yet
+     - +0.157 at 7.143 ns, +1.517 at 8.503 ns (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 882,110
+     - The compact die
+   * - 18
+     - as run 17, routed tree evened out by the router's clock repair (skew attempt 2)
+     - detailed route
+     - +0.015
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - as run 17
+     - The compact die
+   * - 19
+     - as run 17, wire estimates scaled by corner (skew attempt 3)
+     - detailed route, failed its clock report
+     - -0.429
+     - -1.252
+     - +0.035
+     - 0
+     - 0
+     - -
+     - The compact die
+   * - 20
+     - as run 17, the core's own flags in the spare groups
+     - functional ECO, failed its clock report
+     - -0.374
+     - -0.374
+     - +0.071
+     - 0
+     - 0
+     - -
+     - The compact die
+   * - 21
+     - as run 17, a spare cluster for the status flags
+     - GDS, sign-off
+     - +0.058 at 7.143 ns, +1.418 at 8.503 ns (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - 0
+     - 0
+     - 882,317
+     - The compact die
