@@ -129,20 +129,24 @@ clean-pnr:
 include flow/backend.mk flow/finish.mk flow/handoff.mk flow/eco.mk tools/sim.mk
 
 # Small picture of the final layout for the README, committed
+README_PICTURE ?= $(if $(DIE_SETTINGS),doc/images/compact_layout.png,doc/images/layout.png)
 .PHONY: readme-picture
 readme-picture: $(PNR_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	@mkdir -p doc/images
-	PICTURE_DEF=$(PNR_DIR)/$(FINAL_STAGE).def PICTURE_PNG=doc/images/layout.png PICTURE_WIDTH=720 \
+	PICTURE_DEF=$(PNR_DIR)/$(FINAL_STAGE).def PICTURE_PNG=$(README_PICTURE) PICTURE_WIDTH=720 \
 	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1 \
 	  || { tail -5 $(PNR_DIR)/logs/picture_readme.log; exit 1; }
 
 # Picture of the spare clusters and the SRAM clock buffers, with each
-# SRAM's clock offset at the slow corner, committed
+# SRAM's clock offset at the slow corner, and on the compact die the clock
+# tree's top five levels from the pad, committed
+SPARE_PICTURE ?= $(if $(DIE_SETTINGS),doc/images/compact_clock_spares.png,doc/images/spares.png)
 .PHONY: spare-picture
 spare-picture: $(PNR_DIR)/$(FINAL_STAGE).def flow/picture_cells.py
 	@mkdir -p doc/images
-	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $< --settings $(SETTINGS) --out doc/images/spares.png --width 900 \
-	  --offsets $(PNR_DIR)/reports/$(FINAL_STAGE)_clock.rpt
+	$(KLAYOUT_PYTHON) flow/picture_cells.py --def $< --settings $(SETTINGS) --out $(SPARE_PICTURE) --width 900 \
+	  --offsets $(PNR_DIR)/reports/$(FINAL_STAGE)_clock.rpt \
+	  $(if $(DIE_SETTINGS),--die-settings $(DIE_SETTINGS) --trunk-levels 5)
 
 # Full sign-off of both dies: for each, synthesis, the layout and its GDS,
 # the project's own checks, then the sign-off command on every check at

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pictures of the spare clusters, the SRAM clock offsets and an ECO's region, from a DEF."""
+"""Pictures of the spare clusters, the SRAM clock offsets, the clock tree's top levels and an ECO's region, from a DEF."""
 
 import argparse
 import re
@@ -11,7 +11,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import read_lef_masters, read_settings, tcl_words  # noqa: E402
+from check_floorplan import read_lef_masters, read_settings, settings_files, tcl_words  # noqa: E402
 
 # layer: (name, fill colour, frame colour, dither pattern, width)
 STYLE = {
@@ -24,6 +24,7 @@ STYLE = {
     7: ("ECO wiring", 0x40ff40, 0x40ff40, 0, 1),
     8: ("SRAM clock buffers", 0x00ff80, 0x00ff80, 0, 1),
     9: ("SRAM clock offsets", 0xffffff, 0xffffff, 0, 1),
+    10: ("clock tree top levels", 0xff40ff, 0xff40ff, 0, 1),
 }
 WIDTH = {"Metal1": 0.16, "Metal2": 0.2, "Metal3": 0.2, "Metal4": 0.2, "Metal5": 0.2}
 
@@ -86,6 +87,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True, help="folder of the flow's settings")
+    parser.add_argument("--die-settings", help="folder of the die's own settings, read after the others")
+    parser.add_argument("--trunk-levels", type=int, default=0,
+                        help="draw the clock buffers of the tree's levels below this one, and their wires")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--taken", help="spare cells that an ECO took, one a line")
@@ -96,7 +100,7 @@ def main():
     arguments = parser.parse_args()
     offsets = sram_offsets(arguments.offsets) if arguments.offsets else {}
 
-    settings = read_settings(sorted(Path(arguments.settings).glob("*.tcl")))
+    settings = read_settings(settings_files(arguments.settings, arguments.die_settings))
     masters = read_lef_masters(tcl_words(settings["cell_lefs"]))
     text = Path(arguments.layout).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -106,6 +110,13 @@ def main():
     taken = set()
     if arguments.taken:
         taken = {line.strip() for line in Path(arguments.taken).read_text().splitlines() if line.strip()}
+
+    trunk_suffix = ""
+    if arguments.trunk_levels:
+        root = re.search(r"^\s*-\s+(\S+)\s+\( u_pad_clk p2c \)", text, re.M)
+        if not root:
+            sys.exit("picture: no net on u_pad_clk/p2c")
+        trunk_suffix = "_" + root.group(1).replace("\\", "")
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
@@ -120,8 +131,11 @@ def main():
             width, height = height, width
         box = db.Box(x, y, x + width, y + height)
         kind = masters[master]["class"]
+        level = re.match(r"clkbuf_(\d+)_", name)
         if name in registers:
             top.shapes(layers[6]).insert(box)
+        elif level and int(level.group(1)) < arguments.trunk_levels and name.endswith(trunk_suffix):
+            top.shapes(layers[10]).insert(box.enlarged(6 * units, 6 * units))
         elif name.startswith("spare_"):
             target = 5 if name in taken else 4
             top.shapes(layers[target]).insert(box if not arguments.area else box)
@@ -140,6 +154,14 @@ def main():
                 top.shapes(layers[9]).insert(label)
         elif kind == "CORE":
             top.shapes(layers[3]).insert(box)
+    if arguments.trunk_levels:
+        # the core clock's tree names its nets after the pad's net
+        trunk = {name for name in re.findall(r"^\s*-\s+(clknet_(\d+)_\S+)", text, re.M)
+                 if int(name[1]) < arguments.trunk_levels and name[0].endswith(trunk_suffix)}
+        for layer, x0, y0, x1, y1 in net_wiring(text, {name for name, _ in trunk}):
+            half = round(2.0 * units)
+            top.shapes(layers[10]).insert(db.Box(min(x0, x1) - half, min(y0, y1) - half,
+                                                 max(x0, x1) + half, max(y0, y1) + half))
     if arguments.nets:
         names = {line.strip().replace("\\", "") for line in Path(arguments.nets).read_text().splitlines()
                  if line.strip()}
