@@ -710,8 +710,9 @@ The 13 macros cover 1,270,039 um2, against 1,425,058 um2 on the first die.
 The coefficient wrapper (``rtl/compact/bpc_coef_memory.sv``) keeps the first
 die's ports and read rules. Address bit 8 selects the bank. A read takes one
 cycle, and one read register after the bank select holds the last word read
-until the next read. At the slow corner a bank reads in 5.13 to 5.30 ns,
-against 6.56 to 6.70 ns for the two-port 512x32. The list memory stays
+until the next read. At the slow corner the kit's tables give a bank 5.02
+to 5.44 ns from clock to ``DOUT``, against 6.45 to 6.86 ns for the two-port
+512x32. The list memory stays
 two-port, because its loop reads and appends in one cycle.
 
 Bank protocol
@@ -810,8 +811,9 @@ The compact die keeps the first die's distribution: the builder's tree from
 the ``clk`` pad at the south centre, built to 0.15 ns with ``buf_4`` to
 ``buf_16`` inside and ``buf_2`` leaves, and each SRAM's clock pins hung
 through a buffer of their own beside the macro and a feed buffer on an
-early tap. The narrower core brings every register within about 1.9 mm of
-the pad by route. The target is a register skew of at most 0.30 ns at every
+early tap. The narrower core brings the core's far corners about 90 um
+closer to the pad, 2.82 mm away by Manhattan distance against 2.91 mm on
+the first die. The target is a register skew of at most 0.30 ns at every
 corner by the flow's clock report, with the SRAM offsets reported apart.
 
 Three attempts were made on this floorplan, each routed and extracted:
