@@ -13,7 +13,11 @@ chapter, the RTL change and the ECO plan, and who worked the cases E1 to E6;
 rows E7 to E15 are its findings. The timing plan of release 3.0's 140 MHz
 grade had a round by a reader who had only the specification with that
 plan and the two limits files. Rows G1 to G9 are its findings, and G10 to
-G15 the six cases it was asked to work, with its figures. Each fault below was
+G15 the six cases it was asked to work, with its figures. The compact die's
+plan had a round by a reader who had only the specification with that plan,
+the interface chapter and the compact die's two limits files, and who
+worked nine cases and the bank read budget; rows C1 to C14 are its cases
+and findings. Each fault below was
 shown with a failing case, and the plan was fixed before the RTL was
 written, except for the power plan, whose RTL was written beside it. The last
 column names the test, assertion or run that covers the fix.
@@ -378,6 +382,76 @@ changed the flow, one RTL connection and the bus plan.
      - none
      - It drives 380 um and a macro pin with 0.494 ns of slew, and reaches 464 um to a macro pin.
      - ``make check-spares``
+   * - C1
+     - A block boundary: the dispatcher's first write to a bank in the cycle after the coder releases it.
+     - none
+     - None needed: the release passes the return station and the dispatch path, so the first write reaches a bank at least 4 cycles after the coder's last read of it.
+     - the wrapper's assertion in every bench and extra run; the alternating-bank case of ``tests/unit/coef``; ``make compare`` against release 3.0
+   * - C2
+     - A reset in mid-block, then the first block after the reset.
+     - none
+     - None needed: the bank flags, ``active_bank``, the stations and the dispatcher leave reset on the same edge, and every bank is written whole before it is marked loaded.
+     - bench runs ``reset_mid`` and ``reset_phases``; ``make compare``
+   * - C3
+     - An error clear, and a framing error, in mid-block.
+     - none
+     - None needed: neither can fall inside a block's 512 words, and neither touches the bank flags.
+     - the five error-clear runs and the ``framing`` run; ``make compare``
+   * - C4
+     - Scan shift with random request registers can read and write one bank in one cycle, which the wrapper's assertion would flag in a simulation of scan at RTL; in capture the banks' outputs are unknown to a pattern generator.
+     - low
+     - None needed: scan is inserted by the layout and simulated on the routed netlist, which carries no assertions, and the macro then writes, since the write wins. The bank outputs are SRAM reads that the tester cannot know, as on the first die.
+     - ``make scan-shift`` on the compact die
+   * - C5
+     - Hold into and out of the banks at the fast corner, with and without an early clock.
+     - none
+     - None needed: out of a bank at least 1.0 ns is left (1.75 ns of clock to ``DOUT`` with derate, less 0.70 ns of offset at most); into a bank the 0.5 ns offset covers the 0.43 ns of address hold. Without an early clock about 250 bank inputs would need some 0.45 ns of delay each.
+     - sign-off slack (hold +0.046 ns at the fast corner); the flow's clock report of the offsets
+   * - C6
+     - The floorplan's fit: rows and halos of a band, the east column with the table, and the stream-read buses in the narrower core.
+     - none
+     - None needed: the band is 589.71 um with its halos, the lower row 1,281.1 um and the east column the table's width with its halos. The middle band's stream-read bus passes the table through the 99 um east of that band's list memory.
+     - ``make check-floorplan``; the bus plan (``doc/compact/bus_plan.rst``)
+   * - C7
+     - The pockets above each upper bank and below each lower bank hold about a third of a band's free area but open only to the west column, about 1.1 mm by route from the channel's east end. Lane paths between a pocket and the channel miss at 140 MHz (the first placement's long wire at -1.466 ns).
+     - medium
+     - The floorplan stays: the lane regions keep each lane in its band for global placement, and repair at 140 MHz closed the long wires. The worst long wire at sign-off is lane 2's coder, cells 1,251 um apart in sum, against 2.6 mm in release 3.0.
+     - sign-off slack at 140 MHz (+0.058 ns); runs/12_compact_die.rst
+   * - C8
+     - A bank read at 140 MHz with its offset at the low end of the tolerance (0.30 ns) keeps about 0.16 ns, less the 0.21 ns by which the flow's extraction had read optimistic; and the bank's read register stands behind a mux, where the rule that places read registers at the pins does not reach.
+     - medium
+     - The offset stays at 0.5 ns: the routed offsets came to 0.51 to 0.60 ns, and the flow now times the routed stages on the extraction scaled as sign-off scales it. No SRAM read lies within 0.3 ns of failing at sign-off's extraction. The read register is left to placement.
+     - ``make timing-classes CLASS_STAGE=10_eco_capture`` on sign-off's extraction; sign-off slack; the flow's clock report
+   * - C9
+     - IR drop on the narrower grid at 140 MHz could not be judged from the plan.
+     - low
+     - The grid is the first die's (straps on TopMetal1 and TopMetal2 at 75.6 um, fed at the core supply pads), over a smaller core. Sign-off's drop is now given.
+     - sign-off ir (0.141% at 117.6 MHz and 0.166% at 140 MHz on the worst rail)
+   * - C10
+     - The bonding on the shorter north and south edges could not be judged: the package's finger positions and bond-wire limits are not in the plan.
+     - low
+     - The pads keep their edges and order; the pad list gives each bond pad's centre for the package team, who check the wires. Open for the package.
+     - ``make pad-list`` (``doc/compact/pads.rst``)
+   * - C11
+     - The spare reach could not be judged: the plan gave no cluster counts for this floorplan, and lane 1's six might not reach its pockets.
+     - low
+     - Lane 1 takes eight clusters, and the status flags, which belong to no unit, one of their own: every register lies within 352 um by route.
+     - ``make check-spares``
+   * - C12
+     - The read register's held word across the reuse of a bank, or across a reset, could not be judged.
+     - low
+     - The wrapper keeps the first die's read rules, so the lane's skip of a re-read behaves as before in every cycle.
+     - ``make compare`` equal in every cycle on 17 runs; the lane lockstep with the banks; the read-hold cases of ``tests/unit/coef``
+   * - C13
+     - The plan put every register within 1.9 mm of the clock pad; the core's far corners lie 2.82 mm away.
+     - low
+     - The figure is corrected.
+     - the specification
+   * - C14
+     - The locked limits give ``in_clk`` and ``out_clk`` no uncertainty.
+     - none
+     - None needed: the sign-off configurations add 0.05 ns and 0.25 ns to both, in every mode that has them.
+     - sign-off clocks and slack
 
 Changes to the top-level testbench
 ----------------------------------

@@ -5,14 +5,24 @@ ammanford-bpc is handed over as a sealed die: the GDS with seal ring and fill,
 and the views that a board or package designer needs. This chapter lists what
 you receive and what the board must provide.
 
+There are two dies of the same part: release 3.0's die, whose top cell is
+``ammanford_bpc``, and the compact die, whose top cell is
+``ammanford_bpc_compact``. They have the same pads, pad order, package
+bonding, ports, budgets and function, and every section below holds for
+both. Each die is built and handed off on its own, with ``DIE=ammanford_bpc``
+(the default) or ``DIE=ammanford_bpc_compact`` on every make command, and its
+views never share a cell name with the other's.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds every view and report from the checkout into
 ``build/handoff/``. It takes the final layout of the router and the sign-off
 runs of that layout at both grades, whose folders you can name with
-``SIGNOFF_RUN`` (117.6 MHz, default ``build/signoff/ammanford_bpc``) and
-``SIGNOFF_RUN_140`` (140 MHz, default ``build/signoff/ammanford_bpc_140``). The build stops with an error when a view or
+``SIGNOFF_RUN`` (117.6 MHz, default ``build/signoff/DIE``) and
+``SIGNOFF_RUN_140`` (140 MHz, default ``build/signoff/DIE_140``), where
+``DIE`` is the die's top cell. The compact die's views go to
+``build/compact/handoff/``. The build stops with an error when a view or
 report is missing or empty, when a source report lacks a section that is
 read, or when the sign-off run judged another layout.
 
@@ -78,8 +88,12 @@ Package and bonding
 The 60 pads stand in one ring, 23 on the west edge, 15 on the east edge and
 11 on each of the north and south edges. :doc:`pads` gives every pad with its
 port or supply net, its centre, its bond pad and the package pin that it is
-bonded to. Pins are numbered counter-clockwise from the north end of the west
-edge, so pin 1 is ``in_data[0]``. Bond every pad, the 16 supply pads too, and
+bonded to (:doc:`compact/pads` for the compact die). Pins are numbered
+counter-clockwise from the north end of the west edge, so pin 1 is
+``in_data[0]``. The compact die is 180 um narrower, so its north and south
+pads stand closer together and every bond wire changes its length and
+angle: check them against the package's bond rules before you use the
+compact die in the first die's package. Bond every pad, the 16 supply pads too, and
 keep the coefficient input on the west edge and the compressed output on the
 east edge, as on the previous generation.
 

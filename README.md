@@ -1,19 +1,28 @@
 # ammanford-bpc
 
 ammanford-bpc is a three-lane embedded bit-plane coder for multispectral
-satellite imagers, built on IHP SG13G2 as a sealed 3.02 x 2.51 mm die with 60
-pads. Wavelet coefficients from the transform FPGA enter on the west edge in
-8x8x8 blocks at 25 MHz, three coding lanes code them bit-plane by bit-plane,
-a rate allocator truncates each segment of three blocks to its byte budget,
-and the segments leave on the east edge at one byte every five core cycles.
-One die is signed off in two speed grades, with the core clock at 140 MHz
-and at 117.6 MHz. The design holds about 49,600 placed cells, 136 clock
-gates, 663 spare cells in 39 clusters and 10 SRAMs, and draws 26.41 mW in
-the sustained workload at 117.6 MHz and 31.14 mW at 140 MHz.
+satellite imagers, built on IHP SG13G2 as a sealed die with 60 pads.
+Wavelet coefficients from the transform FPGA enter on the west edge in
+8x8x8 blocks at 25 MHz, three coding lanes code them bit-plane by
+bit-plane, a rate allocator truncates each segment of three blocks to its
+byte budget, and the segments leave on the east edge at one byte every
+five core cycles.
 
-<img src="doc/images/layout.png" alt="routed layout" width="480">
+The part comes as two dies with the same pads, package, pinout, function
+and cycles, each signed off in two speed grades, with the core clock at
+140 MHz and at 117.6 MHz, on one layout:
 
-## Targets
+| die | top cell | outline | SRAMs | placed cells | power at 117.6 / 140 MHz |
+|---|---|---|---|---|---|
+| release 3.0's die | `ammanford_bpc` | 3.02 x 2.51 mm (7.58 mm2) | 10, each lane's coefficients in a two-port 512x32 | 49,570 | 26.41 / 31.14 mW |
+| compact die | `ammanford_bpc_compact` | 2.84 x 2.51 mm (7.13 mm2, 6% less) | 13, each lane's coefficients in two single-port 256x32 banks | 50,689 | 25.79 / 30.41 mW |
+
+You choose the die with `DIE=ammanford_bpc` (the default) or
+`DIE=ammanford_bpc_compact` on any make command.
+
+<img src="doc/images/layout.png" alt="routed layout of release 3.0's die" width="400"> <img src="doc/images/compact_layout.png" alt="routed layout of the compact die" width="376">
+
+## Targets of release 3.0's die
 
 Figures from release 3.0, run 14 of [runs/README.rst](runs/README.rst):
 `make signoff` from a clean checkout of commit e4ef00b, then on that
@@ -51,6 +60,45 @@ at 117.6 MHz. A row that names another source comes from it.
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 85% | sign-off mutants |
 | coverage | 90% of lines and branches | 99.5% lines, 94.8% branches | sign-off coverage |
 | scan capture | every clock gate | 76 of 136 gates closed and open, 60 open only; the 39 spare gates, whose enables are tied, are left out | `make scan-shift` |
+
+## Targets of the compact die
+
+Figures from run 21 of [runs/README.rst](runs/README.rst): the layout of
+commit 8ea6b8a (final DEF SHA-256 9148b5c8…55f2), signed off with
+`signoff/ammanford_bpc_compact_140.toml` at 140 MHz and
+`signoff/ammanford_bpc_compact.toml` at 117.6 MHz by `make signoff-both
+DIE=ammanford_bpc_compact` in the work tree, SIGNOFF PASS at both grades
+with 30 checks passed each. The own checks ran on the same layout. A row
+that names another source comes from it. The record of the die is
+[runs/12_compact_die.rst](runs/12_compact_die.rst).
+
+| target | specification | measured | source |
+|---|---|---|---|
+| setup, slow corner, 140 MHz | slack at least 0 at 7.143 ns | +0.058 ns | sign-off slack, 140 MHz |
+| setup, slow corner, 117.6 MHz | slack at least 0 at 8.503 ns, and 0.43 ns kept | +1.418 ns | sign-off slack, goals |
+| highest clock at the slow corner | recorded | 141.1 MHz, from the 140 MHz setup slack; set by lane 2's coder, from `plane[0]` to `sig_level2[12]`, a path whose cells lie 1,251 um apart in sum | sign-off slack; `make timing-classes` on sign-off's extraction |
+| hold, fast corner, both grades | slack at least 0 | +0.046 ns | sign-off slack |
+| power in the workload, typical corner | at most 40.0 mW at each grade | 25.79 mW at 117.6 MHz, 30.41 mW at 140 MHz | sign-off power, goals |
+| sustained throughput | at least 12.0 Ms/s | 16.62 Ms/s at 117.6 MHz, 20.40 Ms/s at 140 MHz | testbench run `workload` |
+| workload length | 162,160 cycles at 117.6 MHz | 162,160 cycles (163,770 at 140 MHz) | sign-off bench, goals |
+| die outline | at most 7,200,000 um2 | 2,840 x 2,510 um, 7,128,400 um2 | sign-off goals |
+| register clock skew, apart from the SRAM offsets | at most 0.30 ns at every corner | **missed**: 0.345 ns slow, 0.133 ns fast; best of three attempts 0.313 ns | the flow's clock report |
+| SRAM clock offsets | as scheduled (banks 0.5 ns), within 0.20 ns | within -0.08 to +0.10 ns of their aims at the slow corner | the flow's clock report |
+| function against release 3.0 (349eed4) | every output equal in every cycle | 17 of 17 runs equal | `make compare DIE=ammanford_bpc_compact` |
+| no bank read and written in one cycle | asserted in every run | the wrapper's assertion holds in every bench and extra run, and fires on a forced collision | sign-off bench, `tests/unit/coef/run.sh collision` |
+| error clear at gate level | 5 runs at each period pass, and fail without the clear | 10 of 10 pass, 10 of 10 fail on release 2.1's netlist | `make gatesim-extra gatesim-extra-bad` |
+| spare cells | at least 1%, every register within 380 um by route, flops behind a spare gate | 714 cells in 42 clusters (1.41% of 50,689), worst register 352 um, 84 spare flops on their gates | `make check-spares` |
+| coefficient dispatch latency | at most 4 cycles | 3 cycles | `make latency` |
+| stream read round trip | at most 6 cycles | 5 cycles | `make latency` |
+| static IR drop per rail | at most 3% | 0.141% at 117.6 MHz, 0.166% at 140 MHz | sign-off ir |
+| lane block time | at most 15,000 cycles | 9,771 cycles worst (15 planes), with the banks | lane unit testbench (`COEF_MEMORY`) |
+| bus plan | every bus over 1 mm | [doc/compact/bus_plan.rst](doc/compact/bus_plan.rst) | `make bus-plan` |
+| DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
+| standard cells | ceiling 62,000 | 38,059 synthesized, 50,689 placed | sign-off size, placement |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 85% | sign-off mutants |
+| coverage | 90% of lines and branches | 99.5% lines, 94.8% branches | sign-off coverage |
+| scan shift and capture | every chain, every clock gate | four chains of 1,980 and 1,981 flops shift; 86 of 136 gates closed and open in capture, 50 open only; the 42 spare gates, whose enables are tied, are left out | `make scan-shift` |
+| first die unchanged | final DEF SHA-256 4e71c3a2… | 4e71c3a2… after every flow change | `make layout` |
 
 ## Releases
 
@@ -137,8 +185,39 @@ teams what they need, and runs/ keeps excerpts of the reports.
 
 ## Status
 
-The chip is signed off at release 3.0 in both speed grades, 140 MHz and
-117.6 MHz, in all three modes. The RTL was frozen at commit 83db72b, changed in commit 9d50cc9
+Release 3.0's die is signed off at release 3.0 in both speed grades, 140
+MHz and 117.6 MHz, in all three modes, and its layout has not moved since:
+the flow changes for the compact die are set per die, and its final DEF
+keeps its SHA-256. The compact die is signed off at both grades in the
+work tree (run 21, SIGNOFF PASS, 30 checks passed each); its release is
+described under Releases.
+
+The compact die's open items:
+
+- Register clock skew misses its target of 0.30 ns at the slow corner:
+  0.345 ns in the layout, 0.313 ns at best in three attempts (the first
+  die's tree, the routed tree evened out by the router's clock repair,
+  wire estimates scaled by corner). The spread lies inside each band and
+  column, on a few leaves of 12 to 13 levels, and grows by about 0.15 ns
+  from the built tree to the routed extraction at the slow corner only. A
+  trunk of matched length to one tap a region, with trees built per region
+  below the taps, was not tried. The flow holds the skew to its bar of
+  0.40 ns, and sign-off's timing, which uses the real skew, passes.
+- The bank read budget and the pockets beside the banks drew two medium
+  findings in review (rows C7 and C8 of
+  [doc/design_review.rst](doc/design_review.rst)). The layout meets both
+  at sign-off, with +0.058 ns at 140 MHz, and neither the floorplan nor
+  the banks' offset was changed.
+- The bank read register stands behind the bank select, where the rule
+  that places SRAM read registers at the pins does not reach; placement
+  puts it.
+- The compact die's bond wires on the shorter north and south edges are
+  not checked against the package's rules, which the project does not
+  have ([doc/integration.rst](doc/integration.rst)).
+- Hold at the fast corner is +0.046 ns, thinner than the first die's
+  +0.099 ns.
+
+Release 3.0's die: the RTL was frozen at commit 83db72b, changed in commit 9d50cc9
 (the clock gates' test enable, design review L2), for release 2.0's clock
 gating and for release 2.2's error clear in `rtl/bpc_framer.sv` alone;
 release 3.0 changes no RTL, and `make compare` holds it to release 2.2's
@@ -251,21 +330,25 @@ sign-off command `signoff`, which judges every level and is required for
 The synthesis, layout, simulation and equivalence tools, with
 their versions and the step each one runs, are listed in
 [tools/README.rst](tools/README.rst). Make `build/` a link to a roomy folder
-if you like; every result is rebuilt from the checkout.
+if you like; every result is rebuilt from the checkout. Every command below
+builds release 3.0's die; add `DIE=ammanford_bpc_compact` to build the
+compact die, whose results go to `build/compact/` and whose generated
+documents go to `doc/compact/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, function sign-off with coverage and mutants, unit testbenches, latency and four-state checks, synthesis and layout through placement with the floorplan check, equivalence, early sign-off |
+| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, function sign-off of the first die with coverage and mutants and of the compact die's bench at both grades, unit testbenches (the coefficient memory's with its collision and bad cases, and the lane's with either memory), latency, four-state and comparison checks, then the compact die's synthesis and layout through global routing with the floorplan and spare checks and their bad inputs, its equivalence and its early sign-off at both grades |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make route`, `make eco`, `make eco-shift`, `make eco-capture`, `make layout` | the layout stages, each saved as a database and a DEF under `build/pnr/`; the last three rounds repair the routed layout in functional mode and the hold of the shift and capture modes; `make layout` builds up to the final stage; spare cells join at placement |
 | `make final-gds` | seal ring, fill and the GDS merge |
 | `make layout-checks` | TopMetal2 spacing, pad list, bus plan and spare cells (`make check-spares`) |
 | `make latency xprop scan-shift` | the project's own simulation checks |
-| `make compare`, `make compare-bad` | the current RTL against release 2.2 in lockstep on the 17 bench runs, and the same with one clock gate's enable a cycle late, which the comparison must catch ([tests/compare/README.rst](tests/compare/README.rst)) |
+| `make compare`, `make compare-bad` | the current RTL against release 2.2 (the compact die against release 3.0, 349eed4) in lockstep on the 17 bench runs, and the same with one clock gate's enable a cycle late, which the comparison must catch ([tests/compare/README.rst](tests/compare/README.rst)) |
 | `make gatesim-extra`, `make gatesim-extra-bad` | both configurations' extra bench runs (the error clear) on the routed netlist in four states, each at its grade's period, and the same on release 2.1's synthesized netlist, which lacks the clear and where every run must fail ([tests/gatesim/README.rst](tests/gatesim/README.rst)) |
 | `bash tests/power/run.sh` | each clock gate's enable share in one bench run of the RTL (`POWER_RUN`, default the workload) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the timing and IR reports of both grades in `build/handoff/`, from the sign-off runs in `SIGNOFF_RUN` (117.6 MHz) and `SIGNOFF_RUN_140` |
-| `make signoff` | everything from a clean checkout to GDS, the own checks, then the sign-off command on `signoff/ammanford_bpc_140.toml` and `signoff/ammanford_bpc.toml` side by side |
+| `make signoff` | both dies in turn, each from a clean checkout to GDS, its own checks, then the sign-off command on its two configurations side by side (`signoff/DIE_140.toml` and `signoff/DIE.toml`); `make signoff-die DIE=...` does one die |
+| `make timing-classes` | every setup endpoint within 0.3 ns at the slow corner, sorted by cause (memory read and input, long wire, logic depth, clock tree) for one stage (`CLASS_STAGE`, default the placement, timed with ideal clocks) |
 | `make spare-picture`, `make readme-picture` | `doc/images/spares.png`, with the spare clusters, the SRAM clock buffers and each SRAM's clock offset, and `doc/images/layout.png` |
 | `make release` | the sign-off command with the release bars at both grades on that layout, then the hand-off |
 
