@@ -141,9 +141,9 @@ setup, slow        +1.464 / +0.104  +1.418           +0.058
 hold, fast         +0.099           +0.046           +0.046
 power, typical     26.41 / 31.14    25.79 mW         30.41 mW
 IR drop, worst     0.143 / 0.169 %  0.141 %          0.166 %
-register skew      0.380 ns slow    0.345 ns slow, 0.133 ns fast
-spare reach        324 um           352 um
-highest clock      142.1 MHz        141.1 MHz
+register skew      0.380 ns slow    0.345 ns slow    the same layout
+spare reach        324 um           352 um           352 um
+highest clock      142.1 MHz        141.1 MHz        141.1 MHz
 =================  ===============  ===============  ===============
 
 Release 3.0's two figures are those of its 117.6 and 140 MHz runs.
