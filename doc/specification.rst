@@ -847,11 +847,27 @@ between them: every band and column has a mean within 0.06 ns of the
 others, and the latest registers sit on a few leaves of 12 to 13 levels.
 The tree grows by about 0.15 ns of skew at the slow corner from its build to
 the routed extraction, while at the fast corner it shrinks. The target is
-therefore open at 0.313 ns, its best figure. The layout keeps attempt 1,
-whose offsets all meet their tolerance, within the flow's bar of 0.40 ns.
-A trunk of matched length to one tap a region (the router's net length
-matching on Metal4 and Metal5) and trees built per region below the taps
-were not tried.
+therefore open at 0.313 ns, its best figure. The layout keeps attempt 1's
+tree, whose offsets all meet their tolerance. With the status flags'
+spare cluster added (below), its routed skew reads 0.345 ns at the slow
+corner and 0.133 ns at the fast corner, within the flow's bar of 0.40 ns,
+and the offsets lie within -0.08 to +0.10 ns of their aims. A trunk of
+matched length to one tap a region (the router's net length matching on
+Metal4 and Metal5) and trees built per region below the taps were not
+tried.
+
+Spare cells
+~~~~~~~~~~~
+
+The first die's plan carries over: at least 1% of the placed cells, every
+register within 380 um by route below Metal5 round the macros and their
+halos, and each cluster's flops behind its own spare clock gate. The
+clusters follow the units as on the first die, with eight for lane 1,
+whose registers at the west end of its band lay 428 um from the nearest of
+six. The status flags belong to no unit, and at the south end of the east
+column they lay 416 um from the nearest cluster, so they get one of their
+own. That makes 42 clusters, 714 cells, 1.41% of the placed cells, with
+every register within 352 um.
 
 Pad ring and bonding
 ~~~~~~~~~~~~~~~~~~~~
