@@ -148,3 +148,49 @@ highest clock      142.1 MHz        141.1 MHz        141.1 MHz
 
 Release 3.0's two figures are those of its 117.6 and 140 MHz runs.
 
+Clean run and release
+---------------------
+
+``make signoff`` from a clean checkout of 4c34419 beside the locked
+limits, with an empty build folder, rebuilt both dies and ran all four
+configurations, two at a time, in 133 minutes (while CI ran beside it for
+20 of them):
+
+::
+
+  SIGNOFF PASS ammanford_bpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ammanford_bpc_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ammanford_bpc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ammanford_bpc_compact_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The first die's final DEF came out with SHA-256
+4e71c3a2169e58a1ec46d47bafa512720d44e941cdcd9236220210bc233cfacd, as in
+release 3.0, and its figures are release 3.0's. The compact die's came out
+with 9148b5c859affb9268575277f5f668f474d4479c3db2c55152a10287650f55f2, as in
+run 21, with run 21's figures; its record check passed 18 of 18 at 140 MHz.
+
+On that checkout, brought up to 17f9f39 (``make layout`` did nothing, and
+the DEF kept its digest), ``make release DIE=ammanford_bpc_compact`` ran
+both configurations with the release bars and then the hand-off, in 36
+minutes:
+
+::
+
+  SIGNOFF PASS ammanford_bpc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ammanford_bpc_compact_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  manifest: 38 files in build/compact/handoff, sign-off verdicts func PASS, func_140 PASS, work tree clean
+  model: func_140: largest difference -0.246 ns (out_data[5] hold at slow)
+
+The hand-off holds the GDS with seal ring and fill, the LEF, the routed
+netlist, a Liberty model of each grade at each corner, each corner's SPEF,
+the SDC of the four modes, the pad list with its package bonding, the bus
+plan, the timing reports of every mode and corner, the exceptions, and the
+IR report with its map, all named ``ammanford_bpc_compact``. ``make
+test-handoff DIE=ammanford_bpc_compact`` failed all 19 of its bad inputs.
+The Liberty models read out_data's hold up to 0.246 ns pessimistic against
+flat timing at the slow corner, as on the first die (0.273 ns). Then
+``--record`` for each grade, on the same checkout, rewrote
+``runs/signoff.csv`` with the figures already committed in 7613d57,
+unchanged.
+

@@ -252,3 +252,13 @@ recorded again from that run's layout.
      - 0
      - 882,317
      - The compact die
+   * - 22
+     - run 21's RTL and flow, clean checkout of 4c34419, both dies
+     - GDS, sign-off pass on all four configurations, release of the compact die
+     - first die +1.464 / +0.104, compact die +1.418 / +0.058 (sign-off)
+     - 0
+     - first die +0.099, compact die +0.046 (sign-off)
+     - 0
+     - 0
+     - 873,859 and 882,317
+     - The compact die

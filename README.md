@@ -63,13 +63,16 @@ at 117.6 MHz. A row that names another source comes from it.
 
 ## Targets of the compact die
 
-Figures from run 21 of [runs/README.rst](runs/README.rst): the layout of
-commit 8ea6b8a (final DEF SHA-256 9148b5c8…55f2), signed off with
+Figures from release 4.0, run 22 of [runs/README.rst](runs/README.rst):
+`make signoff` from a clean checkout of commit 4c34419, with an empty build
+folder, rebuilt both dies and gave SIGNOFF PASS on all four configurations
+(30 checks passed each) in 133 minutes; the release runs and the hand-off
+then ran on that checkout brought up to 17f9f39, which changes no layout
+input. The compact die's layout is signed off with
 `signoff/ammanford_bpc_compact_140.toml` at 140 MHz and
-`signoff/ammanford_bpc_compact.toml` at 117.6 MHz by `make signoff-both
-DIE=ammanford_bpc_compact` in the work tree, SIGNOFF PASS at both grades
-with 30 checks passed each. The own checks ran on the same layout. A row
-that names another source comes from it. The record of the die is
+`signoff/ammanford_bpc_compact.toml` at 117.6 MHz (final DEF SHA-256
+9148b5c8…55f2). The own checks ran in the same `make signoff`. A row that
+names another source comes from it. The record of the die is
 [runs/12_compact_die.rst](runs/12_compact_die.rst).
 
 | target | specification | measured | source |
@@ -101,6 +104,34 @@ that names another source comes from it. The record of the die is
 | first die unchanged | final DEF SHA-256 4e71c3a2… | 4e71c3a2… after every flow change | `make layout` |
 
 ## Releases
+
+**Release 4.0** is commit 17f9f39 (run 22). It adds the compact die,
+`ammanford_bpc_compact`: the same part in a 2,840 x 2,510 um outline, 6%
+less die area, with each lane's coefficients in two single-port 256x32
+banks (`rtl/compact/bpc_coef_memory.sv`), chosen by the die's design file.
+Its function and cycles are release 3.0's: `make compare` is equal to
+349eed4 in every cycle on all 17 runs, and the wrapper asserts in every run
+that no bank is read and written in one cycle. The plan is the section
+"Compact die" of [doc/specification.rst](doc/specification.rst), its
+review is rows C1 to C14 of [doc/design_review.rst](doc/design_review.rst),
+and its record, with the first placement's classes and the three skew
+attempts, is [runs/12_compact_die.rst](runs/12_compact_die.rst). Each lane's
+logic is held in its band for global placement, the banks are clocked
+0.5 ns ahead, and the status flags have a spare cluster of their own.
+[doc/images/compact_clock_spares.png](doc/images/compact_clock_spares.png)
+shows each SRAM's clock offset against its aim, the spare clusters (red),
+the SRAM clock buffers (green) and the first five levels of the core
+clock's tree from the pad (magenta). Release 3.0's die is unchanged in the
+same commit: its final DEF keeps its SHA-256, and `make signoff` signs it
+off again at both grades. The register skew target of 0.30 ns is missed
+(Status). From a clean checkout of 4c34419, `make signoff`
+gave SIGNOFF PASS on all four configurations in 133 minutes; on that
+checkout at 17f9f39, `make release DIE=ammanford_bpc_compact` gave SIGNOFF
+PASS at both grades with the release bars, and the hand-off wrote 38 files
+into `build/compact/handoff/` with both verdicts PASS and a clean work
+tree. The compact die's final DEF has SHA-256
+9148b5c859affb9268575277f5f668f474d4479c3db2c55152a10287650f55f2. Its
+scan chains and patterns are its own.
 
 **Release 3.0** is commit 349eed4 (run 14). It is a new base layout of
 release 2.2's RTL and function, with the error clear in the RTL, built for
@@ -168,12 +199,15 @@ Release 1.1 is commit 7175696
 commit 3d3d5d1 ([runs/06_release_1_0.rst](runs/06_release_1_0.rst)).
 
 To build a release, check out its commit and run `make signoff`, then `make
-release`, in it. Release 3.0's `make compare` reads release 2.2's RTL from
+release`, in it; from release 4.0 on, `make signoff` builds both dies, and
+`make release DIE=ammanford_bpc_compact` releases the compact die
+(`make release` alone, release 3.0's die). Release 3.0's `make compare` reads release 2.2's RTL from
 its commit, and `make gatesim-extra-bad` synthesizes release 2.1's RTL from
 its commit, so the checkout must hold those commits, not a shallow clone;
 release 2.2's `make signoff` rebuilds release 2.1 in the same way.
 
-The hand-off (`build/handoff/`, listed with digests in its `MANIFEST.txt`)
+The hand-off (`build/handoff/`, or `build/compact/handoff/` for the
+compact die, listed with digests in its `MANIFEST.txt`)
 holds the sealed and filled GDS, the LEF, the routed netlist, a Liberty model
 of each grade and a SPEF for each of the slow, typical and fast corners, the
 SDC of the four modes (the functional mode of each grade, shift, capture), the pad list with its package bonding, the bus plan, the timing
@@ -188,9 +222,8 @@ teams what they need, and runs/ keeps excerpts of the reports.
 Release 3.0's die is signed off at release 3.0 in both speed grades, 140
 MHz and 117.6 MHz, in all three modes, and its layout has not moved since:
 the flow changes for the compact die are set per die, and its final DEF
-keeps its SHA-256. The compact die is signed off at both grades in the
-work tree (run 21, SIGNOFF PASS, 30 checks passed each); its release is
-described under Releases.
+keeps its SHA-256. The compact die is signed off at both grades and
+released in release 4.0 (run 22).
 
 The compact die's open items:
 
@@ -347,7 +380,7 @@ documents go to `doc/compact/`.
 | `make gatesim-extra`, `make gatesim-extra-bad` | both configurations' extra bench runs (the error clear) on the routed netlist in four states, each at its grade's period, and the same on release 2.1's synthesized netlist, which lacks the clear and where every run must fail ([tests/gatesim/README.rst](tests/gatesim/README.rst)) |
 | `bash tests/power/run.sh` | each clock gate's enable share in one bench run of the RTL (`POWER_RUN`, default the workload) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the timing and IR reports of both grades in `build/handoff/`, from the sign-off runs in `SIGNOFF_RUN` (117.6 MHz) and `SIGNOFF_RUN_140` |
-| `make signoff` | both dies in turn, each from a clean checkout to GDS, its own checks, then the sign-off command on its two configurations side by side (`signoff/DIE_140.toml` and `signoff/DIE.toml`); `make signoff-die DIE=...` does one die |
+| `make signoff` | both dies in turn, each from a clean checkout to GDS, its own checks, then the sign-off command on its two configurations side by side (`signoff/DIE_140.toml` and `signoff/DIE.toml`), 133 minutes for both dies in run 22; `make signoff-die DIE=...` does one die |
 | `make timing-classes` | every setup endpoint within 0.3 ns at the slow corner, sorted by cause (memory read and input, long wire, logic depth, clock tree) for one stage (`CLASS_STAGE`, default the placement, timed with ideal clocks) |
 | `make spare-picture`, `make readme-picture` | `doc/images/spares.png`, with the spare clusters, the SRAM clock buffers and each SRAM's clock offset, and `doc/images/layout.png` |
 | `make release` | the sign-off command with the release bars at both grades on that layout, then the hand-off |
