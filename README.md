@@ -20,7 +20,10 @@ and cycles, each signed off in two speed grades, with the core clock at
 You choose the die with `DIE=ammanford_bpc` (the default) or
 `DIE=ammanford_bpc_compact` on any make command.
 
-<img src="doc/images/layout.png" alt="routed layout of release 3.0's die" width="400"> <img src="doc/images/compact_layout.png" alt="routed layout of the compact die" width="376">
+<img src="doc/images/compact_layout.png" alt="routed layout of the compact die" width="480">
+
+The picture is the compact die's routed layout; release 3.0's die is in
+[doc/images/layout.png](doc/images/layout.png).
 
 ## Targets of release 3.0's die
 
