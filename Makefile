@@ -157,11 +157,9 @@ SIGNOFF_OUT_140 ?= build/signoff/$(DIE)_140
 SIGNOFF_CONFIG_140 ?= signoff/$(DIE)_140.toml
 SIGNOFF_JOBS ?= 7
 .PHONY: signoff signoff-die signoff-both
-# The die's own folders are taken afresh in each: the exported defaults
-# of this make are the first die's.
 signoff:
-	env -u PNR_DIR -u NETLIST $(MAKE) signoff-die DIE=ammanford_bpc
-	env -u PNR_DIR -u NETLIST $(MAKE) signoff-die DIE=ammanford_bpc_compact
+	$(DIE_FREE_ENV) $(MAKE) signoff-die DIE=ammanford_bpc
+	$(DIE_FREE_ENV) $(MAKE) signoff-die DIE=ammanford_bpc_compact
 
 signoff-die:
 	$(MAKE) synth
@@ -194,4 +192,4 @@ release:
 # Checks of every landing (.ci/run)
 .PHONY: ci
 ci:
-	bash tests/ci.sh
+	$(DIE_FREE_ENV) bash tests/ci.sh

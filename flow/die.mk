@@ -26,3 +26,8 @@ LAYOUT_DOC := $(if $(DIE_SETTINGS),doc/$(notdir $(DIE_SETTINGS)),doc)
 DIE_SETTINGS_FILES := $(if $(DIE_SETTINGS),$(sort $(wildcard $(DIE_SETTINGS)/*.tcl)))
 DESIGN_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
 export DIE DIE_SETTINGS DESIGN_FILE LAYOUT_DOC
+
+# The makefile exports its die's layout folder and netlist to every recipe.
+# A recipe that starts a make of either die clears them first, so that the
+# inner make takes its own die's defaults.
+DIE_FREE_ENV := env -u PNR_DIR -u NETLIST

@@ -67,20 +67,17 @@ step compare_bad make compare-bad
 # and its bad inputs; the spare cells are checked after global routing,
 # with the clock tree that clocks their gates. The first die's layout is
 # checked by make signoff.
-# make ci exports the first die's folders, which the compact die's make
-# must not take.
 compact="DIE=ammanford_bpc_compact"
-die_make="env -u PNR_DIR -u NETLIST make"
-step layout $die_make pnr-ci $compact
-step layout_grt $die_make grt $compact
-step layout_checks_bad $die_make check-layout-bad $compact SPARE_DEF=build/compact/pnr/7_grt.def
+step layout make pnr-ci $compact
+step layout_grt make grt $compact
+step layout_checks_bad make check-layout-bad $compact SPARE_DEF=build/compact/pnr/7_grt.def
 
 # equivalence of the compact die's synthesized netlist with its RTL
-step equivalence $die_make equiv $compact
+step equivalence make equiv $compact
 
 # constraints and taps on the compact die's placed layout, at both grades
-step signoff_early $die_make signoff-early $compact
-step signoff_early_140 $die_make signoff-early $compact SIGNOFF_CONFIG=signoff/ammanford_bpc_compact_140.toml
+step signoff_early make signoff-early $compact
+step signoff_early_140 make signoff-early $compact SIGNOFF_CONFIG=signoff/ammanford_bpc_compact_140.toml
 
 echo "ci: failed:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
