@@ -5,8 +5,11 @@ The compact die holds each lane's coefficients in two single-port 256x32
 banks and stands in a 2,840 x 2,510 um outline (plan: the section "Compact
 die" of the specification). These runs took it from its first synthesis to
 a routed layout at 140 MHz. The first die's final DEF kept its SHA-256
-(4e71c3a2...) through every flow change, checked by ``make layout`` after
-each.
+(4e71c3a2...): ``make layout`` gave it after the die split of the flow,
+after the lane guides and the scan stitch change, after the spare groups'
+patterns, and in the clean run of 4c34419. The first die's floorplan DEF
+was also compared byte for byte after the SRAM placement moved into a
+script of its own. Not every commit was rebuilt on its own.
 
 Synthesis and outline
 ---------------------

@@ -104,7 +104,7 @@ names another source comes from it. The record of the die is
 | mutants caught | 85% of 30, 70% of 20 | 90%, 85% | sign-off mutants |
 | coverage | 90% of lines and branches | 99.5% lines, 94.8% branches | sign-off coverage |
 | scan shift and capture | every chain, every clock gate | four chains of 1,980 and 1,981 flops shift; 86 of 136 gates closed and open in capture, 50 open only; the 42 spare gates, whose enables are tied, are left out | `make scan-shift` |
-| first die unchanged | final DEF SHA-256 4e71c3a2… | 4e71c3a2… after every flow change | `make layout` |
+| first die unchanged | final DEF SHA-256 4e71c3a2… | 4e71c3a2… in the clean run of 4c34419, and after each group of flow changes ([runs/12_compact_die.rst](runs/12_compact_die.rst)) | `make layout` |
 
 ## Releases
 
@@ -238,7 +238,9 @@ The compact die's open items:
   from the built tree to the routed extraction at the slow corner only. A
   trunk of matched length to one tap a region, with trees built per region
   below the taps, was not tried. The flow holds the skew to its bar of
-  0.40 ns, and sign-off's timing, which uses the real skew, passes.
+  0.40 ns, and sign-off's timing, which uses the real skew, passes. The
+  miss stands in `signoff/pending` under the project's own key
+  `compact_clock_skew`, which the sign-off command does not judge.
 - The bank read budget and the pockets beside the banks drew two medium
   findings in review (rows C7 and C8 of
   [doc/design_review.rst](doc/design_review.rst)). The layout meets both
