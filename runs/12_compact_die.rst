@@ -66,6 +66,10 @@ in the first chain, and the regions stay between the columns.
 Clock skew
 ----------
 
+Slack by class was taken on the first placement and on the final layout
+only. For the attempts between, the table of runs gives the worst slack
+of the flow's own report, and the skew is the flow's clock report.
+
 Each attempt was routed and extracted; skew is the flow's clock report of
 the registers, the SRAM offsets apart.
 
