@@ -171,3 +171,28 @@ test-backend: $(PNR_DIR)/7_route.odb
 	$(call backend_case,detailed routing stopped after its first pass,drc,7_grt,drt,\
 	  'set route_end_iteration 1',,FLOW FAIL: routed layout:)
 	@echo "$$(wc -l < $(BACKEND_CASES)/passed) passed, 0 failed"
+
+# Clock report of one stage on its global routes, a session for each
+# corner, with the capacitance scaled by corner as sign-off scales it
+.PHONY: judge-clock
+judge-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(PNR_DIR)/logs
+	@status=0; for corner in slow fast typ; do \
+	  log=$(PNR_DIR)/logs/judge_clock_$(CLOCK_STAGE)_$$corner.log; \
+	  echo "pnr: clock judged on the global routes of $(CLOCK_STAGE) at $$corner ..."; \
+	  if CLOCK_REPORT_STAGE=$(CLOCK_STAGE) CLOCK_REPORT_CORNERS=$$corner \
+	      $(PNR) flow/judge_clock.tcl > $$log 2>&1; then \
+	    grep -E '^(flow:|FLOW)' $$log | sed 's/^/  /'; \
+	  else \
+	    grep -E '^(flow:|FLOW|\[ERROR)|^  ' $$log | tail -30; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Clock sinks of the placed stage by clock region
+.PHONY: clock-sinks
+clock-sinks: $(PNR_DIR)/$(PLACED_STAGE).odb
+	@mkdir -p $(PNR_DIR)/logs
+	CLOCK_SINKS_STAGE=$(PLACED_STAGE) $(PNR) flow/clock_sinks.tcl > $(PNR_DIR)/logs/clock_sinks.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/clock_sinks.log; exit 1; }
+	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/clock_sinks.log
+
