@@ -196,3 +196,12 @@ clock-sinks: $(PNR_DIR)/$(PLACED_STAGE).odb
 	  || { tail -20 $(PNR_DIR)/logs/clock_sinks.log; exit 1; }
 	@grep -E '^(flow:|FLOW)' $(PNR_DIR)/logs/clock_sinks.log
 
+# One attempt at the compact die's designed clock distribution, from the
+# floorplan to the global routes in a folder of its own, judged there
+ATTEMPT ?= 1
+.PHONY: clock-attempt
+clock-attempt:
+	@test -f flow/compact/clock_attempt_$(ATTEMPT).tcl || { echo "pnr: no clock attempt $(ATTEMPT)"; exit 2; }
+	$(DIE_FREE_ENV) $(MAKE) --no-print-directory grt judge-clock DIE=ammanford_bpc_compact \
+	  PNR_DIR=build/compact/clock_attempt_$(ATTEMPT) FLOW_OVERRIDE=flow/compact/clock_attempt_$(ATTEMPT).tcl \
+	  CLOCK_STAGE=7_grt

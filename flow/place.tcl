@@ -166,6 +166,71 @@ foreach macro [instances_of_type BLOCK] {
 flow_note [format "SRAM reads: %d registers put in front of their pins (moved at most %.0f um)" \
   $read_moved $read_shift]
 
+# A read register behind a select of two SRAMs, such as the compact die's
+# coefficient banks, goes with its select cells to the middle between the
+# two outputs, just clear of both halos. The banks face each other across
+# the channel, so that point lies in the channel between their pins.
+if {[info exists read_select_depth]} {
+  set fronts {}
+  foreach macro [instances_of_type BLOCK] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [pin_point $iterm] pin_x pin_y
+      if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+        set front_y [expr {[$box yMin] - [dbu $read_register_gap] - [dbu $clearance]}]
+      } else {
+        set front_y [expr {[$box yMax] + [dbu $read_register_gap] + [dbu $clearance]}]
+      }
+
+      # walk forward through the select cells to the registers
+      set cells [list [list [$iterm getNet] {}]]
+      for {set depth 0} {$depth <= $read_select_depth && [llength $cells] > 0} {incr depth} {
+        set next {}
+        foreach entry $cells {
+          lassign $entry net path
+          foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal]} {
+              continue
+            }
+            if {[[$inst getMaster] isSequential]} {
+              if {[[$load getMTerm] getName] eq "D" && $depth > 0} {
+                dict lappend fronts [$inst getName] [list $pin_x $front_y $path [$macro getName]]
+              }
+              continue
+            }
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [list [$output getNet] [concat $path [list [$inst getName]]]]
+              }
+            }
+          }
+        }
+        set cells $next
+      }
+    }
+  }
+  set select_moved 0
+  dict for {name points} $fronts {
+    if {[llength $points] != 2 || [lindex $points 0 3] eq [lindex $points 1 3]} {
+      continue
+    }
+    lassign $points first second
+    set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+    set y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+    foreach cell_name [lsort -unique [concat $name [lindex $first 2] [lindex $second 2]]] {
+      set inst [[ord::get_db_block] findInst $cell_name]
+      set cell [$inst getBBox]
+      $inst setLocation [expr {round($x - [$cell dx] / 2)}] [expr {round($y - [$cell dy] / 2)}]
+    }
+    incr select_moved
+  }
+  flow_note "SRAM selects: $select_moved read registers put between their two SRAMs' outputs"
+}
+
 # Put each clock gate at the middle of the registers that it clocks, so
 # that its subtree stays compact and whole leaf buffers stop with it. The
 # placer leaves a gate between its registers and its enable logic, and the
