@@ -856,6 +856,245 @@ matched length to one tap a region (the router's net length matching on
 Metal4 and Metal5) and trees built per region below the taps were not
 tried.
 
+Designed clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 leaves the register tree to the tree builder over the whole
+core. Its leaves sit 12 to 13 levels below the pad, the latest register
+sees the clock 3.998 ns after the port at the slow corner, and the
+routed register skew is 0.345 ns. Sign-off derates cells and nets by 5%
+early and late on clock paths as well, so a launch and capture pair loses
+about a tenth of the insertion that it does not share. The designed
+distribution below is tried in three attempts, each set by a file
+``flow/compact/clock_attempt_N.tcl`` that ``make clock-attempt
+ATTEMPT=N`` passes as ``FLOW_OVERRIDE``. Release 4.0's layout stays the
+die's build until an attempt signs off.
+The goals are the following, on the routed layout as sign-off extracts
+it, both grades on one layout:
+
+============================================  ==============  ===============
+figure                                        release 4.0     goal
+============================================  ==============  ===============
+register skew, slow corner                    0.345 ns        0.25 ns
+register skew, fast corner                    0.133 ns        0.12 ns
+latest register insertion, slow corner        3.998 ns        3.0 ns
+SRAM offsets against their aims, slow         -0.08/+0.10 ns  within 0.15 ns
+setup, slow corner, 140 MHz                   +0.058 ns       +0.15 ns
+hold, fast corner, every mode                 +0.046 ns       +0.05 ns
+clock tree and gates, workload, typical       5.231/6.187 mW  no more
+============================================  ==============  ===============
+
+Sinks
+^^^^^
+
+``make clock-sinks`` counts the clock pins of the placed design by
+region (``flow/clock_sinks.tcl``, with the regions of
+``flow/clock_regions.tcl`` taken from the floorplan's own figures). The
+counts below are those of the placement with the bank read registers in
+the channel between the banks (below). The SRAM column counts clock pins,
+16 of 13 macros:
+
+=======  ====================  =====  ======  ======  =====  =====  ====
+region   x, y (um)             free   gated   in_clk  spare  gates  SRAM
+=======  ====================  =====  ======  ======  =====  =====  ====
+band 0   551-1833, 1550-2139   82     1,682   0       14     36     5
+band 1   551-1833, 960-1550    85     1,769   0       18     38     5
+band 2   551-1833, 370-960     83     1,746   0       9      34     5
+west     370-551, 370-2139     32     568     299     15     19     0
+east     1833-2469, 370-2139   88     1,489   0       28     51     1
+=======  ====================  =====  ======  ======  =====  =====  ====
+
+Free registers hang on the core clock net itself, gated ones behind one of
+the 136 functional clock gates, and the spare flops behind the 42 spare
+gates. Only 370 registers are free. A gate drives a median of 33
+registers and at most 292 (each lane's two ``u_nodes`` banks), and 13
+gates drive 100 or more. The report also lists each gate's registers,
+their span and their regions. The registers of the three return-station
+gates follow the station along its route into two regions, and a few
+other gates have one to three registers across a region's edge; the rest
+lie in their gate's region. Placement already puts each gate at the
+middle of its registers, so the gates are not moved again.
+
+Trunk
+^^^^^
+
+The ``clk`` pad's core pin is at x = 1,420 um on the south edge, under
+lane 2's stream memory. A root buffer in the first free row, 235 um
+above the pad, left the pad driving 0.2 pF at a slew of 0.58 ns on the
+placement estimates, and the root alone took 0.56 ns. The trunk is:
+
+====================  ==========  ===========================  ====================================
+cell                  master      place (um)                   drives
+====================  ==========  ===========================  ====================================
+``clk_trunk_root``    ``buf_16``  1,420, 370.4, fixed          the spine, 885 um up Metal4
+``clk_trunk_hub``     ``buf_16``  1,420, 1,255 (band 1)        the five branch drivers
+``clk_branch_R``      ``buf_16``  at the hub, one a region     one wire to the middle of region R
+``clk_sram_tap_N``    ``buf_16``  at the hub, one a band       the SRAM clock buffers of band N
+====================  ==========  ===========================  ====================================
+
+The root stands in the halo row of the stream memory, on the core's
+edge, so that the pad drives 60 um. The regions' middles lie 848 um from
+the hub for band 0, 331 um for band 1, 819 um for band 2, 1,003 um for
+the west column and 735 um for the east column. The spine and the
+branches cross SRAMs, which block Metal1 to Metal4 and carry the grid's
+Metal5 stripes, so the router takes them round: on attempt 2's global
+routes the spine is about 1.7 mm, the branches 0.9 to 1.1 mm and each
+SRAM tap 1.8 to 1.9 mm. Their lengths are not matched, since the hub
+cannot stand at the same distance from all five, but with the
+non-default rule below the branches' far ends arrive within 0.03 ns of
+each other. On the placement estimates of attempt 2 the pad's core pin
+sees the clock at 0.29 ns at the slow corner and 0.12 ns at the fast
+corner, the hub's input at 0.59 and 0.32 ns, the hub's output at 0.83
+and 0.44 ns, and the branches' far ends at 1.00 to 1.02 ns and 0.52 to
+0.54 ns. The pad's own input
+stage counts 0.15 ns of the first figure on these estimates, and 1.07 ns
+once routed, since the extraction adds the bond pad's 1.6 pF.
+
+Region trees
+^^^^^^^^^^^^
+
+Each region's sinks hang on its branch: free registers, gates, the test
+clock mux in the west column, and the spare gates. Two ways are tried:
+
+1. Own trees (attempt 1, ``flow/clock_regions_own.tcl``). Every gate's
+   registers are split by halves along the longer side into groups of at
+   most 8, the fanout limit, and each group gets a buffer at its middle:
+   ``buf_2``, with groups split further until a leaf spans at most 100
+   um. The buffers are grouped again the same way, with ``buf_8`` or
+   ``buf_16`` by span, up to one ``buf_16`` beside the gate. A region's
+   sinks are then sorted into classes by the time behind them, and each
+   class hangs on its step of a chain of ``buf_4`` cells from the branch,
+   so that a free register waits for the deepest gate. Leaves that still
+   run early get pad cells (``buf_2``, about 0.1 ns each) ahead of them.
+2. The tree builder (attempts 2 and 3,
+   ``flow/clock_regions_builder.tcl``). One call of the builder from the
+   pad, with the trunk's cells held, counts the trunk as the design's own
+   buffers and balances the gated branches against the rest, as in
+   release 4.0 (``buf_4`` to ``buf_16`` inside, ``buf_2`` leaves,
+   clusters of 8, built to 0.15 ns). Attempt 3 also lets the builder split
+   the hub's loads and buffer the spine, and trims the result on a trial
+   global route (below).
+
+On the placement estimates, own trees put the latest register at 2.63
+ns (slow) and the builder at 2.17 to 2.29 ns, against 3.15 ns for release
+4.0's tree. Below a gate the builder's trees are 2 to 3 levels deep, and
+a register is 9 to 11 cells below the pad's core pin, against 12 to 13
+in release 4.0's tree.
+
+Wiring
+^^^^^^
+
+The trunk's nets (the spine, the hub's net, the branches and the SRAM
+taps) take a non-default rule of twice the width and twice the spacing,
+from ``create_ndr``, on every layer. The global router lays them on
+Metal4 (upright) and Metal5 (across), and the tree builder's upper
+levels get its own rule on half of them. All nets are routed in the same
+runs: there is no separate order for the clock.
+
+The growth of skew from the built tree to the routed one is measured
+rather than assumed. Release 4.0's tree read 0.188 ns at the slow corner
+on its placement estimates, 0.373 ns on its global routes with the
+capacitance scaled by 1.12, as sign-off scales its extraction, and
+0.345 ns once routed and extracted. The global routes therefore predict
+the routed skew to within 0.03 ns, while the placement estimate reads
+0.15 to 0.19 ns low: the routes run longer than the estimate's Steiner
+trees, most round the macros. ``make judge-clock CLOCK_STAGE=7_grt``
+(``flow/judge_clock.tcl``) judges each attempt that way, one corner a
+session, and an attempt is routed in detail only when it meets the goals
+there. Attempt 3 takes the growth out before the SRAMs hang on the tree:
+it routes globally inside the clock stage, reads each gate's subtree and
+each free leaf at the slow corner with the capacitance scaled, and puts
+pad cells ahead of those that run early, towards the latest.
+
+On attempt 2's global routes the trunk's nets take about 12 mm, about
+6 mm of it on Metal5, each at three tracks of 0.48 um. Band 1's channel
+has about 200 Metal5 tracks, and the hub's nets there (the spine's end,
+the five branches and the three SRAM taps) take up to 27 of them where
+they leave the hub. The global routes had no overflow in any attempt.
+The TopMetal layers carry only the grid and are not used.
+
+SRAM clocks
+^^^^^^^^^^^
+
+Each band's SRAM tap hangs on the spine at the hub. Each SRAM's clock
+pins hang on its band's tap (the table on band 1's) through one ``buf_4``
+beside the macro, clear of its halo. The tap then runs the pins earlier
+than the aims, and ``buf_4`` steps, about 0.15 ns each at the slow
+corner, are added at the head of each SRAM's chain until the pins run
+ahead of the mean of their registers by the scheduled offset (1.0 ns for
+the list and stream memories, 0.5 ns for the banks and the table),
+checked within 0.075 ns on the placement estimates. This replaces release
+4.0's search over the tree's taps. The offsets are then judged on the
+global routes with the registers.
+
+Budget
+^^^^^^
+
+The shares aimed at, at the slow corner, routed:
+
+================================  ==============  =====================
+share                             skew (ns)       insertion (ns)
+================================  ==============  =====================
+pad and input stage               0               1.30
+trunk to the branch ends          0.04            0.70
+region trees below the branches   0.15            1.0 to 1.4
+routing, left after the trim      0.06            (in the above)
+total                             0.25            3.0 to 3.4
+================================  ==============  =====================
+
+The insertion goal of 3.0 ns leaves the core 1.7 ns after the pad's 1.30
+ns. With a fanout limit of 8, about 8,000 registers behind 136 gates
+need at least eight cells from the pad's core pin to a register behind a
+large gate (root, hub, branch, two levels to the gates, the gate, a
+node and a leaf below it), about 1.6 ns at the slow corner with the
+wires, so the goal can be reached only with every level at its shortest.
+The insertion column of the table therefore runs past the goal, and the
+setup figures below take 3.3 ns. At the fast corner the shares come to
+about half: 0.54 ns at the branches' ends on the placement estimates.
+
+The timer removes the common path's derate from each pair (release
+4.0's clock report shows 0.232 ns of it on its worst setup pair). Two
+registers in different regions share the path to the hub's output,
+about 1.8 ns routed at the slow corner, and in one region the path to
+the branch's far end. Release 4.0's tree split about 1.74 ns from the
+port. With 5% derates on both sides, a pair loses 0.05 x (the two
+unshared parts): about 0.21 ns in release 4.0 and 0.15 ns with the trunk
+at an insertion of 3.3 ns, so the 140 MHz setup gains about 0.06 ns
+from the insertion and up to 0.1 ns from the skew, from +0.058 ns
+towards +0.15 ns. Hold at the fast corner gains the same share of a
+smaller figure, about 0.02 ns, and the hold repair keeps its margin of
+0.1 ns.
+
+Test clocks
+^^^^^^^^^^^
+
+``in_clk`` keeps its own tree behind the test clock mux in the west
+column, built by the same way as the region trees. In shift and capture
+the mux passes ``clk`` from the west branch, and the in_clk registers sit
+behind the mux as behind a gate, balanced with the rest of the west
+region: the tree builder counts the time behind the mux as behind a
+gate, and attempt 1 puts the mux in the class of that time. The scan
+shift and capture modes at 25 MHz use the same tree, so
+their hold checks see the same skew as functional mode, and the hold
+repair of each mode's ECO round pads them as before. The 28 registers on
+the ports with board budgets lie in the east column (``out_clk`` and the
+output registers) and the west column (the input registers on
+``in_clk``), each set on one branch. The flow's clock report holds each
+set within 2% of its clock's period or 0.3 ns of its mean, whichever is
+larger, as the port budgets of doc/interface.rst assume.
+
+Read registers of the banks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each bank's read register
+stands behind the bank select, an and-or cell and an inverter fed by the
+two banks' outputs. ``flow/place.tcl`` puts such a register, with its
+select cells, at the middle between the two banks' pins, clear of both
+halos, when the die's settings give ``read_select_depth``: that is in the
+channel between the banks, which face each other across it. It moves the
+96 read registers of the three lanes. The first die has no such select
+and does not set it.
+
 Spare cells
 ~~~~~~~~~~~
 
