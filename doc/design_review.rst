@@ -17,7 +17,10 @@ G15 the six cases it was asked to work, with its figures. The compact die's
 plan had a round by a reader who had only the specification with that plan,
 the interface chapter and the compact die's two limits files, and who
 worked nine cases and the bank read budget; rows C1 to C14 are its cases
-and findings. Each fault below was
+and findings. The compact die's designed clock distribution had a round by
+a reader with the same four documents, who worked eight cases; rows T1 to
+T25 are its cases and findings, answered after the three attempts that
+they cover (runs/13_clock_trunk.rst). Each fault below was
 shown with a failing case, and the plan was fixed before the RTL was
 written, except for the power plan, whose RTL was written beside it. The last
 column names the test, assertion or run that covers the fix.
@@ -452,6 +455,131 @@ changed the flow, one RTL connection and the bus plan.
      - none
      - None needed: the sign-off configurations add 0.05 ns and 0.25 ns to both, in every mode that has them.
      - sign-off clocks and slack
+   * - T1
+     - A register pair in different bands at the slow corner with 5% derates: release 4.0 loses about 0.55 ns to derate and skew, the trunk about 0.39 ns, if the timer removes the common path.
+     - low
+     - The timer removes it (0.232 ns on release 4.0's worst setup pair, in the flow's clock report). On the global routes at 140 MHz attempt 2 reads setup +0.413 ns and attempt 3 +0.260 ns, against +0.050 ns for release 4.0 on the same basis.
+     - ``make judge-clock`` on each attempt; runs/13_clock_trunk.rst
+   * - T2
+     - A clock gate's enable at 140 MHz: the gate clocks 0.5 to 0.7 ns ahead of its registers, so its enable keeps about 6.0 ns against 6.6 ns for a register pair.
+     - medium
+     - Measured rather than split: on the unscaled global routes no setup endpoint of attempts 2 and 3 lies within 0.3 ns, the clock-tree class included. No attempt was routed, so no routed figure stands.
+     - ``make timing-classes CLASS_STAGE=7_grt`` on each attempt
+   * - T3
+     - Hold into the banks and the table at the fast corner: their 0.5 ns offset shrinks to about 0.25 ns, below the macro's 0.40 ns of hold.
+     - medium
+     - The fast-corner offsets on the global routes run 0.19 to 0.51 ns in attempt 3 (release 4.0: 0.14 to 0.50 ns), and hold repair keeps its 0.1 ns margin before routing. Hold at the fast corner reads +0.058 ns there, against +0.037 ns for release 4.0 on the same basis.
+     - ``make judge-clock`` (fast); the hold repair of each stage
+   * - T4
+     - Hold out of the SRAMs at the fast corner.
+     - none
+     - About +0.95 ns of margin, and more behind the bank select.
+     - sign-off hold at the fast corner
+   * - T5
+     - ``out_clk`` and the output registers against the port window at 140 MHz.
+     - none
+     - About +1.2 ns remains. The 10 ``clk`` registers on the timed ports lie within 0.049 ns of their mean in attempt 3 (release 4.0: 0.078 ns).
+     - ``make judge-clock``; sign-off port timing
+   * - T6
+     - The plan's port window of 0.3 ns appears in neither limits file, and ``in_ready`` has no output budget there.
+     - low
+     - The window is the flow's own clock report check (2% of the period or 0.3 ns), and the plan now says so. ``in_ready`` stands on ``in_clk`` as in release 4.0.
+     - the flow's clock report
+   * - T7
+     - Scan shift and capture at 25 MHz on ``clk``.
+     - none
+     - Setup has over 35 ns, and the hold repair of each mode's ECO round pads the chain links as before.
+     - sign-off shift and capture modes
+   * - T8
+     - The ``in_clk`` registers see ``clk`` through the test clock mux in shift and capture, which a tree built in functional mode may leave about 1 ns late.
+     - medium
+     - The tree builder counts the time behind the mux as behind a gate, and attempt 1 hangs the mux by that time. Under the shift mode's constraints attempt 3's 7,923 registers spread 0.356 ns at the slow corner and 0.172 ns at the fast corner, against 0.417 and 0.255 ns for release 4.0.
+     - ``make judge-clock`` with ``SDC=constraints/shift.sdc``; runs/13_clock_trunk.rst
+   * - T9
+     - The spine and branches cross SRAMs, which block Metal1 to Metal4, so the planned 885 um spine and the branch lengths cannot stand.
+     - high
+     - The global router takes them round on Metal4 and Metal5: the spine about 1.7 mm, the branches 0.9 to 1.1 mm, each SRAM tap 1.8 to 1.9 mm. The branches' far ends still arrive within 0.03 ns. The plan's figures are corrected.
+     - the guides of ``make clock-attempt``; runs/13_clock_trunk.rst
+   * - T10
+     - The trunk beside the stream read buses in band 1's channel, with only double spacing and no separate routing order.
+     - low
+     - Counted again: the nine nets at the hub take up to 27 of about 200 Metal5 tracks there. No attempt's global route overflowed. No shield was added.
+     - the global route's overflow of each attempt
+   * - T11
+     - The TopMetal2 spacing rule.
+     - none
+     - The trunk stays off the TopMetal layers.
+     - sign-off DRC
+   * - T12
+     - IR drop at the hub, where nine ``buf_16`` switch together.
+     - low
+     - Not judged: the flow's IR check runs at placement, before the trunk exists, and no attempt was routed. The average current at the hub is small against the limit.
+     - none for the attempts
+   * - T13
+     - The root buffer stands inside the stream memory's halo, where rows or rails may be cut.
+     - medium
+     - The rows run under the halo, and the placement checks of every attempt passed with the root fixed there. Its grid connection and LVS were not reached, since no attempt was routed.
+     - ``check_placement`` in the clock stage of each attempt
+   * - T14
+     - A spare flop clocks late by the spare gate's delay once an ECO opens its gate.
+     - low
+     - As in release 4.0: each ECO is timed at both grades.
+     - the timing of any ECO
+   * - T15
+     - The ECO rule's forbidden clock nets do not name the new chain cells.
+     - low
+     - The SRAM clock buffers keep the names ``sram_clock_*``. The trunk's nets run 1 ns or more ahead of the registers and must not clock a spare either; the rule is to be widened when a trunk layout is built.
+     - ``make check-spares`` on a trunk layout
+   * - T16
+     - The insertion column runs past the 3.0 ns goal, which the plan's own estimates already miss.
+     - medium
+     - The goal stands as given, and the plan shows that a tree with a fanout limit of 8 behind the pad's routed input stage of 1.30 ns needs about 1.6 ns more at its shortest. The attempts reach 2.44 to 3.27 ns on the global routes, about 3.35 ns and more routed: missed, and listed as pending.
+     - ``make judge-clock``; signoff/pending
+   * - T17
+     - The cell and level counts disagree.
+     - low
+     - Corrected: at least eight cells from the pad's core pin to a register behind a large gate, 9 to 11 in the attempts, 12 to 13 in release 4.0.
+     - the specification
+   * - T18
+     - The SRAM steps are trimmed on the placement estimates, which routing moves by up to 0.18 ns.
+     - low
+     - So it was: on the global routes attempt 2's offsets reach +0.22 ns and attempt 3's +0.19 ns over their aims, past the goal of 0.15 ns. A re-trim on the trial global route was not tried.
+     - ``make judge-clock``; runs/13_clock_trunk.rst
+   * - T19
+     - Steps at the chain's head near the hub would leave a ``buf_4`` driving the long wire.
+     - none
+     - The steps stand beside the macro, ahead of its buffer, and the long wire hangs on the ``buf_16`` tap.
+     - the flow's clock report slew check
+   * - T20
+     - ``buf_4`` leaves break the gating rule of ``buf_2`` leaves, and the pads add power.
+     - low
+     - Attempt 1 was changed to ``buf_2`` leaves split at 100 um before it ran. Its pads still took the clock network's power 45% over release 4.0's.
+     - ``make judge-clock`` (typical); runs/13_clock_trunk.rst
+   * - T21
+     - The fast-corner shares, setup at 117.6 MHz and hold at the slow corner are missing.
+     - low
+     - The fast-corner trunk figures are added. Setup at 117.6 MHz has 1.36 ns more than at 140 MHz on one layout, and hold at the slow corner reads +0.27 to +0.30 ns on the global routes of attempts 2 and 3.
+     - ``make judge-clock``
+   * - T22
+     - The nine ``buf_16`` at the hub compete with the read registers in band 1's channel.
+     - low
+     - The hub cells are legalized beside each other; the memory-read class has no endpoint within 0.3 ns on the global routes of attempts 2 and 3.
+     - ``make timing-classes CLASS_STAGE=7_grt``
+   * - T23
+     - The SRAM taps leave the spine before the hub, which leaves more of a read's clock path unshared.
+     - low
+     - The reads keep over 0.3 ns on the global routes; region taps for the banks were not tried.
+     - ``make timing-classes CLASS_STAGE=7_grt``
+   * - T24
+     - Attempt 3 pads at the slow corner only, so the fast skew may miss its goal.
+     - low
+     - Measured: attempt 3 reads 0.126 ns at the fast corner against the goal of 0.12 ns.
+     - ``make judge-clock`` (fast)
+   * - T25
+     - The plan cited a review finding by its row.
+     - low
+     - The plan now describes the change itself.
+     - the specification
 
 Changes to the top-level testbench
 ----------------------------------
