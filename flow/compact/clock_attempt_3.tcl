@@ -9,9 +9,11 @@ set trunk_region_trees builder
 # stay where they are.
 set trunk_hold_nets 0
 
-# Attempt 2's global routes ran whole gate subtrees up to 0.21 ns later
-# than the placement estimates that the builder balanced on, while the
-# registers behind one gate kept within 0.07 ns of each other. Each gate's
-# subtree, and each free leaf, that runs early on a trial global route at
-# the slow corner gets pads ahead of it towards the latest.
+# On attempt 2's global routes the registers moved by -0.11 to +0.11 ns
+# against the placement estimates that the builder balanced on, and whole
+# gate subtrees moved together: the gates' means spread 0.33 ns, while the
+# registers behind one gate kept within 0.09 ns of each other for nine
+# gates in ten. Each gate's subtree, and each free leaf, that runs early on
+# a trial global route at the slow corner gets pads ahead of it towards
+# the latest.
 set trunk_trim 1
