@@ -262,3 +262,33 @@ recorded again from that run's layout.
      - 0
      - 873,859 and 882,317
      - The compact die
+   * - 23
+     - run 21's RTL, clock attempt 1: trunk, own region trees, classes and pads
+     - global route, judged there
+     - -0.657 (global routes, scaled)
+     - -
+     - +0.021 (global routes, scaled)
+     - 0
+     - -
+     - 901,748
+     - The compact die's designed clock distribution
+   * - 24
+     - run 21's RTL, clock attempt 2: trunk held, the tree builder below the branches
+     - global route, judged there
+     - +0.413 (global routes, scaled)
+     - -
+     - +0.059 (global routes, scaled)
+     - 0
+     - -
+     - 877,975
+     - The compact die's designed clock distribution
+   * - 25
+     - run 21's RTL, clock attempt 3: attempt 2 trimmed on a trial global route
+     - global route, judged there
+     - +0.260 (global routes, scaled)
+     - -
+     - +0.058 (global routes, scaled)
+     - 0
+     - -
+     - 879,391
+     - The compact die's designed clock distribution
