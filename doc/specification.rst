@@ -1095,6 +1095,17 @@ channel between the banks, which face each other across it. It moves the
 96 read registers of the three lanes. The first die has no such select
 and does not set it.
 
+Attempts
+^^^^^^^^
+
+The three attempts are recorded in runs/13_clock_trunk.rst. None met the
+goals on its global routes, so none was routed: attempt 3 came closest in
+skew (0.303 ns slow, 0.126 ns fast) and attempt 2 in insertion (2.442 ns,
+about 3.35 ns routed) and in setup at 140 MHz (+0.413 ns against +0.050
+ns for release 4.0's tree, both on the global routes). Release 4.0's
+layout therefore stays the compact die's build, without the bank read
+registers' move, and the missed goals stand in ``signoff/pending``.
+
 Spare cells
 ~~~~~~~~~~~
 
