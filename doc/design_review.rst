@@ -563,7 +563,7 @@ changed the flow, one RTL connection and the bus plan.
    * - T22
      - The nine ``buf_16`` at the hub compete with the read registers in band 1's channel.
      - low
-     - The hub cells are legalized beside each other; the memory-read class has no endpoint within 0.3 ns on the global routes of attempts 2 and 3.
+     - Not moved: on the global routes of attempts 2 and 3 the memory-read class has no endpoint within 0.3 ns. The hub cells' places against the pin fronts were not checked.
      - ``make timing-classes CLASS_STAGE=7_grt``
    * - T23
      - The SRAM taps leave the spine before the hub, which leaves more of a read's clock path unshared.
