@@ -145,3 +145,14 @@ The attempts' databases are rebuilt by ``make clock-attempt ATTEMPT=N``.
 Not done: detailed routing, extraction and sign-off of any attempt, the
 IR check at the hub, a re-trim of the SRAM steps on the trial global route
 (review row T18), and the workload power of any attempt.
+
+Release 4.0's layouts after these changes
+-----------------------------------------
+
+The flow changes leave both dies' builds as they were. ``make layout`` in
+the work tree rebuilt both final DEFs with release 4.0's SHA-256
+(4e71c3a2…cfacd and 9148b5c8…55f2), and run 26, ``make signoff`` from a
+clean checkout of efe85ae with an empty build folder, rebuilt them again
+with the same digests and gave SIGNOFF PASS on all four configurations,
+30 checks passed each, in 125 minutes, with the own checks of both dies
+passing and each bad input failing.

@@ -292,3 +292,13 @@ recorded again from that run's layout.
      - -
      - 879,391
      - The compact die's designed clock distribution
+   * - 26
+     - run 21's RTL and release 4.0's layouts, clean checkout of efe85ae with the clock attempts' flow, both dies
+     - GDS, sign-off pass on all four configurations
+     - first die +1.464 / +0.104, compact die +1.418 / +0.058 (sign-off)
+     - 0
+     - first die +0.099, compact die +0.046 (sign-off)
+     - 0
+     - 0
+     - 873,859 and 882,317
+     - The compact die's designed clock distribution

@@ -93,7 +93,9 @@ attempts, runs 23 to 25 of `make clock-attempt` at commit 2af664c. Each was
 judged on its global routes with the capacitance scaled as sign-off scales
 its extraction, and none met its goals there, so none was routed and
 **release 4.0's layout stays the compact die's build**; no release 4.1 was
-made. The best figure of each goal:
+made. Run 26, `make signoff` from a clean checkout of efe85ae, rebuilt both
+dies with release 4.0's and 3.0's DEF digests and gave SIGNOFF PASS on all
+four configurations in 125 minutes. The best figure of each goal:
 
 | goal | release 4.0, sign-off | best attempt, global routes | goal |
 |---|---|---|---|
