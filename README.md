@@ -130,7 +130,7 @@ to `build/compact/` and generated documents to `doc/compact/`.
 | `make compare`, `make gatesim-extra`, each with `-bad` | lockstep comparison with release 2.2 (the compact die with 349eed4) on the 17 bench runs, and the error clear on the routed netlist at each grade, each with a case that must fail ([tests/compare/README.rst](tests/compare/README.rst), [tests/gatesim/README.rst](tests/gatesim/README.rst)) |
 | `bash tests/power/run.sh` | each clock gate's enable share in one bench run of the RTL |
 | `make handoff` | the hand-off in `build/handoff/` (`build/compact/handoff/`), listed with digests in its `MANIFEST.txt`, from the sign-off runs in `SIGNOFF_RUN` and `SIGNOFF_RUN_140`: GDS, LEF, routed netlist, Liberty of each grade and SPEF at each corner, the SDC of the four modes, pads, bus plan, timing and IR reports ([doc/integration.rst](doc/integration.rst)) |
-| `make signoff` | both dies in turn, each from a clean checkout to GDS, its own checks, then the sign-off command on its two configurations side by side (`signoff/DIE_140.toml` and `signoff/DIE.toml`), 133 minutes for both dies in run 22; `make signoff-die DIE=...` does one die |
+| `make signoff` | both dies in turn, each from a clean checkout to GDS, its own checks, then the sign-off command on its two configurations side by side (`signoff/DIE_140.toml` and `signoff/DIE.toml`), 125 minutes for both dies in run 26; `make signoff-die DIE=...` does one die |
 | `make clock-sinks`, `make judge-clock`, `make clock-attempt ATTEMPT=N` | clock pins by region; a stage's clock judged on its global routes, scaled by corner (`CLOCK_STAGE`); one attempt at the compact die's designed clock distribution (`flow/compact/clock_attempt_N.tcl`) to its global routes in `build/compact/clock_attempt_N/` |
 | `make timing-classes` | setup endpoints within 0.3 ns at the slow corner by cause, for one stage (`CLASS_STAGE`) |
 | `make spare-picture`, `make readme-picture` | the spare and clock picture and the layout picture in `doc/images/` |
