@@ -12,7 +12,7 @@ CLOCK_CORNERS ?= slow typ fast
 # Each stage reads the constraints afresh, so they count among its inputs.
 stamp_backend := flow/report_clock.tcl $(SETTINGS)/cts.tcl $(SDC) $(EXTRA_SDC) $(DIE_SETTINGS_FILES)
 stamp_cts := flow/cts.tcl flow/clock_trunk.tcl flow/clock_regions.tcl flow/clock_regions_own.tcl \
-  flow/clock_regions_builder.tcl $(stamp_backend)
+  flow/clock_regions_builder.tcl flow/route_scaled.tcl $(stamp_backend)
 stamp_grt := flow/grt.tcl $(stamp_backend) $(SETTINGS)/route.tcl
 stamp_drt := flow/drt.tcl $(stamp_backend) $(SETTINGS)/route.tcl
 stamp_eco := flow/eco.tcl $(stamp_backend) $(SETTINGS)/route.tcl

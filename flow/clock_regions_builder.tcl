@@ -48,23 +48,7 @@ estimate_parasitics -placement
 # that run early at the slow corner, with the capacitance scaled as
 # sign-off scales it, get pad cells ahead of them towards the latest
 if {$trunk_trim} {
-  set scale [dict get $extraction_scale slow]
-  set channel [open $rc_script]
-  set rc_text [read $channel]
-  close $channel
-  foreach {line layer resistance capacitance} [regexp -all -inline -line \
-      {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $rc_text] {
-    if {$layer eq "Metal1"} {
-      set resistance $metal1_rc_estimate(resistance)
-      set capacitance $metal1_rc_estimate(capacitance)
-    }
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-  }
-  foreach {layer share} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $share
-  }
-  global_route -congestion_iterations $route_congestion_iterations -allow_congestion
-  estimate_parasitics -global_routing
+  scaled_global_route slow
 
   # Groups: a gate's registers, or the free registers of one leaf
   set groups {}

@@ -194,13 +194,12 @@ foreach entry [lrange $ranked 0 11] {
   flow_note [format "  %s: %.3f ns, %d registers" {*}$entry]
 }
 
-# Each region: a branch driver at the hub, a tap at the middle of the
-# region's sinks, a chain of steps from the tap, and one class driver per
+# Each region: a branch driver at the hub whose wire ends at the middle of
+# the region's sinks, a chain of steps from there, and one class driver per
 # class on its step of the chain
 set class_nets {}
 set class_registers {}
 set class_drivers {}
-set tap_nets {}
 set chains {}
 foreach region [clock_region_names] {
   if {![dict exists $region_pins $region]} {
@@ -215,19 +214,10 @@ foreach region [clock_region_names] {
     set y [expr {$y + $py / [llength $pins]}]
   }
   set branch [make_clock_buffer clk_branch_$region $trunk_buffer $pad_x $core_mid_y]
-  set branch_net [make_clock_net clk_branch_$region]
+  set net [make_clock_net clk_branch_$region]
   [$branch findITerm A] connect $hub_net
-  [$branch findITerm X] connect $branch_net
-  lappend trunk_nets $branch_net
-  if {$trunk_region_taps} {
-    set tap [make_clock_buffer clk_tap_$region $trunk_buffer $x $y]
-    set net [make_clock_net clk_tap_$region]
-    [$tap findITerm A] connect $branch_net
-    [$tap findITerm X] connect $net
-  } else {
-    set net $branch_net
-  }
-  lappend tap_nets $net
+  [$branch findITerm X] connect $net
+  lappend trunk_nets $net
   dict set chains $region [list $net]
   dict set region_place $region [list $x $y]
 
@@ -362,6 +352,23 @@ proc clock_input {inst} {
   return [$inst findITerm A]
 }
 
+# Buffers and gates that a cell of the tree drives
+proc clock_cells_below {inst} {
+  set cells {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && (![[$cell getMaster] isSequential] || [is_clock_gate $cell])} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
 # Leaves below a cell of the tree, by name
 proc leaves_below {inst} {
   set name [$inst getName]
@@ -372,16 +379,8 @@ proc leaves_below {inst} {
   if {[dict exists $::leaf_means $name]} {
     lappend found $name
   }
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      set cell [$load getInst]
-      if {[$load isInputSignal] && (![[$cell getMaster] isSequential] || [is_clock_gate $cell])} {
-        lappend found {*}[leaves_below $cell]
-      }
-    }
+  foreach cell [clock_cells_below $inst] {
+    lappend found {*}[leaves_below $cell]
   }
   dict set ::leaves_memo $name $found
   return $found
@@ -411,16 +410,8 @@ proc pad_down {inst done} {
   if {$whole} {
     return
   }
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      set cell [$load getInst]
-      if {[$load isInputSignal] && (![[$cell getMaster] isSequential] || [is_clock_gate $cell])} {
-        pad_down $cell $done
-      }
-    }
+  foreach cell [clock_cells_below $inst] {
+    pad_down $cell $done
   }
 }
 

@@ -3,6 +3,7 @@
 # Sourced by cts.tcl with the SRAM clock pins already off their net, in
 # place of one tree over the whole core.
 source $flow_dir/clock_regions.tcl
+source $flow_dir/route_scaled.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -58,10 +59,7 @@ proc report_regions {} {
     dict set by_region $region [concat [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : {}}] $registers]
   }
   dict for {region registers} $by_region {
-    set tap [[ord::get_db_block] findInst clk_tap_$region]
-    if {$tap eq "NULL"} {
-      set tap [[ord::get_db_block] findInst clk_branch_$region]
-    }
+    set tap [[ord::get_db_block] findInst clk_branch_$region]
     set start [lindex [clock_arrival [sta_pin [$tap findITerm A]] slow] 1]
     set low 1e9
     set high -1e9
@@ -145,11 +143,9 @@ foreach iterm [$root_net getITerms] {
   }
 }
 set root_x [expr {$plan_core_x0 + floor(($pad_pin_x - $plan_core_x0) / $site_width) * $site_width}]
-set root [make_clock_buffer clk_trunk_root $trunk_buffer $root_x [expr {$plan_core_y0 + $trunk_root_inset}]]
-if {$trunk_root_fixed} {
-  $root setLocation [dbu $root_x] [dbu [expr {$plan_core_y0 + $trunk_root_inset}]]
-  $root setPlacementStatus FIRM
-}
+set root [make_clock_buffer clk_trunk_root $trunk_buffer $root_x $plan_core_y0]
+$root setLocation [dbu $root_x] [dbu $plan_core_y0]
+$root setPlacementStatus FIRM
 set hub [make_clock_buffer clk_trunk_hub $trunk_buffer $pad_x $core_mid_y]
 set trunk_net [make_clock_net clk_trunk]
 set hub_net [make_clock_net clk_trunk_hub]
@@ -181,22 +177,8 @@ proc hang_srams {} {
     set sram_chains {}
     dict for {name entries} $sram_pins {
       set inst [$block findInst $name]
-      set pins {}
-      set x 0.0
-      set y 0.0
-      foreach entry $entries {
-        set iterm [lindex $entry 0]
-        lappend pins $iterm
-        lassign [iterm_xy $iterm] px py
-        set x [expr {$x + $px / [llength $entries]}]
-        set y [expr {$y + $py / [llength $entries]}]
-      }
-      set box [$inst getBBox]
-      if {abs($y - [um [$box yMin]]) < abs($y - [um [$box yMax]])} {
-        set y [expr {[um [$box yMin]] - $clearance - 2.0}]
-      } else {
-        set y [expr {[um [$box yMax]] + $clearance + 2.0}]
-      }
+      set pins [lmap entry $entries {lindex $entry 0}]
+      lassign [sram_buffer_point $inst $pins $clearance] x y
       set region [clock_region_at $x $y]
       if {![string match band* $region]} {
         set region band[expr {$lane_count / 2}]
@@ -235,8 +217,6 @@ proc insert_pads {input count} {
 }
 
 # Trees below the trunk, by the die's choice
-set sram_taps {}
-set sram_chains {}
 source $flow_dir/clock_regions_$trunk_region_trees.tcl
 
 # Double width and spacing on the trunk

@@ -37,6 +37,25 @@ proc iterm_xy {iterm} {
   return [list [um $x] [um $y]]
 }
 
+# Place for an SRAM's clock buffer: under the middle of its clock pins,
+# clear of the macro's halo on the side where the pins are
+proc sram_buffer_point {inst iterms clearance} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] px py
+    set x [expr {$x + $px / [llength $iterms]}]
+    set y [expr {$y + $py / [llength $iterms]}]
+  }
+  set box [$inst getBBox]
+  if {abs($y - [um [$box yMin]]) < abs($y - [um [$box yMax]])} {
+    set y [expr {[um [$box yMin]] - $clearance - 2.0}]
+  } else {
+    set y [expr {[um [$box yMax]] + $clearance + 2.0}]
+  }
+  return [list $x $y]
+}
+
 # A die with a designed trunk builds it and its region trees; the other
 # builds one tree over the core and searches its taps for the SRAM clocks.
 if {[info exists trunk_clock_port]} {
@@ -197,22 +216,8 @@ if {[info exists trunk_clock_port]} {
   dict for {name entries} $sram_pins {
     set inst [[ord::get_db_block] findInst $name]
     set root [lindex $entries 0 1]
-    set pins {}
-    set x 0.0
-    set y 0.0
-    foreach entry $entries {
-      set iterm [lindex $entry 0]
-      lappend pins $iterm
-      lassign [iterm_xy $iterm] px py
-      set x [expr {$x + $px / [llength $entries]}]
-      set y [expr {$y + $py / [llength $entries]}]
-    }
-    set box [$inst getBBox]
-    if {abs($y - [um [$box yMin]]) < abs($y - [um [$box yMax]])} {
-      set y [expr {[um [$box yMin]] - $clearance - 2.0}]
-    } else {
-      set y [expr {[um [$box yMax]] + $clearance + 2.0}]
-    }
+    set pins [lmap entry $entries {lindex $entry 0}]
+    lassign [sram_buffer_point $inst $pins $clearance] x y
     set nearest {}
     foreach net [buffer_tree_nets $root] {
       set driver [net_driver $net]

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set backend_stage judge
 source $flow_dir/report_clock.tcl
+source $flow_dir/route_scaled.tcl
 
 set stage $::env(CLOCK_REPORT_STAGE)
 set corner $::env(CLOCK_REPORT_CORNERS)
@@ -14,30 +15,7 @@ if {[llength $corner] != 1} {
 }
 load_timed_stage $stage $corner
 
-# Scale the layers' capacitance for the corner
-set scale [dict get $extraction_scale $corner]
-set channel [open $rc_script]
-set text [read $channel]
-close $channel
-set layers 0
-foreach {line layer resistance capacitance} [regexp -all -inline -line \
-    {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
-  if {$layer eq "Metal1"} {
-    set resistance $metal1_rc_estimate(resistance)
-    set capacitance $metal1_rc_estimate(capacitance)
-  }
-  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-  incr layers
-}
-if {$layers == 0} {
-  flow_fail "no layer figures found in $rc_script"
-}
-foreach {layer share} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion
-estimate_parasitics -global_routing
-flow_note "capacitance of $layers layers scaled by $scale for $corner"
+scaled_global_route $corner
 set faults [report_clocks "${stage}_judge_$corner" $corner]
 
 # Power of the clock network at the default activity, for comparing trees

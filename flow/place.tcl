@@ -130,6 +130,15 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 flow_note [format "stations: %d registers moved halfway along their routes (at most %.0f um), %d kept" \
   $moved $station_shift $kept]
 
+# The point in front of an SRAM pin, just clear of the halo
+proc pin_front_y {box pin_y} {
+  set gap [expr {[dbu $::read_register_gap] + [dbu $::clearance]}]
+  if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+    return [expr {[$box yMin] - $gap}]
+  }
+  return [expr {[$box yMax] + $gap}]
+}
+
 # Put each register that an SRAM output feeds straight into its D pin in
 # front of that pin, just clear of the halo. The read leaves the macro
 # within about 0.5 ns of the next edge at the slow corner, so these
@@ -143,11 +152,7 @@ foreach macro [instances_of_type BLOCK] {
       continue
     }
     lassign [pin_point $iterm] pin_x pin_y
-    if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
-      set front_y [expr {[$box yMin] - [dbu $read_register_gap] - [dbu $clearance]}]
-    } else {
-      set front_y [expr {[$box yMax] + [dbu $read_register_gap] + [dbu $clearance]}]
-    }
+    set front_y [pin_front_y $box $pin_y]
     foreach load [[$iterm getNet] getITerms] {
       set inst [$load getInst]
       if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" || ![[$inst getMaster] isSequential]} {
@@ -179,11 +184,7 @@ if {[info exists read_select_depth]} {
         continue
       }
       lassign [pin_point $iterm] pin_x pin_y
-      if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
-        set front_y [expr {[$box yMin] - [dbu $read_register_gap] - [dbu $clearance]}]
-      } else {
-        set front_y [expr {[$box yMax] + [dbu $read_register_gap] + [dbu $clearance]}]
-      }
+      set front_y [pin_front_y $box $pin_y]
 
       # walk forward through the select cells to the registers
       set cells [list [list [$iterm getNet] {}]]

@@ -11,9 +11,6 @@
 # of 230 um, and each branch drives one wire to its region.
 set trunk_clock_port clk
 set trunk_buffer sg13g2_buf_16
-set trunk_root_inset 0.0
-set trunk_root_fixed 1
-set trunk_region_taps 0
 set clock_gate_output GCLK
 
 # Double width and spacing on the trunk's nets
