@@ -11,7 +11,8 @@ the compact die's build (final DEF SHA-256 9148b5c8…55f2). The figures
 below come from runs 23 to 25 of ``make clock-attempt ATTEMPT=N`` at
 commit 2af664c, each in ``build/compact/clock_attempt_N``, and from
 ``make judge-clock CLOCK_STAGE=7_grt`` on release 4.0's layout with the
-same judge. The attempts gave the same figures at 783b679.
+same judge. The attempts gave the same figures at 783b679 and at
+4c26834, which gathers repeated code of the clock and placement scripts.
 
 Before the plan was written, trial builds of the clock stage in scratch
 folders, from the compact die's placed database, gave the figures that the
@@ -155,4 +156,5 @@ the work tree rebuilt both final DEFs with release 4.0's SHA-256
 clean checkout of efe85ae with an empty build folder, rebuilt them again
 with the same digests and gave SIGNOFF PASS on all four configurations,
 30 checks passed each, in 125 minutes, with the own checks of both dies
-passing and each bad input failing.
+passing and each bad input failing. After 4c26834, ``make layout`` in the work
+tree rebuilt both final DEFs with the same digests again.
