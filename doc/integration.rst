@@ -100,13 +100,13 @@ east edge, as on the previous generation.
 Clocks
 ------
 
-=============  =====================  ==========================================================
+=============  =====================  ========================================================================================================================================================================
 clock          frequency              source
-=============  =====================  ==========================================================
+=============  =====================  ========================================================================================================================================================================
 ``clk``        117.6 MHz or 140 MHz   board oscillator, on the south edge, by speed grade
-``in_clk``     25 MHz                 forwarded by the transform FPGA with ``in_data`` and ``in_valid``
+``in_clk``     25 MHz                 forwarded by the transform FPGA with ``in_data`` and ``in_valid``; must run continuously, because a word reaches the core only after two more rising edges of ``in_clk``
 ``out_clk``    23.52 MHz or 28 MHz    ``clk`` divided by 5 on the chip, forwarded with ``out_data`` and ``out_valid``
-=============  =====================  ==========================================================
+=============  =====================  ========================================================================================================================================================================
 
 The part comes in two speed grades on one die. The 140 MHz part takes a
 higher-rate imager on the same board and package. Everything else in these
@@ -141,9 +141,12 @@ The budgets in test are given under `Test modes`_.
 
 The output stage changes ``out_data`` and ``out_valid`` only at the ``clk``
 edge two cycles after a rising edge of ``out_clk``, so they are stable from
-17.0 ns after one rising edge of ``out_clk`` to the next. Capture them on the rising
-edge of ``out_clk``. After ``out_ready`` falls, accept up to two more bytes.
-Synchronize ``status_busy`` and ``status_error`` before use.
+17.0 ns (14.3 ns at 140 MHz) after one rising edge of ``out_clk`` until the
+next rising edge, 25.5 ns (21.4 ns) later. Against the 19 ns of setup and
+2 ns of hold above, this leaves 6.5 ns and 15 ns (2.4 ns and 12.3 ns at
+140 MHz). Capture them on the rising edge of ``out_clk``. After
+``out_ready`` falls, accept up to two more bytes. Synchronize
+``status_busy`` and ``status_error`` before use.
 
 Reset sequence
 --------------
@@ -153,8 +156,8 @@ Reset sequence
    clocks running. Every output is then at its reset value, ``out_clk`` is low
    and ``in_ready`` is 0.
 3. Release ``rst_n``. Each clock domain leaves reset after two of its own
-   edges, and ``in_ready`` rises once both have, within a few ``in_clk``
-   cycles.
+   edges, and ``in_ready`` rises once both have, at the fifth or sixth
+   rising edge of ``in_clk`` after ``rst_n`` rises.
 4. Send the first word at the first rising edge of ``in_clk`` at which
    ``in_ready`` is 1. The coding configuration is at its reset values until a
    configuration packet changes it.
@@ -168,7 +171,8 @@ Test modes
 The chip has full scan on four chains and is tested at 25 MHz on the
 ``clk`` pad. With ``test_mode`` 1 the test clock mux clocks the input side
 from ``clk``, so every register is on one clock, and ``rst_n`` reaches every
-register's clear without the synchronizers. ``in_clk`` is not used.
+register's clear without the synchronizers, except the output stage's (see
+the reset below). ``in_clk`` is not used.
 
 =======  =============  ===========  ==================================================================
 mode     ``test_mode``  ``scan_en``  use
@@ -208,10 +212,12 @@ every output                                           0 to 16 ns    the tester 
 =====================================================  ============  =========================================
 
 To reset in test, hold ``test_mode`` at 1 and ``rst_n`` low for at least
-one ``clk`` period, then release ``rst_n`` at least one period before the
-first shift edge. Keep ``rst_n`` high while shifting and capturing, because
-with the synchronizers bypassed a low ``rst_n`` clears every register at
-once.
+5 ``clk`` periods, then release ``rst_n`` at least one period before the
+first shift edge. With the synchronizers bypassed a low ``rst_n`` clears
+every register at once except the output stage, whose own reset is not
+bypassed: ``out_clk``, ``out_valid`` and ``out_data`` clear at the third to
+fifth rising edge of ``clk`` in the pulse. Keep ``rst_n`` high while
+shifting and capturing.
 
 The flow pads the hold of the paths from ``in_data``, ``in_valid`` and
 ``out_ready`` to their first registers, which the tester drives from the

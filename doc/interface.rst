@@ -10,10 +10,10 @@ enough to write a testbench from. The coded stream itself is defined in
 Ports
 -----
 
-=================  =====  ===========  =========================================================
+=================  =====  ===========  ============================================================================================
 port               dir    clock        function
-=================  =====  ===========  =========================================================
-``clk``            in     ``clk``      core clock, 117.6 MHz (8.503 ns); 25 MHz in scan shift
+=================  =====  ===========  ============================================================================================
+``clk``            in     ``clk``      core clock, 117.6 MHz (8.503 ns) or 140 MHz (7.143 ns), by speed grade; 25 MHz in scan shift
 ``rst_n``          in     async        chip reset, active low
 ``in_clk``         in     ``in_clk``   25 MHz clock forwarded by the FPGA, asynchronous to ``clk``
 ``in_data[15:0]``  in     ``in_clk``   input word
@@ -29,11 +29,12 @@ port               dir    clock        function
 ``scan_en``        in     ``clk``      1 shifts the scan chains
 ``scan_in[3:0]``   in     ``clk``      scan chain inputs
 ``scan_out[3:0]``  out    ``clk``      scan chain outputs
-=================  =====  ===========  =========================================================
+=================  =====  ===========  ============================================================================================
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. With
 ``test_mode`` 1 the input side is clocked by ``clk`` instead of ``in_clk``,
-and ``rst_n`` reaches every register without its synchronizers. ``scan_en``
+and ``rst_n`` reaches every register without its synchronizers, except the
+output stage, whose own reset is described under `Resets`_. ``scan_en``
 drives the test enable of every clock gate. With ``scan_en`` 1 every gate is
 open and the four scan chains shift from ``scan_in`` to ``scan_out`` on
 ``clk``. With ``scan_en`` 0 each gate follows its functional enable, so in a
@@ -57,10 +58,14 @@ A word is transferred at a rising edge of ``in_clk`` at which ``in_valid`` and
 the previous rising edge, and they settle between 2 ns (input delay minimum)
 and 16 ns (input delay maximum) after it. ``in_ready`` is driven from a register
 on ``in_clk``, and the FPGA may hold ``in_valid`` high for any number of
-cycles. ``in_valid`` may fall between any two words.
+cycles. ``in_valid`` may fall between any two words. ``in_clk`` must run
+continuously, because a word reaches the core only after two more rising
+edges of ``in_clk``: it is written into the FIFO at the edge after the one
+that accepts it, and shown to the ``clk`` side one edge after that.
 
 ``in_ready`` is 0 while ``rst_n`` is low and until both clock domains have left
-reset. After that it falls only while the dispatcher holds the first
+reset: it rises at the fifth or sixth rising edge of ``in_clk`` after
+``rst_n`` rises. After that it falls only while the dispatcher holds the first
 coefficient word of a block whose lane has no free coefficient bank. The chip
 then accepts the block header and at least 18 of its coefficients before
 ``in_ready`` falls: two wait in the framer, one at the FIFO's read port and 15
@@ -90,16 +95,22 @@ are its coefficients, whatever their bits 15:12 hold.
 
 A configuration with a bit-plane count of 0, or with a budget below 12 (the
 segment header), is dropped whole. The configuration in force stays, and
-``status_error`` is set. A valid configuration takes effect at the next
-segment boundary: a segment uses the configuration in force when its first
-block header is accepted, and keeps it for all three of its blocks even if
+``status_error`` is set when the framer takes the configuration's budget
+word. A valid configuration takes effect at the next segment boundary: a
+segment uses the configuration in force when its first block header is
+accepted, and keeps it for all three of its blocks even if
 another configuration arrives in between.
+
+A segment is sent only after its third block has arrived. To send the last
+one or two blocks of a frame, follow them with all-zero blocks, which are
+sent with first plane 15, no passes and no bytes.
 
 A header of type 0, 3 or 5 to 15 is a framing error. ``status_error`` is set,
 and every later word is accepted and discarded, with ``in_ready`` high, until
 ``rst_n``. Segments whose three blocks are complete at the error are still
-coded and sent. The blocks of an incomplete segment are never sent. No resynchronization is attempted, because coefficient words can
-take any value.
+coded and sent. The blocks of an incomplete segment are never sent and stay
+held, so ``status_busy`` stays 1 until ``rst_n``. No resynchronization is
+attempted, because coefficient words can take any value.
 
 ==========================  ===========
 configuration               reset value
@@ -108,8 +119,8 @@ bit-plane count              12
 segment byte budget          2,400
 ==========================  ===========
 
-Budgets above 3,022 bytes (3,010 bytes of data plus the 12-byte header) cannot
-sustain 12 Msamples/s, because the output port carries one byte every five
+Budgets above 3,010 bytes, the 12-byte header included, cannot sustain
+12 Msamples/s, because the output port carries one byte every five
 ``clk`` cycles.
 
 Output port
@@ -118,13 +129,16 @@ Output port
 ``out_clk`` is ``clk`` divided by 5. It is high for two ``clk`` cycles and low
 for three. ``out_data`` and ``out_valid`` change only at the ``clk`` edge that
 is two cycles after a rising edge of ``out_clk``, so they are stable from
-17.0 ns after one rising edge of ``out_clk`` until the next rising edge,
-25.5 ns later. A byte is transferred at every rising edge of ``out_clk`` at
-which ``out_valid`` is 1. The formatter must sample there.
+17.0 ns (14.3 ns at 140 MHz) after one rising edge of ``out_clk`` until the
+next rising edge, 25.5 ns (21.4 ns) later. A byte is transferred at every
+rising edge of ``out_clk`` at which ``out_valid`` is 1. The formatter must
+sample there.
 
 ``out_ready`` is asynchronous and passes through a two-stage synchronizer.
 After it falls, at most two more bytes are transferred, and the formatter must
-take them. No byte is sent while the synchronized ``out_ready`` is 0.
+take them. No byte is sent while the synchronized ``out_ready`` is 0. After
+``out_ready`` rises, the next byte of a segment is transferred within 10
+``clk`` cycles.
 
 The output is a sequence of segments in the format of :doc:`coding`, with no
 gap inside a segment other than those that ``out_ready`` causes. Segments are
@@ -133,10 +147,14 @@ sent in the order of their blocks.
 Status flags
 ------------
 
-``status_busy`` is 1 from the acceptance of a block header until the last
-byte of that block's segment has been sent, and whenever any block or segment
-is held anywhere in the chip. Both flags are registered on ``clk`` and may
-change at any ``clk`` edge, so the board must synchronize them.
+``status_busy`` rises after the acceptance of a block header and stays 1
+until the last byte of that block's segment has been sent, and it is 1
+whenever any block or segment is held anywhere in the chip. It rises at most 2 ``in_clk`` cycles plus 5
+``clk`` cycles after the ``in_clk`` edge that accepts a block header. With
+nothing else held, it falls at most 3 ``clk`` cycles after the rising edge of
+``out_clk`` that transfers the segment's last byte. Both flags are registered
+on ``clk`` and may change at any ``clk`` edge, so the board must synchronize
+them.
 
 ``status_error`` is set by a framing error or a dropped configuration.
 Because a reset discards every block and segment in flight, you can
@@ -182,12 +200,18 @@ through two stages without asynchronous clear. Its assertion acts only at a
 ``clk`` edge at which ``out_clk`` is low, so ``out_clk`` never gives a short
 pulse, and it never rises at an edge at which ``out_data`` or ``out_valid``
 changes. After reset the first rising edge of ``out_clk`` starts phase 0, and
-``out_valid`` stays 0 until a byte is driven at a later phase-2 edge.
+``out_valid`` stays 0 until a byte is driven at a later phase-2 edge. Because
+that reset lags the core's, the byte already in the output register can still
+be transferred at a rising edge of ``out_clk`` after ``rst_n`` falls. No
+other byte is.
 
 The minimum length of a ``rst_n`` pulse is 8 ``in_clk`` cycles (320 ns). This
 covers two ``in_clk`` edges to clear the synchronizers of the ``in_clk``
 domain, two ``clk`` edges for the core, two more for the output stage's own
-reset, and up to three for ``out_clk`` to be low. The first word can be
+reset, and up to three for ``out_clk`` to be low. In test mode the minimum is
+5 ``clk`` periods: the synchronizers are bypassed, but the output stage's own
+reset is not, so ``out_clk``, ``out_valid`` and ``out_data`` clear at the
+third to fifth rising edge of ``clk`` in the pulse. The first word can be
 accepted at the first ``in_clk`` edge at which ``in_ready`` is 1 after reset.
 
 Flow control and ordering

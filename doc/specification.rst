@@ -55,7 +55,7 @@ one segment at 12 Msamples/s              15,053        1,536 samples
 In steady state the output port sets the rate, because a lane starts a block
 only into a stream bank that the interleaver has released. At the reset budget
 a segment leaves in 12,000 cycles, which is 15.0 Msamples/s. The port carries
-3,010 bytes in 15,053 cycles, so a budget above 3,022 bytes (with the header)
+3,010 bytes in 15,053 cycles, so a budget above 3,010 bytes (with the header)
 cannot sustain 12 Msamples/s.
 
 Clocks and modes
@@ -77,12 +77,13 @@ mode, and cells and nets are derated by 5% early and late.
 
 The output stage runs on ``clk``. A phase counter from 0 to 4 drives a
 register that holds ``out_clk`` high in phases 0 and 1. ``out_data`` and
-``out_valid`` change only at the edge that starts phase 2, 17.0 ns after a
-rising edge of ``out_clk``, and hold until the next rising edge 25.5 ns later.
-Against the board's 19 ns of setup this leaves 6.5 ns, and against its 2 ns
-of hold 15 ns. The constraints state it as a multicycle path from ``clk`` to
-``out_clk``, and an assertion in the output stage checks that the output
-registers change only at that edge.
+``out_valid`` change only at the edge that starts phase 2, 17.0 ns (14.3 ns
+at 140 MHz) after a rising edge of ``out_clk``, and hold until the next rising
+edge 25.5 ns (21.4 ns) later. Against the board's 19 ns of setup this leaves
+6.5 ns (2.4 ns at 140 MHz), and against its 2 ns of hold 15 ns (12.3 ns).
+The constraints state it as a multicycle path from ``clk`` to ``out_clk``,
+and an assertion in the output stage checks that the output registers change
+only at that edge.
 
 In ``shift`` mode there is one clock. ``test_mode`` selects ``clk`` for the
 ``in_clk`` domain through ``bpc_clock_mux`` and bypasses the reset
@@ -100,8 +101,8 @@ stays low until the ``in_clk`` domain has left reset and has seen, through a
 synchronizer, that the core has left reset too. The output stage takes its
 own reset through two more stages without asynchronous clear and acts on it
 only while ``out_clk`` is low, so that ``out_clk`` never gives a short pulse.
-The minimum reset length of 8 ``in_clk`` cycles (320 ns) is derived in
-:doc:`interface`.
+The minimum reset length, 8 ``in_clk`` cycles (320 ns) in operation and
+5 ``clk`` periods in test mode, is derived in :doc:`interface`.
 
 Memories
 --------
@@ -569,7 +570,7 @@ release 2.2, so the 140 MHz part codes a block in the same 15,000 cycles
 or fewer, and the output port carries a segment in the same number of
 ``clk`` cycles. The 14.3 Ms/s of the faster grade is the lanes' rate, three
 blocks of 512 samples in 15,000 cycles at 140 MHz. The port carries it for
-byte budgets up to 3,007 bytes. Larger budgets, up to the 3,022 bytes that
+byte budgets up to 3,007 bytes. Larger budgets, up to the 3,010 bytes that
 the slower grade sustains, end at 14.29 Ms/s.
 
 Where the time goes
