@@ -341,7 +341,7 @@ changed the flow, one RTL connection and the bus plan.
      - The schedule lists that instance at 0.65 ns, and the report holds it to that. Its read keeps at least 0.11 ns by the reader's estimate.
      - the flow's clock report at every backend stage
    * - G7
-     - At a byte budget of 3,008 to 3,010 bytes the output port carries 1,536 samples in up to 15,053 cycles, 14.2855 Ms/s at 140 MHz, under the 14.3 Ms/s goal.
+     - At a byte budget of 3,008 to 3,010 bytes the output port carries 1,536 samples in up to 15,050 cycles, 14.288 Ms/s at 140 MHz, under the 14.3 Ms/s goal.
      - low
      - None in the design: 14.3 Ms/s is the lanes' rate, three blocks of 512 samples in 15,000 cycles. The specification states that the port sustains it for budgets up to 3,007 bytes.
      - the workload run at 140 MHz

@@ -100,13 +100,13 @@ east edge, as on the previous generation.
 Clocks
 ------
 
-=============  =====================  ========================================================================================================================================================================
+=============  =====================  =======================================================================================================================
 clock          frequency              source
-=============  =====================  ========================================================================================================================================================================
+=============  =====================  =======================================================================================================================
 ``clk``        117.6 MHz or 140 MHz   board oscillator, on the south edge, by speed grade
-``in_clk``     25 MHz                 forwarded by the transform FPGA with ``in_data`` and ``in_valid``; must run continuously, because a word reaches the core only after two more rising edges of ``in_clk``
+``in_clk``     25 MHz                 forwarded by the transform FPGA with ``in_data`` and ``in_valid``; must run continuously (:doc:`interface`, Input port)
 ``out_clk``    23.52 MHz or 28 MHz    ``clk`` divided by 5 on the chip, forwarded with ``out_data`` and ``out_valid``
-=============  =====================  ========================================================================================================================================================================
+=============  =====================  =======================================================================================================================
 
 The part comes in two speed grades on one die. The 140 MHz part takes a
 higher-rate imager on the same board and package. Everything else in these

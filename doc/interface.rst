@@ -98,8 +98,8 @@ segment header), is dropped whole. The configuration in force stays, and
 ``status_error`` is set when the framer takes the configuration's budget
 word. A valid configuration takes effect at the next segment boundary: a
 segment uses the configuration in force when its first block header is
-accepted, and keeps it for all three of its blocks even if
-another configuration arrives in between.
+accepted, and keeps it for all three of its blocks even if another
+configuration arrives in between.
 
 A segment is sent only after its third block has arrived. To send the last
 one or two blocks of a frame, follow them with all-zero blocks, which are
@@ -149,9 +149,9 @@ Status flags
 
 ``status_busy`` rises after the acceptance of a block header and stays 1
 until the last byte of that block's segment has been sent, and it is 1
-whenever any block or segment is held anywhere in the chip. It rises at most 2 ``in_clk`` cycles plus 5
-``clk`` cycles after the ``in_clk`` edge that accepts a block header. With
-nothing else held, it falls at most 3 ``clk`` cycles after the rising edge of
+whenever any block or segment is held anywhere in the chip. It rises at most
+2 ``in_clk`` cycles plus 5 ``clk`` cycles after the ``in_clk`` edge that
+accepts a block header. With nothing else held, it falls at most 3 ``clk`` cycles after the rising edge of
 ``out_clk`` that transfers the segment's last byte. Both flags are registered
 on ``clk`` and may change at any ``clk`` edge, so the board must synchronize
 them.
